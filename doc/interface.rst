@@ -1,0 +1,602 @@
+Solwezi-HPM interface specification
+===================================
+
+Solwezi-HPM joins the eight PCIe host controllers of the NIC to its queue
+manager (QM). Each host port has its own partition (``hpm_port``), which
+classifies the host's request headers to one of the port's SR-IOV functions
+and forwards them to the QM, and which stamps, checks and tracks the requests
+that the device issues towards the host. The top (``hpm_top``) arbitrates the
+eight partitions onto the QM output, returns QM traffic to the partitions and
+runs the register ring. Payload never enters the block: every transfer is a
+160-bit word, a 128-bit TLP header with a 32-bit sideband.
+
+This document states what is seen at the ports and registers. Timing is in
+cycles of ``core_clk`` unless a ring clock cycle is named.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``core_clk``
+     - Core clock, 1.06 GHz (SDC period 943 ps). Every data port is on it.
+   * - ``ring_clk``
+     - Ring clock, 100 MHz, asynchronous to ``core_clk``. The ring ports are on it.
+   * - ``core_rst_n``
+     - Core reset, active low, asynchronous assertion at the pin, released
+       inside on ``core_clk``.
+   * - ``ring_rst_n``
+     - Ring reset, active low, asynchronous assertion at the pin, released
+       inside on ``ring_clk``.
+   * - ``test_mode``
+     - Held at 1 in the ``scan`` mode, 0 in ``func``. Bypasses the reset
+       synchronizers and opens every clock gate.
+   * - ``scan_en``
+     - Scan shift enable. 0 in ``func``.
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - Scan chains. Chains 4p to 4p+3 run through ``u_port{p}``, chains 32 to
+       38 hold the top's ``core_clk`` registers and chain 39 the top's
+       ``ring_clk`` registers.
+
+Ports
+-----
+
+Every data interface is valid/ready. A word moves on a rising edge of its
+clock at which both ``valid`` and ``ready`` are 1. A sender that raises
+``valid`` keeps it and the data unchanged until the word moves. Every output
+of the block comes straight from a register, and no path runs from an input
+to an output inside one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Description
+   * - ``host{h}_rx_valid``, ``host{h}_rx_ready``, ``host{h}_rx_data``
+     - 1, 1, 160
+     - in, out, in
+     - core
+     - Host h to the block: host requests (memory, configuration, messages)
+       and completions for the device's reads. h runs from 0 to 7.
+   * - ``host{h}_tx_valid``, ``host{h}_tx_ready``, ``host{h}_tx_data``
+     - 1, 1, 160
+     - out, in, out
+     - core
+     - Block to host h: device requests, MSI-X writes and completions for
+       the host's reads.
+   * - ``qm_out_valid``, ``qm_out_ready``, ``qm_out_data``
+     - 1, 1, 160
+     - out, in, out
+     - core
+     - Block to the QM: host traffic, the block's own headers and credit
+       returns.
+   * - ``qm_in_valid``, ``qm_in_ready``, ``qm_in_data``
+     - 1, 1, 160
+     - in, out, in
+     - core
+     - QM to the block: device requests, MSI-X and completions, each
+       addressed to one port.
+   * - ``ring_req_valid``, ``ring_req_ready``, ``ring_req_write``,
+       ``ring_req_addr``, ``ring_req_wdata``
+     - 1, 1, 1, 24, 32
+     - in, out, in, in, in
+     - ring
+     - Register access request.
+   * - ``ring_rsp_valid``, ``ring_rsp_ready``, ``ring_rsp_rdata``,
+       ``ring_rsp_error``
+     - 1, 1, 32, 1
+     - out, in, out, out
+     - ring
+     - Register access response.
+
+Word format
+-----------
+
+``data[127:0]`` holds the TLP header, with header doubleword k in bits
+``[32k+31:32k]`` (DW0 in ``[31:0]``). Within a doubleword the fields sit at
+the bit positions of the PCI Express Base Specification, bit 31 first. The
+fields that the block reads or writes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Position
+   * - Fmt
+     - DW0[31:29]. Bit 29 set is a 4DW header, bit 30 set carries payload.
+   * - Type
+     - DW0[28:24]
+   * - Length (doublewords, 0 reads as 1024)
+     - DW0[9:0]
+   * - Requester ID, Tag (requests)
+     - DW1[31:16], DW1[15:8]
+   * - Completer ID, Completion Status, Byte Count (completions)
+     - DW1[31:16], DW1[15:13], DW1[11:0]
+   * - Requester ID, Tag (completions)
+     - DW2[31:16], DW2[15:8]
+   * - Address (3DW memory request)
+     - DW2[31:2]
+   * - Address (4DW memory request)
+     - {DW2, DW3[31:2], 2'b00}
+   * - Target routing ID (configuration, message routed by ID)
+     - DW2[31:16]
+
+``data[159:128]`` is the sideband. Its layout depends on the interface.
+
+.. list-table:: QM sideband (``qm_out_data`` and ``qm_in_data``, bit numbers within ``[159:128]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - kind
+     - See the kind table below.
+   * - 5:3
+     - port
+     - Host port of the word.
+   * - 13:6
+     - function
+     - Function index ``{pf[1:0], n[5:0]}``.
+   * - 15:14
+     - BAR
+     - For host memory requests: 0 and 1 are the PF's BARs, 2 and 3 its VF
+       BARs 0 and 1.
+   * - 18:16
+     - status
+     - See the status table below.
+   * - 19
+     - discard
+     - The word's payload, which travels outside the block, must be dropped.
+   * - 20, 23:21
+     - FIFO credit valid, port
+     - One QM input FIFO slot of that port is free again (``qm_out`` only).
+   * - 24, 27:25
+     - tag credit valid, port
+     - One tracker entry of that port is free again (``qm_out`` only).
+   * - 28
+     - final
+     - This header ends a device read (``qm_out`` only).
+   * - 31:29
+     - reserved
+     - 0 on ``qm_out``, ignored on ``qm_in``.
+
+.. list-table:: Kinds
+   :header-rows: 1
+
+   * - Code
+     - ``qm_out``
+     - ``qm_in``
+   * - 0
+     - CREDIT: credit returns only, the header is 0
+     - reserved
+   * - 1
+     - REQUEST: a host request
+     - REQUEST: a device request (memory read or write)
+   * - 2
+     - COMPLETION: a host completion for a device read
+     - COMPLETION: a completion for a host request
+   * - 3
+     - ERROR: a device request, MSI-X or read that the block ended
+     - MSIX: an MSI-X write
+   * - 4
+     - FLR_DONE
+     - reserved
+   * - 5 to 7
+     - not sent
+     - reserved
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     -
+   * - 1
+     - UNMATCHED
+     - No enabled function decodes the header, the function's table entry is
+       not valid, or the kind or type is not one the block handles.
+   * - 2
+     - DISABLED
+     - Memory enable, bus master enable or MSI-X enable is clear.
+   * - 3
+     - WINDOW
+     - The request leaves the DMA window or reaches 2^44, or the MSI-X vector
+       is beyond the function's count.
+   * - 4
+     - FENCED
+     - The function is fenced by a function-level reset.
+   * - 5
+     - NO_ENTRY
+     - A device read found no free tracker entry (the QM broke the tag
+       credit rule).
+   * - 6
+     - TIMEOUT
+     - The read's completion timed out.
+   * - 7
+     - FLR_DISCARD
+     - The read was discarded by a function-level reset.
+
+The host sideband carries one field. On ``host{h}_tx_data`` bit 159 is the
+discard flag and bits 158:128 are 0. On ``host{h}_rx_data`` the sideband is
+reserved and ignored.
+
+Functions
+---------
+
+Each host port has four PFs with up to 63 VFs each, numbered as in the PCI-SIG
+seminar "PCIe I/O Virtualization", sections "Endpoint Impact" and "SR-IOV 1.1:
+Editorial/Terminology". The function index is ``{pf[1:0], n[5:0]}``: ``n = 0``
+is PF ``pf`` and ``n = 1`` to ``NumVFs`` is VF ``pf,n``. With VF Enable clear
+or NumVFs at 0 a PF decodes no VF, and a VF beyond NumVFs decodes nothing.
+
+The routing ID of VF ``pf,n`` is ``PF RID + First VF Offset + (n-1) x VF
+Stride`` (16-bit sum), with the stride 1, 2, 4 or 8. Each PF has two memory
+BARs and two VF BARs. A PF BAR of size ``2^s`` decodes the addresses whose bits
+above ``s`` equal the base's. A VF BAR of per-VF size ``2^s`` decodes VF
+``pf,n`` at ``base + (n-1) x 2^s``. The classifier needs the VF BAR base
+aligned to ``2^(s+6)``, so that the VF number is address bits ``[s+5:s]`` plus
+one, and firmware places the apertures so. BAR sizes run from ``2^12`` to
+``2^47``.
+
+Host to QM
+----------
+
+The host sends requests to the device's functions and completions for the
+device's reads. Each accepted word leaves on ``qm_out`` in the order of
+arrival, with the partition's own headers (below) placed between them.
+
+Classification:
+
+* Memory requests (Type 00000, any Fmt) are matched against the enabled PF
+  BARs and VF BAR apertures of the four PFs. A PF BAR matches only with the
+  PF enabled. A match gives the function, the BAR number and the offset from
+  the BAR's or the VF's base.
+* Configuration requests of type 0 (Type 00100) and messages routed by ID
+  (Type 10010) are matched by the target routing ID against each enabled PF's
+  RID and, with VF Enable set, its VFs' routing IDs.
+* Completions (Type 01010) go to the tag tracker.
+* Any other type goes to the QM with status UNMATCHED.
+
+Where two BARs or routing IDs match, the lowest PF wins, then PF BAR 0, PF BAR
+1, VF BAR 0 and VF BAR 1. Firmware must not program overlaps, so the order is
+only defined to make the outcome repeatable.
+
+A matched request then reads the function's D word (below). The QM receives
+the request as kind REQUEST with the function, the BAR number and this
+status, checked in this order: FENCED if the function is fenced, UNMATCHED if
+the D word is not valid, DISABLED for a memory request with memory enable
+clear, else OK. An unmatched request has status UNMATCHED and function 0. A
+request with a status other than OK keeps its header as received, and carries
+the discard flag if it has payload, so that the QM can answer it and drop its
+payload.
+
+With status OK the header is rewritten. DW2[31:16] holds the function's queue
+set. A memory request is rewritten to the 4DW form (Fmt bit 29 set), with
+DW2[15:0] the offset's bits 47:32 and DW3 its bits 31:0. Other fields stay as
+received.
+
+A host completion carries in its Tag the index of the tracker entry of the read
+that it answers. It is delivered to the QM as kind COMPLETION with the QM's
+own tag of that read in DW2[15:8], the read's function in the sideband, and
+``final`` set on the last completion. A completion is the last when its
+Completion Status is not 000 or its Byte Count is at most 4 x Length. A
+completion is dropped, and the port's drop count rises, when its Tag is at or
+above the entry count, its entry holds no outstanding read, or its requester
+ID differs from the entry's routing ID. A completion for an entry in
+quarantine is dropped and ends the quarantine.
+
+Lookup latency. A word that moves on ``host{h}_rx`` at edge t appears on
+``qm_out`` after edge t+8 when nothing else competes for the QM output and
+``qm_out_ready`` is 1. The bound is 10 cycles.
+
+QM to host
+----------
+
+The QM addresses each word to a port by the sideband's port field. The port's
+words leave on ``host{h}_tx`` in the order of arrival, less those that are
+rejected without payload.
+
+* REQUEST. The function's U word and window entry are read. The request is
+  rejected with status FENCED, UNMATCHED (U word not valid, or not a memory
+  read or write), DISABLED (bus master enable clear) or WINDOW, in that order.
+  The window check passes when the first and the last byte address
+  (``address + 4 x Length - 1``) lie below 2^44 and, with window enable set,
+  their 4 KiB pages lie from the base page to the limit page, both included.
+  An accepted request leaves with the function's routing ID in DW1[31:16]. An
+  accepted memory read also takes a free tracker entry, and its Tag becomes
+  the entry's index. With no free entry the read is rejected with NO_ENTRY.
+* MSIX. The header is a 3DW memory write, DW2 holds the message address and
+  DW3[9:0] the vector number n within the function. It is rejected with
+  FENCED, UNMATCHED, DISABLED (MSI-X enable clear) or WINDOW (n at or above
+  the vector count). Accepted, it leaves with the routing ID in DW1[31:16] and
+  DW3 replaced by the remap entry at ``(vector base + n) mod 512``, which the
+  host controller sends as the write's one data doubleword.
+* COMPLETION. It leaves with DW1[31:16] (Completer ID) set to the routing ID
+  of the function's U word. The fence does not apply.
+* Reserved kinds are rejected with UNMATCHED.
+
+A rejected word returns to the QM as kind ERROR with the header as the QM sent
+it, its function and status, and ``final`` set for a memory read. A rejected
+request that carries payload also goes to the host, unchanged, with the
+discard flag set, so that the host controller drops the header and the
+payload that travels beside it.
+
+Tag tracker
+-----------
+
+Each port holds ``TRACKER_ENTRIES`` device reads (parameter, 24 to 48, 32 by
+default). The host tag is the entry index, so 48 entries need the Extended Tag
+Field Enable of every function. An entry is free, busy (a read outstanding) or
+in quarantine.
+
+Every read that the block accepts ends with exactly one final header to the
+QM: its last completion, a TIMEOUT error or an FLR_DISCARD error. The two error
+headers carry, in a completion-shaped header, the entry's routing ID in
+DW2[31:16] and the QM's tag in DW2[15:8], with the rest 0.
+
+The block keeps a tick counter that fires every TICK cycles. A busy entry
+times out on the TIMEOUT-th tick after its allocation, so a read times out
+between (TIMEOUT-1) x TICK and TIMEOUT x TICK cycles after it was accepted.
+An entry ended by a timeout or an FLR discard goes into quarantine, because
+the host may still return its tag. The quarantine ends when a completion for
+the entry arrives (and is dropped) or on the QUARANTINE-th tick. After a core
+reset every entry starts in quarantine. An entry ended by its last completion
+is free at once.
+
+A completion, a timeout and an FLR discard that meet on one entry in the same
+cycle or in neighbouring cycles end the read once: whichever the tracker takes
+first ends it, and the others find the entry no longer busy. A late completion
+is then dropped. A completion that arrives after the quarantine has ended and
+the entry has been given to a new read is taken for the new read if its
+requester ID matches, so QUARANTINE x TICK must exceed the hosts' longest
+completion latency.
+
+Function-level reset
+--------------------
+
+Firmware starts a function-level reset (FLR) by a ring write of a function
+index to the FLR register. An index with ``n = 0`` resets PF ``pf`` with all
+its VFs, and clears that PF's VF Enable. An index with ``n >= 1`` resets that
+VF alone. The engine then
+
+#. sets the fence of each function that it covers,
+#. lets the words already past the fence checks leave the pipelines,
+#. ends each busy tracker entry of those functions with an FLR_DISCARD error,
+#. sends FLR_DONE to the QM, with the function index in the sideband and
+   DW0[0] set for a PF reset.
+
+FLR_DONE reaches the QM after every header of the covered functions that the
+host sent before the FLR write, and after the final header of each of their
+reads. Requests that the QM sends for a fenced function, before or after
+FLR_DONE, are rejected with FENCED. The fence stays set until firmware clears
+it through the FENCE_CLEAR register. Firmware rewrites the function's table
+entries before it clears the fence. A write to FLR while the engine is busy is
+refused with ``ring_rsp_error``.
+
+The partition's own headers
+---------------------------
+
+ERROR, TIMEOUT, FLR_DISCARD and FLR_DONE headers are made inside a partition.
+They wait in a queue of four that goes to the QM ahead of host traffic. A unit
+that would overflow it stalls. While an own header takes the partition's
+output, host traffic waits, so ``host{h}_rx_ready`` can fall for a cycle for
+each own header.
+
+Flow control
+------------
+
+``qm_in`` uses credits, so that no port can stall another. The QM holds, for
+each port, one FIFO credit for each slot of the port's input FIFO (8 slots)
+and one tag credit for each tracker entry. It spends a FIFO credit for every
+word that it sends to the port, and a tag credit as well for every memory
+read. The block returns each credit in the sideband of a ``qm_out`` word, at
+most one of each kind in a word, and sends kind CREDIT words when it has
+credits but nothing else to send. A credit in a word that moves at edge t may
+be spent by a ``qm_in`` word that moves at edge t+2 or later. The QM must
+accept ``qm_out`` words at full rate whatever the state of ``qm_in``, and must
+reserve room for every completion of the reads that it has issued.
+
+``qm_in_ready`` is 1 except in a core reset. While it is 0 the QM sets its
+credit counts for the block to zero. After the reset the block returns 8
+FIFO credits for each port, and one tag credit for each entry as it leaves its
+quarantine.
+
+``host{h}_tx_ready`` may be 0 only for a bounded time, because the host
+controller keeps its own queue for each class. With these rules the block
+never deadlocks. ``host{h}_rx_ready`` falls only in a reset, for own headers,
+for ring accesses to the port's downstream tables, and while the port's
+traffic towards the QM is held up by ``qm_out_ready``.
+
+At full rate each port accepts one word per cycle on ``host{h}_rx`` and
+delivers one per cycle on ``host{h}_tx``, and the QM side carries one word per
+cycle in each direction.
+
+Ordering
+--------
+
+Each port's words stay in order in each direction. The block does not let
+posted requests or completions pass a blocked non-posted request, and relies
+on the host controller and the QM for that. Words of different ports are not
+ordered. Own headers are not ordered against host traffic except as the FLR
+section states.
+
+Register ring
+-------------
+
+A ring request moves on ``ring_req`` and is answered by exactly one word on
+``ring_rsp``, which holds until ``ring_rsp_ready``. One access is outstanding
+at a time: ``ring_req_ready`` stays 0 from a request until its response has
+moved. Reads return ``ring_rsp_rdata``; writes return 0 there.
+``ring_rsp_error`` is set for an address that decodes nothing, a broadcast
+read, a write to a read-only register, a refused FLR write, and a request that
+a core reset interrupted.
+
+.. list-table:: Ring address
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23
+     - 1 for the top's registers, 0 for a partition
+   * - 22
+     - broadcast: a write reaches every partition
+   * - 21:19
+     - port
+   * - 18:16
+     - unit
+   * - 15:0
+     - byte offset, doubleword aligned (bits 1:0 are ignored)
+
+Table entries are 64 bits wide. A write to the low doubleword of an entry
+(offset bit 2 clear) is held in the unit, and the write to the high
+doubleword writes both halves. Reads return either half. A ring access to a
+table takes one cycle of the pipeline that uses the table. An access to the
+partition's registers takes effect before its response is sent.
+
+.. list-table:: Partition registers (offsets within each unit)
+   :header-rows: 1
+
+   * - Unit
+     - Offset
+     - Register
+     - Bits
+     - Reset
+   * - 0 classifier
+     - 0x40 x pf + 0x00
+     - PF_CTRL
+     - [0] PF enable, [1] VF Enable, [13:8] NumVFs, [17:16] log2 VF
+       Stride
+     - 0
+   * -
+     - + 0x04
+     - PF_RID
+     - [15:0] PF routing ID, [31:16] First VF Offset
+     - 0
+   * -
+     - + 0x08, 0x0C, 0x10
+     - BAR0 base low, base high, size
+     - base bits 31:12 and 63:32, size [5:0] = s
+     - 0
+   * -
+     - + 0x14, 0x18, 0x1C
+     - BAR1
+     - as BAR0
+     - 0
+   * -
+     - + 0x20, 0x24, 0x28
+     - VF BAR0
+     - as BAR0, s is the size of one VF's region
+     - 0
+   * -
+     - + 0x2C, 0x30, 0x34
+     - VF BAR1
+     - as VF BAR0
+     - 0
+   * - 1 function table, D words
+     - 8 x f
+     - entry of function f
+     - [0] valid, [1] memory enable, [31:16] queue set
+     - kept
+   * - 2 function table, U words
+     - 8 x f
+     - entry of function f
+     - [0] valid, [1] bus master enable, [2] MSI-X enable, [3] window
+       enable, [31:16] routing ID, [40:32] vector base, [57:48] vector
+       count
+     - kept
+   * - 3 window table
+     - 8 x f
+     - entry of function f
+     - [31:0] base page, [63:32] limit page (address bits 43:12)
+     - kept
+   * - 4 MSI-X remap
+     - 4 x i
+     - host vector i, 0 to 511
+     - [31:0]
+     - kept
+   * - 5 FLR
+     - 0x00
+     - FLR
+     - write [7:0] function; read [0] busy
+     - 0
+   * -
+     - 0x04
+     - FENCE_CLEAR
+     - write [7:0] function (n = 0 clears the PF and all its VFs)
+     - \-
+   * -
+     - 0x40 + 4 x k
+     - FENCE k, read only
+     - fence bits of functions 32k+31 to 32k
+     - 0
+   * - 6 tracker
+     - 0x00
+     - TICK
+     - [15:0] cycles per tick, 0 reads as 1
+     - 64
+   * -
+     - 0x04
+     - TIMEOUT
+     - [3:0] ticks, 0 reads as 1
+     - 15
+   * -
+     - 0x08
+     - QUARANTINE
+     - [3:0] ticks, 0 reads as 1
+     - 4
+   * -
+     - 0x0C
+     - DROPPED
+     - [15:0] dropped completions, saturating; a write clears it
+     - 0
+   * -
+     - 0x10
+     - BUSY, read only
+     - [5:0] busy entries, [13:8] entries in quarantine
+     - 0
+
+The SRAM tables keep their contents through a reset, and every function is
+unreachable after a reset until its PF is enabled again. Offsets that no row
+names, and units 7, answer with ``ring_rsp_error``.
+
+.. list-table:: Top registers (bit 23 set, bits 22:0 the offset)
+   :header-rows: 1
+
+   * - Offset
+     - Register
+     - Bits
+   * - 0x000000
+     - ID, read only
+     - 0x48504D01
+
+Resets
+------
+
+A core reset alone clears the partitions, the spine, the arbiter, the
+completion return and the core side of the ring controller. While it lasts
+and until the first rising edge after its release, every ready output and
+every valid output on ``core_clk`` is 0, and ``ring_req_ready`` is 0. A ring
+request that was taken before the core reset is answered with
+``ring_rsp_error``. The tables keep their contents, and the classifier,
+tracker and fence registers return to their reset values.
+
+A ring reset alone clears the ring side of the ring controller:
+``ring_req_ready`` and ``ring_rsp_valid`` are 0 while it lasts. An access that
+the core side has started is finished or dropped there, and its response is
+never given. A write in flight may or may not take effect. Traffic on the
+data ports goes on undisturbed.
+
+After either reset ``ring_req_ready`` rises only once both sides are out of
+reset and the core side is idle. A word offered in the first cycle after a
+reset ends moves as soon as the ready output rises, and is handled like any
+other.
