@@ -36,9 +36,9 @@ Clocks, resets and modes
        synchronizers and opens every clock gate.
    * - ``scan_en``
      - Scan shift enable. 0 in ``func``.
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
-     - Scan chains. Chains 4p to 4p+3 run through ``u_port{p}``, chains 32 to
-       38 hold the top's ``core_clk`` registers and chain 39 the top's
+   * - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - Scan chains. Chains 8p to 8p+7 run through ``u_port{p}``, chains 64 to
+       70 hold the top's ``core_clk`` registers and chain 71 the top's
        ``ring_clk`` registers.
 
 Ports
