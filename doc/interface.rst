@@ -159,7 +159,8 @@ fields that the block reads or writes are:
      - One QM input FIFO slot of that port is free again (``qm_out`` only).
    * - 24, 27:25
      - tag credit valid, port
-     - One tracker entry of that port is free again (``qm_out`` only).
+     - One tracker entry of that port is free again, or a rejected read
+       returns its credit (``qm_out`` only).
    * - 28
      - final
      - This header ends a device read (``qm_out`` only).
@@ -290,10 +291,11 @@ that it answers. It is delivered to the QM as kind COMPLETION with the QM's
 own tag of that read in DW2[15:8], the read's function in the sideband, and
 ``final`` set on the last completion. A completion is the last when its
 Completion Status is not 000 or its Byte Count is at most 4 x Length. A
+Byte Count of 0 stands for 4096. A
 completion is dropped, and the port's drop count rises, when its Tag is at or
 above the entry count, its entry holds no outstanding read, or its requester
 ID differs from the entry's routing ID. A completion for an entry in
-quarantine is dropped and ends the quarantine.
+quarantine is dropped, and ends the quarantine if it is the last.
 
 Lookup latency. A word that moves on ``host{h}_rx`` at edge t appears on
 ``qm_out`` after edge t+8 when nothing else competes for the QM output and
@@ -342,16 +344,27 @@ in quarantine.
 Every read that the block accepts ends with exactly one final header to the
 QM: its last completion, a TIMEOUT error or an FLR_DISCARD error. The two error
 headers carry, in a completion-shaped header, the entry's routing ID in
-DW2[31:16] and the QM's tag in DW2[15:8], with the rest 0.
+DW2[31:16] and the QM's tag in DW2[15:8]. The rest of the header, DW0
+included, is 0. The sideband carries kind ERROR, the port, the entry's
+function, the status and ``final``.
 
 The block keeps a tick counter that fires every TICK cycles. A busy entry
 times out on the TIMEOUT-th tick after its allocation, so a read times out
 between (TIMEOUT-1) x TICK and TIMEOUT x TICK cycles after it was accepted.
 An entry ended by a timeout or an FLR discard goes into quarantine, because
-the host may still return its tag. The quarantine ends when a completion for
-the entry arrives (and is dropped) or on the QUARANTINE-th tick. After a core
-reset every entry starts in quarantine. An entry ended by its last completion
-is free at once.
+the host may still return its tag. The quarantine ends when the last
+completion for the entry arrives or on the QUARANTINE-th tick. Every
+completion for an entry in quarantine is dropped, and one that is not the
+last leaves the quarantine as it is, because the rest of a split read may
+still follow. Any last completion whose tag names an entry in quarantine
+ends it, whatever its requester ID. After a core reset every entry starts in
+quarantine. An entry ended by its last completion is free at once. A write
+to TICK restarts the tick counter.
+
+The TIMEOUT header is made within 25 cycles of the tick that ends the read.
+The tracker ends one read per cycle, and completions take that slot first.
+When a timeout or FLR discard has waited 16 cycles for it, the tracker keeps
+``host{h}_rx_ready`` low for one cycle to make room.
 
 A completion, a timeout and an FLR discard that meet on one entry in the same
 cycle or in neighbouring cycles end the read once: whichever the tracker takes
@@ -370,7 +383,8 @@ its VFs, and clears that PF's VF Enable. An index with ``n >= 1`` resets that
 VF alone. The engine then
 
 #. sets the fence of each function that it covers,
-#. lets the words already past the fence checks leave the pipelines,
+#. lets every word that was in the partition at the FLR write, and every
+   upstream word checked against the old fence, leave the pipelines,
 #. ends each busy tracker entry of those functions with an FLR_DISCARD error,
 #. sends FLR_DONE to the QM, with the function index in the sideband and
    DW0[0] set for a PF reset.
@@ -381,14 +395,20 @@ reads. Requests that the QM sends for a fenced function, before or after
 FLR_DONE, are rejected with FENCED. The fence stays set until firmware clears
 it through the FENCE_CLEAR register. Firmware rewrites the function's table
 entries before it clears the fence. A write to FLR while the engine is busy is
-refused with ``ring_rsp_error``.
+refused with ``ring_rsp_error`` and has no effect. FENCE_CLEAR is never
+refused and reads as 0. An FLR of a function without outstanding reads takes
+the same steps.
 
 The partition's own headers
 ---------------------------
 
 ERROR, TIMEOUT, FLR_DISCARD and FLR_DONE headers are made inside a partition.
-They wait in a queue of four that goes to the QM ahead of host traffic. A unit
-that would overflow it stalls. While an own header takes the partition's
+They wait in a queue of four that goes to the QM ahead of host traffic,
+except that a TIMEOUT, FLR_DISCARD or FLR_DONE header leaves only after every
+host word that the partition had already checked against the tracker when
+the header was made. While such a header waits, host traffic goes on. This
+keeps the final header of a read behind every completion of that read. A unit
+that would overflow the queue stalls. While an own header takes the partition's
 output, host traffic waits, so ``host{h}_rx_ready`` can fall for a cycle for
 each own header.
 
@@ -399,7 +419,9 @@ Flow control
 each port, one FIFO credit for each slot of the port's input FIFO (8 slots)
 and one tag credit for each tracker entry. It spends a FIFO credit for every
 word that it sends to the port, and a tag credit as well for every memory
-read. The block returns each credit in the sideband of a ``qm_out`` word, at
+read. A memory read that the block rejects with a status other than NO_ENTRY
+returns its tag credit like a freed entry, so that rejections never use up
+the QM's tag credits. The block returns each credit in the sideband of a ``qm_out`` word, at
 most one of each kind in a word, and sends kind CREDIT words when it has
 credits but nothing else to send. A credit in a word that moves at edge t may
 be spent by a ``qm_in`` word that moves at edge t+2 or later. The QM must
@@ -414,7 +436,9 @@ quarantine.
 ``host{h}_tx_ready`` may be 0 only for a bounded time, because the host
 controller keeps its own queue for each class. With these rules the block
 never deadlocks. ``host{h}_rx_ready`` falls only in a reset, for own headers,
-for ring accesses to the port's downstream tables, and while the port's
+for ring accesses to the port's downstream tables, for one cycle when a
+timeout or FLR discard has waited 16 cycles for the tracker, and while the
+port's
 traffic towards the QM is held up by ``qm_out_ready``.
 
 At full rate each port accepts one word per cycle on ``host{h}_rx`` and
@@ -427,8 +451,9 @@ Ordering
 Each port's words stay in order in each direction. The block does not let
 posted requests or completions pass a blocked non-posted request, and relies
 on the host controller and the QM for that. Words of different ports are not
-ordered. Own headers are not ordered against host traffic except as the FLR
-section states.
+ordered. ERROR headers are not ordered against host traffic. A TIMEOUT or
+FLR_DISCARD header follows every completion of its read that the QM
+receives, and FLR_DONE is ordered as the FLR section states.
 
 Register ring
 -------------
@@ -557,13 +582,17 @@ partition's registers takes effect before its response is sent.
    * -
      - 0x0C
      - DROPPED
-     - [15:0] dropped completions, saturating; a write clears it
+     - [15:0] dropped completions, saturating. A write clears it, and a
+       drop in the same cycle is not counted.
      - 0
    * -
      - 0x10
      - BUSY, read only
      - [5:0] busy entries, [13:8] entries in quarantine
-     - 0
+     - TRACKER_ENTRIES in [13:8]
+
+Where a field reads 0 as 1, it keeps the 0 but acts as 1, and a read
+returns 1.
 
 The SRAM tables keep their contents through a reset, and every function is
 unreachable after a reset until its PF is enabled again. Offsets that no row
@@ -588,7 +617,9 @@ and until the first rising edge after its release, every ready output and
 every valid output on ``core_clk`` is 0, and ``ring_req_ready`` is 0. A ring
 request that was taken before the core reset is answered with
 ``ring_rsp_error``. The tables keep their contents, and the classifier,
-tracker and fence registers return to their reset values.
+tracker and fence registers return to their reset values. Reads outstanding
+at a core reset end without a final header, and the QM takes the fall of
+``qm_in_ready`` as their end.
 
 A ring reset alone clears the ring side of the ring controller:
 ``ring_req_ready`` and ``ring_rsp_valid`` are 0 while it lasts. An access that
