@@ -1,0 +1,66 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/design.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+
+open_stage $results_dir/1_floorplan.odb SS [list $::env(PORT_LIB)]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Strap offsets
+# M6 and M8 straps share one pitch and lie over the partitions' M6 straps,
+# which every copy has at the same heights modulo that pitch, so each M7
+# strap joins a partition strap and the M8 strap above it by stacked vias.
+# The offset is read from the first partition's VSS pin.
+set block [ord::get_db_block]
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+set partition [$block findInst u_port0]
+set vss_pin [[$partition getMaster] findMTerm VSS]
+set local_y {}
+foreach mpin [$vss_pin getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend local_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+set origin_y [[$partition getBBox] yMin]
+set vss_y [ord::dbu_to_microns [expr {$origin_y + [lindex [lsort -integer $local_y] 0]}]]
+set supply_offset [expr {fmod($vss_y - $core_y0, $supply_pitch)}]
+set m5_offset [expr {$m5_pitch / 4.0}]
+
+set m7_width 0.544
+set m7_pitch 10.800
+set m8_width 1.200
+set m9_width 1.600
+set m9_pitch 21.600
+define_pdn_grid -name core -voltage_domains Core -pins M9 -starts_with GROUND
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+  -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset $m5_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $supply_pitch \
+  -spacing [expr {$supply_pitch / 2.0 - $m6_width}] -offset $supply_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset [expr {$m7_pitch / 4.0}] -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $supply_pitch \
+  -spacing [expr {$supply_pitch / 2.0 - $m8_width}] -offset $supply_offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -offset [expr {$m9_pitch / 4.0}] -starts_with GROUND
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -macro -cells {^hpm_port$} -voltage_domains Core -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+require_connected_supplies {VDD VSS}
+
+save_stage 2_pdn
