@@ -1,0 +1,149 @@
+# Layout stages in the router
+# A stage runs again when the content of one of its inputs changes: each stage
+# depends on a stamp of input hashes that is rewritten only when it differs.
+
+LAYOUT_THREADS := 8
+LAYOUT_CPUS := 0-7
+LAYOUT_KIT ?= $(BUILD)/platform/asap7
+PORT_NETLIST ?= $(BUILD)/syn/hpm_port/hpm_port.v
+TOP_NETLIST ?= $(BUILD)/syn/hpm_top/hpm_top.v
+PORT_SDC ?= constraints/hpm_port.func.sdc
+TOP_SDC ?= constraints/hpm_top.func.sdc
+PORT_UTILIZATION ?= 54
+# Outline fixed at RTL freeze, as "width height" of the core in um; empty sizes it from the cells.
+PORT_CORE_SIZE ?=
+
+PORT_DIR := $(BUILD)/hpm_port
+TOP_DIR := $(BUILD)/hpm_top
+PNR_DIR := $(BUILD)/pnr
+PORT_LEF := $(PORT_DIR)/hpm_port.lef
+PORT_LIBS := $(foreach corner,SS TT FF,$(PORT_DIR)/hpm_port_$(corner).lib)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_COMMON := flow/common/settings.tcl flow/common/design.tcl flow/common/checks.tcl $(LAYOUT_HOOKS) $(LAYOUT_KIT)/MANIFEST
+
+.PHONY: place place-port views-port place-top pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
+
+# $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; echo "layout: missing input for $@"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(notdir $@) changed"; fi
+endef
+
+# $(call run_stage,LEVEL_DIR,SCRIPT,LOG,VARIABLES)
+# A stage that stops leaves no database, so the next make starts it again.
+define run_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "layout: $(2) -> $(1)/logs/$(3).log"
+	@start=$$(date +%s); \
+	if env FLOW_DIR=flow PLATFORM_DIR=$(LAYOUT_KIT) RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+	  taskset -c $(LAYOUT_CPUS) $(PNR_TOOL) -threads $(LAYOUT_THREADS) -exit $(2) > $(1)/logs/$(3).log 2>&1; then \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/logs/times.txt; \
+	else \
+	  tail -20 $(1)/logs/$(3).log; rm -f $@; exit 1; \
+	fi
+endef
+
+port_variables = NETLIST=$(PORT_NETLIST) SDC_FILE=$(PORT_SDC) CORE_UTILIZATION=$(PORT_UTILIZATION) \
+  CORE_WIDTH=$(word 1,$(PORT_CORE_SIZE)) CORE_HEIGHT=$(word 2,$(PORT_CORE_SIZE))
+top_variables = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_DIR)/hpm_port_SS.lib
+
+
+# Partition
+
+$(PORT_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(PORT_NETLIST)
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_swap.tcl flow/hpm_port/floorplan.tcl $(PORT_NETLIST) $(PORT_SDC),$(PORT_UTILIZATION) $(PORT_CORE_SIZE))
+$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/stamps/floorplan
+	$(call run_stage,$(PORT_DIR),flow/hpm_port/floorplan.tcl,1_floorplan,$(port_variables))
+
+$(PORT_DIR)/stamps/pdn: FORCE $(PORT_DIR)/1_floorplan.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/hpm_port/pdn.tcl $(PORT_DIR)/1_floorplan.odb $(PORT_SDC))
+$(PORT_DIR)/2_pdn.odb: $(PORT_DIR)/stamps/pdn
+	$(call run_stage,$(PORT_DIR),flow/hpm_port/pdn.tcl,2_pdn,$(port_variables))
+
+$(PORT_DIR)/stamps/place: FORCE $(PORT_DIR)/2_pdn.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_port/place.tcl $(PORT_DIR)/2_pdn.odb $(PORT_SDC))
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/stamps/place
+	$(call run_stage,$(PORT_DIR),flow/hpm_port/place.tcl,3_place,$(port_variables))
+
+place-port: $(PORT_DIR)/3_place.odb
+
+# One session for each corner, so that no view takes another corner's delays.
+$(PORT_DIR)/stamps/views: FORCE $(PORT_DIR)/3_place.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/common/views.tcl $(PORT_DIR)/3_place.odb $(PORT_SDC))
+$(PORT_DIR)/hpm_port_%.lib: $(PORT_DIR)/stamps/views
+	$(call run_stage,$(PORT_DIR),flow/common/views.tcl,views_$*,$(port_variables) CORNER=$* DESIGN_NAME=hpm_port VIEW_SOURCE=3_place)
+$(PORT_LEF): $(PORT_DIR)/hpm_port_SS.lib
+	@test -f $@ || { echo "layout: the SS session wrote no $@"; exit 1; }
+
+views-port: $(PORT_LEF) $(PORT_LIBS)
+
+
+# Top, against the placed partition's abstract and slow view
+
+$(TOP_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(TOP_NETLIST) $(PORT_LEF) $(PORT_DIR)/hpm_port_SS.lib
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_swap.tcl flow/hpm_top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_DIR)/hpm_port_SS.lib)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/floorplan.tcl,1_floorplan,$(top_variables))
+
+$(TOP_DIR)/stamps/pdn: FORCE $(TOP_DIR)/1_floorplan.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/hpm_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(PORT_DIR)/hpm_port_SS.lib)
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/stamps/pdn
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/pdn.tcl,2_pdn,$(top_variables))
+
+$(TOP_DIR)/stamps/place: FORCE $(TOP_DIR)/2_pdn.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(PORT_DIR)/hpm_port_SS.lib)
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/place.tcl,3_place,$(top_variables))
+
+place-top: $(TOP_DIR)/3_place.odb
+place: place-port place-top
+
+
+# Pictures, drawn by OpenROAD from the placed DEF
+
+kit_lefs = $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(LAYOUT_KIT)/lef/$(name).lef)
+
+# $(call picture,DEF,EXTRA_LEFS,HIDDEN_LAYERS,PNG,WIDTH)
+define picture
+	@mkdir -p $(PNR_DIR)/runtime
+	env PICTURE_LEFS="$(kit_lefs) $(2)" PICTURE_DEF=$(1) PICTURE_HIDE="$(3)" PICTURE_WIDTH=$(5) PICTURE_FILE=$(abspath $(4)) \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(PNR_DIR)/runtime) \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(4:.png=.log) 2>&1 || { tail -5 $(4:.png=.log); exit 1; }
+	@test -s $(4) || { echo "layout: no picture in $(4)"; exit 1; }
+endef
+
+$(PORT_DIR)/hpm_port_place.png: $(PORT_DIR)/3_place.odb scripts/picture.tcl
+	$(call picture,$(PORT_DIR)/3_place.def,,M1 M2 M3 M4 M6,$@,2400)
+$(TOP_DIR)/hpm_top_place.png: $(TOP_DIR)/3_place.odb scripts/picture.tcl
+	$(call picture,$(TOP_DIR)/3_place.def,$(PORT_LEF),M1 M2 M3 M4 M6 M7 M8 M9,$@,3200)
+
+pictures: $(PORT_DIR)/hpm_port_place.png $(TOP_DIR)/hpm_top_place.png
+
+
+# Floorplan and scan targets of the placed partition, and the same check seen to fail on a broken copy
+
+check-floorplan: $(PORT_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --level hpm_port --def $(PORT_DIR)/3_place.def --kit $(LAYOUT_KIT)
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --level hpm_top --def $(TOP_DIR)/3_place.def --kit $(LAYOUT_KIT) --lef $(PORT_LEF)
+
+# The same check on a broken copy of the placed partition must fail: the D0 bank turned to R0,
+# one host pin moved to the north edge and the routing limit raised in a copy of the settings.
+BROKEN_DIR := $(PNR_DIR)/broken
+check-floorplan-fail: $(PORT_DIR)/3_place.odb
+	@mkdir -p $(BROKEN_DIR)
+	sed -E -e 's/^(    - u_function_table\.u_d0\.u_macro fakeram7_128x64 .*\)) FN ;/\1 N ;/' \
+	  -e '/^    - host_rx_data\[0\] /,/PLACED/s/\+ PLACED \( ([0-9]+) [0-9]+ \)/+ PLACED ( \1 99999999 )/' \
+	  $(PORT_DIR)/3_place.def > $(BROKEN_DIR)/hpm_port.def
+	sed 's/hpm_port M6/hpm_port M7/' flow/common/settings.tcl > $(BROKEN_DIR)/settings.tcl
+	@if python3 scripts/check_floorplan.py --level hpm_port --def $(BROKEN_DIR)/hpm_port.def --kit $(LAYOUT_KIT) \
+	    --settings $(BROKEN_DIR)/settings.tcl > $(BROKEN_DIR)/check.log; then \
+	  echo "check-floorplan-fail: FAIL, the check passed a broken floorplan"; exit 1; fi
+	@for rule in "orientation u_function_table.u_d0" "pins host on south edge" "flow routing layers"; do \
+	  grep -q "^FAIL $$rule" $(BROKEN_DIR)/check.log || { echo "check-floorplan-fail: FAIL, '$$rule' not caught"; exit 1; }; done
+	@grep "^FAIL" $(BROKEN_DIR)/check.log
+	@echo "check-floorplan-fail: PASS, every planted fault was caught"
