@@ -1,0 +1,126 @@
+# hpm_top sign-off: the implementation's files on top of the specification's limits
+include = "signoff/hpm_top.limits.toml"
+design = "designs/hpm_top.json"
+
+[files]
+synth = "build/syn/hpm_top/hpm_top.v"
+def = "build/hpm_top/final.def"
+gds = "build/hpm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpm_top.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/hpm_top.scan.sdc"]
+
+# Port budgets beside the specification's
+# The data ports keep their functional budgets in scan. Scan ports take 200 ps at the pins in func,
+# which leaves about 400 ps of top wire to the partitions' 613 ps, and 4 ns of the shift cycle in scan.
+[[timing.port]]
+name = "host*"
+modes = ["scan"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "qm_*"
+modes = ["scan"]
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "ring_req_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_rsp_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The partition, hardened once and placed eight times
+[[macro]]
+name = "hpm_port"
+lef = "build/hpm_port/hpm_port.lef"
+gds = "build/hpm_port/final.gds"
+lib = { slow = "build/hpm_port/hpm_port_SS.lib", typical = "build/hpm_port/hpm_port_TT.lib", fast = "build/hpm_port/hpm_port_FF.lib" }
+
+# SRAMs inside the partition
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement, and the RTL ties the top chains' scan_out bits low"
+
+# Ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.u_ring_side.request_sequence"]
+reason = "request toggle, flipped once for each accepted ring request and held until it is answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.u_core_side.answer_sequence", "u_ring_ctrl.u_core_side.core_idle"]
+reason = "acknowledge toggle and the core side's idle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_ring_side.request_write", "u_ring_ctrl.u_ring_side.request_addr", "u_ring_ctrl.u_ring_side.request_wdata"]
+reason = "request words, loaded before the request toggle flips and held until it is answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_ctrl.u_core_side.answer_rdata", "u_ring_ctrl.u_core_side.answer_error"]
+reason = "answer words, loaded before the acknowledge toggle flips and held until the next request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through the two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage_n", "u_ring_reset_sync.second_stage_n"]
+modes = ["func"]
+reason = "each side of the ring controller sees the other side's reset through a synchronizer that asserts at once"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "u_core_reset_sync.second_stage_n", "u_ring_reset_sync.second_stage_n"]
+modes = ["scan"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
