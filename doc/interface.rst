@@ -336,8 +336,9 @@ payload that travels beside it.
 Tag tracker
 -----------
 
-Each port holds ``TRACKER_ENTRIES`` device reads (parameter, 24 to 48, 32 by
-default). The host tag is the entry index, so 48 entries need the Extended Tag
+Each port holds ``TRACKER_ENTRIES`` device reads (parameter, 24 to 48, set to
+24 in this design). The QM learns the count from the tag credits that it
+receives after a reset. The host tag is the entry index, so 48 entries need the Extended Tag
 Field Enable of every function. An entry is free, busy (a read outstanding) or
 in quarantine.
 
@@ -612,9 +613,11 @@ Resets
 ------
 
 A core reset alone clears the partitions, the spine, the arbiter, the
-completion return and the core side of the ring controller. While it lasts
-and until the first rising edge after its release, every ready output and
-every valid output on ``core_clk`` is 0, and ``ring_req_ready`` is 0. A ring
+completion return and the core side of the ring controller. The reset is
+synchronized inside and reaches the partitions through one more register, so
+every ready output and every valid output on ``core_clk`` is 0 from the
+second rising edge after ``core_rst_n`` falls until at least the third rising
+edge after it rises, and ``ring_req_ready`` is 0 meanwhile. A ring
 request that was taken before the core reset is answered with
 ``ring_rsp_error``. The tables keep their contents, and the classifier,
 tracker and fence registers return to their reset values. Reads outstanding

@@ -436,10 +436,13 @@ Tracker size
 ~~~~~~~~~~~~
 
 ``TRACKER_ENTRIES`` moves the partition's size more than any other parameter,
-and 24 to 48 entries are accepted (32 by default). Each entry is a row of
-flops with its tag and routing-ID compare, so the partition grows roughly in
-proportion. We synthesize first at 32, read the cell count, and set the entry
-count at RTL freeze so that the partition fits its outline at 54%. Outstanding
+and 24 to 48 entries are accepted. Each entry is a row of flops with its
+tag, routing ID, function and timer, and the tracker's forwarding copies grow
+with it, so the partition grows roughly in proportion. The first complete
+synthesis at 32 entries gave 35,535 cells, of which 11,004 flops, against the
+plan's 24,000. We set the entry count to 24, the end of the accepted range
+that comes nearest the planned size, and the outline follows from the cell
+area at that count. Outstanding
 reads per port equal the entry count, and 48 entries need the Extended Tag
 Field Enable of every function.
 
