@@ -190,10 +190,11 @@ R5 included, because a word or a credit in them is still in flight.
 
 The loop is five cycles, so ``ARBITER_FIFO_DEPTH`` is 5. Credits return only
 for words taken, so the words in R5, the spine stage and the FIFO never
-exceed five and the FIFO cannot overflow. The arbiter registers ``up_credit``
-itself so that the path from ``qm_out_ready`` ends in the east region.
-Without that register the loop would be a cycle shorter, but
-``qm_out_ready`` would have to reach the spine stages.
+exceed five and the FIFO cannot overflow. The arbiter takes a word whenever
+its skid register beside the QM output register is empty, whatever
+``qm_out_ready`` is, so ``qm_out_ready`` reaches only the two output
+registers at the east edge. Words in those two registers have already sent
+their credit back and are not part of the loop.
 
 .. list-table:: QM to partition, one FIFO credit
    :header-rows: 1
@@ -337,11 +338,11 @@ hold 12,800, so every chain stays under the limit at any tracker size from
 written, kept 7,980 registers. The first count had four chains per
 partition, which hold only 6,400 flops. The change to eight went through
 the design review (row A1 of the review table). The first
-synthesis of the top (``hpm_port`` as a black box) kept 9,133 registers: 2,488 in the spine
-stages, 5,944 in the arbiter FIFOs, 162 in the completion return, 273 in the
+synthesis of the top (``hpm_port`` as a black box) kept 9,294 registers: 2,488 in the spine
+stages, 5,944 in the arbiter FIFOs, 162 in the completion return, 434 in the
 arbiter output and credit counters, 258 in the ring controller and 8 in the
 reset synchronizers. Without the 98 ``ring_clk`` registers and the 8
-synchronizer flops, the seven ``core_clk`` chains take about 1,290 flops
+synchronizer flops, the seven ``core_clk`` chains take about 1,313 flops
 each.
 
 Clock gates
