@@ -362,7 +362,9 @@ ends it, whatever its requester ID. After a core reset every entry starts in
 quarantine. An entry ended by its last completion is free at once. A write
 to TICK restarts the tick counter.
 
-The TIMEOUT header is made within 25 cycles of the tick that ends the read.
+The TIMEOUT header is made within 25 cycles of the tick that ends the read
+when no other timeout or FLR discard is waiting, and within 25 more cycles
+for each one that is.
 The tracker ends one read per cycle, and completions take that slot first.
 When a timeout or FLR discard has waited 16 cycles for it, the tracker keeps
 ``host{h}_rx_ready`` low for one cycle to make room.
