@@ -52,8 +52,7 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports, idle in this mode
-# The last chain runs on ring_clk and all others on core_clk. The partitions take their scan pins 613 ps
-# from the edge, so 200 ps at our pins leaves the top about 400 ps of wire to the farthest partition.
+# The last chain runs on ring_clk and all others on core_clk.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_chains {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} { lappend core_chains $chain }
@@ -69,6 +68,13 @@ set_input_delay {*}$ring_outside -max 200 $ring_scan_input
 set_input_delay {*}$ring_outside -min 0 $ring_scan_input
 set_output_delay {*}$ring_outside -max 200 $ring_scan_output
 set_output_delay {*}$ring_outside -min 0 $ring_scan_output
+# Setup from scan_in is cut, because scan_en is held at 0 here and a scan flop ignores SI while SE is low
+# (the kit's SDFH stores (!D & !SE) | (!D & !SI) | (SE & !SI), which is !D for SE = 0). The pins sit on
+# the east edge, up to 700 um from the far partitions, and the scan mode times the whole shift path.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# Setup to scan_out is cut, because each carries the last flop of a chain, a functional register whose
+# copy at the pin nothing reads while scan_en is 0. Hold stays on both, as on every clocked port.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
 # Both reset pins assert asynchronously and are released through the synchronizers, so only their

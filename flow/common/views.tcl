@@ -22,6 +22,70 @@ set_wire_values
 estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
+
+# Tied outputs
+# The model gives an output that the design ties off neither arcs nor a
+# value, so the top and its sign-off would take it for an untimed port. Each
+# such pin gets its constant as a function, found through the buffers and
+# inverters between the port and its tie cell.
+proc tied_value {bterm} {
+  set net [$bterm getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    switch -regexp -- [$master getName] {
+      {^TIELO} {return $inverted}
+      {^TIEHI} {return [expr {!$inverted}]}
+      {^(BUF|HB)} {}
+      {^INV} {set inverted [expr {!$inverted}]}
+      default {return ""}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set tied [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    set value [tied_value $bterm]
+    if {$value ne ""} {
+      dict set tied [$bterm getName] $value
+    }
+  }
+}
+set model_file $results_dir/${design}_$corner.lib
+set source [open $model_file]
+set lines [split [read $source] \n]
+close $source
+set pin ""
+set marked 0
+set target [open $model_file w]
+foreach line $lines {
+  puts $target $line
+  if {[regexp {^\s*pin\("(.+)"\) \{} $line -> name]} {
+    set pin $name
+  } elseif {$pin ne "" && [dict exists $tied $pin] && [regexp {^(\s*)direction : output;} $line -> indent]} {
+    puts $target "${indent}function : \"[dict get $tied $pin]\";"
+    incr marked
+  }
+}
+close $target
+if {$marked != [dict size $tied]} {
+  utl::error FLW 90 "[dict size $tied] tied outputs, but $marked of them found in $model_file"
+}
+utl::info FLW 91 "$marked tied outputs written as constants"
+
+# Abstract
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 }

@@ -1,0 +1,44 @@
+Layout runs
+===========
+
+Every layout run of the partition (``hpm_port``) and the top (``hpm_top``) that decided something is listed
+here, failed ones included, with a record of its own in ``runs/LEVEL-RUN.rst``. Runs A to J were made on
+19 December on earlier netlists (the partition before the 24-entry tracker, the top before the arbiter's skid
+register), and their figures come from the notes kept at the time. The partition runs before K carry the letter
+of the first top run that read their views.
+
+Timing is at the slow corner with the functional SDC (5% derates on cells and nets, 10% on the SRAMs, 28 ps of
+setup uncertainty), ideal clocks and placement parasitics. Hold is the worst hold slack with ideal clocks.
+Overflow is that of the global-route estimate after placement, in gcell edges short of tracks. DRC stays n/a
+until a run is routed. Cells are the placed instances with taps, port and repair buffers (the top counts each
+partition as one), where the run kept its area report, and otherwise the netlist's count. Utilization is the
+placed share of the core, and area the die in um. Top figures rest on the partition's abstract and Liberty
+view and on SRAM models that have only a typical view, so they are estimates.
+
+.. csv-table::
+   :header: "Level", "Run", "Date", "Netlist", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Cells", "Utilization", "Area (um)"
+   :widths: 8, 4, 10, 16, 14, 7, 8, 6, 8, 4, 12, 7, 12
+
+   "hpm_port", "A", "2026-12-19", "22:54, 4 chains", "placement, chain check failed", "+34.3", "0", "not kept", "not kept", "n/a", "24,601 (netlist)", "not kept", "not kept"
+   "hpm_port", "D", "2026-12-19", "23:17, 8 chains", "placement", "+17.8", "0", "not kept", "not kept", "n/a", "26,303 (netlist)", "not kept", "not kept"
+   "hpm_port", "G", "2026-12-19", "23:17, port buffers", "placement", "+36.6", "0", "not kept", "not kept", "n/a", "26,303 (netlist)", "not kept", "not kept"
+   "hpm_port", "H", "2026-12-19", "23:26, no setup repair", "placement", "-64.7", "-683.3", "not kept", "not kept", "n/a", "35,535 (netlist)", "not kept", "not kept"
+   "hpm_port", "J", "2026-12-19", "23:26, setup repair", "placement", "-56.3", "-470.2", "+19.2", "0", "n/a", "41,078", "56.4%", "159.41 x 112.32"
+   "hpm_top", "A", "2026-12-19", "top 22:50, partition 22:54", "placement", "+26.9", "0", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "B", "2026-12-19", "as A", "placement, routing overflow", "+52.2", "0", "not kept", "213,801", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "C", "2026-12-19", "as A", "placement", "-16.7", "-31.6", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "D", "2026-12-19", "top 23:16, partition 23:17", "placement", "-82.1", "-1,952", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "E", "2026-12-19", "as D", "placement", "-27.1", "-556.3", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "F", "2026-12-19", "as D", "placement, routing overflow", "-567.7", "-31,251", "not kept", "65,983", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "G", "2026-12-19", "as D, port buffers", "placement", "-20.9", "-38.5", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "H", "2026-12-19", "top 23:16, partition H", "placement", "-106.7", "-4,026.9", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "I", "2026-12-19", "top 23:16, partition 23:26", "placement", "-206.5", "-19,443", "not kept", "0", "n/a", "not kept", "not kept", "not kept"
+   "hpm_top", "J", "2026-12-19", "as I", "placement", "-177.2", "-1,603.0", "+41.4", "0", "n/a", "39,902", "54.2%", "755.46 x 366.66"
+   "hpm_port", "K", "2026-12-20", "00:26, 24 entries", "placement, views", "+33.4", "0", "+10.7", "0", "n/a", "38,444", "56.5%", "155.95 x 110.16"
+   "hpm_top", "K", "2026-12-20", "top 00:28, partition K", "floorplan, stopped", "n/a", "n/a", "n/a", "n/a", "n/a", "18,246 (netlist)", "n/a", "741.64 x 359.10"
+   "hpm_top", "L", "2026-12-20", "as K", "placement", "+41.1", "0", "+32.8", "0", "n/a", "40,376", "54.2%", "741.64 x 359.10"
+   "hpm_top", "M", "2026-12-20", "as K, constant partition outputs", "placement", "+61.5", "0", "+44.2", "0", "n/a", "40,047", "54.2%", "741.64 x 359.10"
+
+The latest placements are pictured in ``hpm_port-place.png`` (run K) and ``hpm_top-place.png`` (run M), drawn by
+``make pictures`` from the placed DEF and reduced by ``make run-pictures``. ``excerpts/`` holds the worst path of
+each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
