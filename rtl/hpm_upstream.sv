@@ -394,7 +394,7 @@ module hpm_upstream #(
 
   always_ff @(posedge clk) begin
     u4_header <= u3_stamped;
-    u4_to_host <= accepted || u3_header[30];
+    u4_to_host <= accepted || (u3_class.request && u3_header[30]);
     u4_discard <= !accepted;
     u4_to_error <= !accepted;
     u4_function <= u3_function;
