@@ -1,0 +1,1520 @@
+// Bench environment: agents, configuration as firmware writes it, and the runs
+package hpm_bench_env_pkg;
+  import hpm_ref_model::*;
+  import hpm_bench_pkg::*;
+  import hpm_scoreboard_pkg::*;
+  import hpm_host_agent_pkg::*;
+  import hpm_qm_agent_pkg::*;
+  import hpm_ring_agent_pkg::*;
+
+  localparam int HOSTS = 8;
+  localparam realtime RING_PERIOD = 10.0;
+
+  // apertures of the standard configuration
+  localparam bit [63:0] PF0_BAR0 = 64'h0000_0000_8000_0000;
+  localparam bit [63:0] PF0_BAR1 = 64'h0000_0040_0000_0000;
+  localparam bit [63:0] PF0_VF_BAR0 = 64'h0000_0000_9000_0000;
+  localparam bit [63:0] PF0_VF_BAR1 = 64'h0000_0100_0000_0000;
+  localparam bit [63:0] PF1_BAR0 = 64'h0000_0000_A000_0000;
+  localparam bit [63:0] PF1_BAR1 = 64'h0000_0080_0000_0000;
+  localparam bit [63:0] PF1_VF_BAR0 = 64'h0000_0000_B000_0000;
+  localparam bit [63:0] PF1_VF_BAR1 = 64'h0000_0200_0000_0000;
+  localparam bit [63:0] PF2_BAR0 = 64'h0000_0000_C000_0000;
+  localparam bit [63:0] PF2_BAR1 = 64'h0001_0000_0000_0000;
+  localparam bit [63:0] PF3_BAR0 = 64'h0000_0000_D000_0000;
+
+  // functions that the standard configuration reaches
+  localparam int STANDARD_FUNCTIONS[14] = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06, 'h07, 'h40, 'h41, 'h42, 'h43, 'h80, 'hC0};
+
+  class bench_env;
+    string       test_name;
+    bit [63:0]   seed;
+    realtime     core_period;
+    scoreboard   sb;
+    host_agent   hosts [HOSTS];
+    qm_agent     qm;
+    ring_agent   ring;
+    bench_random rng;
+
+    // the module counts core edges and raises these on every rising edge
+    int          cycle;
+    realtime     core_edge_time;
+    event        core_tick;
+    event        ring_tick;
+    event        pins;
+    bit          core_reset_pin = 0;
+    bit          ring_reset_pin = 0;
+
+    // core side: blind before a reset has acted, quiet while outputs must be zero
+    bit          core_blind = 1;
+    bit          core_quiet = 0;
+    int          release_steps = 0;
+    bit          ring_blind = 1;
+    bit          ring_quiet = 0;
+    bit          ring_release_step = 0;
+    realtime     core_assert_time = 0.0;
+    int          reset_release_edge = 0;
+    bit          qm_in_ready_due = 0;
+    int          qm_in_ready_edge = 0;
+
+    // outputs sampled by the module before each step
+    logic         host_rx_ready [HOSTS];
+    logic         host_tx_valid [HOSTS];
+    logic [159:0] host_tx_data [HOSTS];
+    logic         qm_out_valid;
+    logic [159:0] qm_out_data;
+    logic         qm_in_ready;
+    logic         ring_req_ready;
+    logic         ring_rsp_valid;
+    logic [31:0]  ring_rsp_rdata;
+    logic         ring_rsp_error;
+
+    // inputs for the module to drive after each step
+    bit           host_rx_valid [HOSTS];
+    word_t        host_rx_data [HOSTS];
+    bit           host_tx_ready [HOSTS];
+    bit           qm_in_valid;
+    word_t        qm_in_data;
+    bit           qm_out_ready;
+    bit           ring_req_valid;
+    bit           ring_req_write;
+    bit [23:0]    ring_req_addr;
+    bit [31:0]    ring_req_wdata;
+    bit           ring_rsp_ready;
+
+    // last cycle's outputs, for the hold rules
+    bit           tx_held [HOSTS];
+    logic [159:0] tx_last [HOSTS];
+    int           tx_first [HOSTS];
+    bit           out_held = 0;
+    logic [159:0] out_last;
+    int           out_first;
+
+    // directed cases
+    word_t        saved_read;
+    int           case_base;
+    int           collision_delay [PORTS];
+    bit           collision_last [PORTS];
+    bit           collision_sent [PORTS];
+    int           collision_base [PORTS];
+
+    // rates
+    bit measuring = 0;
+    int measure_cycles = 0;
+    int qm_out_headers = 0;
+    int qm_in_words = 0;
+    int port_rx_words = 0;
+    int port_tx_words = 0;
+    int measured_port = 0;
+    int qm_out_stalled = 0;
+    bit check_rx_ready = 0;
+
+    function new(string name, bit [63:0] seed_value, realtime period);
+      test_name = name;
+      seed = seed_value;
+      core_period = period;
+      rng = new(seed);
+      sb = new();
+      qm = new(sb, seed);
+      ring = new(sb, seed);
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h] = new(h, sb, seed);
+      drive_core_idle();
+    endfunction
+
+    // The last core edge before the coming ring edge, half a ring period away
+    function int ring_edge_cycle();
+      realtime ahead = $realtime + RING_PERIOD / 2 - core_edge_time;
+      int edges = int'($floor(ahead / core_period));
+      if (real'(edges) * core_period == ahead)
+        edges--;
+      return cycle + edges;
+    endfunction
+
+    function bit known1(logic value);
+      return !$isunknown(value);
+    endfunction
+
+    function void core_step();
+      int edge_next = cycle + 1;
+      bench_log::cycle = cycle;
+
+      if (core_blind) begin
+        drive_core_idle();
+        return;
+      end
+
+      if (core_quiet) begin
+        for (int h = 0; h < HOSTS; h++)
+          if (host_rx_ready[h] !== 1'b0 || host_tx_valid[h] !== 1'b0)
+            bench_log::fail($sformatf("host %0d ready or valid output not 0 in core reset", h));
+        if (qm_out_valid !== 1'b0 || qm_in_ready !== 1'b0)
+          bench_log::fail("QM ready or valid output not 0 in core reset");
+        if (release_steps == 0) begin
+          // offer everything, so that any acceptance in reset shows
+          for (int h = 0; h < HOSTS; h++) begin
+            host_rx_valid[h] = 1'b1;
+            host_rx_data[h] = rng.bits160();
+            host_tx_ready[h] = 1'b1;
+          end
+          qm_in_valid = 1'b1;
+          qm_in_data = rng.bits160();
+          qm_out_ready = 1'b1;
+          return;
+        end
+        // outputs stay 0 up to the third edge after the release, while real words wait for ready
+        release_steps--;
+        if (release_steps == 0) begin
+          core_quiet = 0;
+          qm_in_ready_due = 1;
+          qm_in_ready_edge = edge_next + 8;
+        end
+        for (int h = 0; h < HOSTS; h++) begin
+          hosts[h].offer(edge_next);
+          host_rx_valid[h] = hosts[h].rx_valid;
+          host_rx_data[h] = hosts[h].rx_data;
+          host_tx_ready[h] = 1'b1;
+        end
+        qm.offer(edge_next, 1'b0);
+        qm_in_valid = 1'b0;
+        qm_out_ready = 1'b1;
+        return;
+      end
+
+      // unknown controls after reset
+      for (int h = 0; h < HOSTS; h++)
+        if (!known1(host_rx_ready[h]) || !known1(host_tx_valid[h]) || (host_tx_valid[h] && $isunknown(host_tx_data[h])))
+          bench_log::fail($sformatf("host %0d output unknown", h));
+      if (!known1(qm_out_valid) || !known1(qm_in_ready) || (qm_out_valid && $isunknown(qm_out_data)))
+        bench_log::fail("QM output unknown");
+      if (qm_in_ready_due && edge_next >= qm_in_ready_edge && qm_in_ready !== 1'b1)
+        bench_log::fail("qm_in_ready low outside a core reset");
+
+      // valid and data hold until the word moves
+      for (int h = 0; h < HOSTS; h++) begin
+        if (tx_held[h] && (host_tx_valid[h] !== 1'b1 || host_tx_data[h] !== tx_last[h]))
+          bench_log::fail($sformatf("host %0d tx word dropped or changed before it moved", h));
+        if (host_tx_valid[h] === 1'b1 && !tx_held[h])
+          tx_first[h] = cycle;
+      end
+      if (out_held && (qm_out_valid !== 1'b1 || qm_out_data !== out_last))
+        bench_log::fail("qm_out word dropped or changed before it moved");
+      if (qm_out_valid === 1'b1 && !out_held)
+        out_first = cycle;
+
+      if (cycle % 1000 == 0 || (cycle > 10395 && cycle < 10405)) $display("DBG %0d %016h %016h", cycle, hosts[4].rng.state, rng.state);
+      // inputs for the coming edge
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].offer(edge_next);
+        host_rx_valid[h] = hosts[h].rx_valid;
+        host_rx_data[h] = hosts[h].rx_data;
+        host_tx_ready[h] = hosts[h].tx_ready();
+      end
+      qm.offer(edge_next, qm_in_ready === 1'b1);
+      qm_in_valid = qm.in_valid;
+      qm_in_data = qm.in_data;
+      qm_out_ready = qm.out_ready();
+
+      // transfers at the coming edge: outputs first, they reflect earlier decisions
+      if (qm_out_valid === 1'b1 && qm_out_ready) begin
+        sb.on_qm_out(qm_out_data, out_first, edge_next);
+        qm.on_out(qm_out_data, edge_next);
+        if (measuring && qm_out_data[130:128] != KIND_CREDIT)
+          qm_out_headers++;
+      end
+      if (qm_out_valid === 1'b1 && !qm_out_ready)
+        qm_out_stalled++;
+      out_held = qm_out_valid === 1'b1 && !qm_out_ready;
+      out_last = qm_out_data;
+      for (int h = 0; h < HOSTS; h++) begin
+        if (host_tx_valid[h] === 1'b1 && host_tx_ready[h]) begin
+          sb.on_host_tx(h, host_tx_data[h], tx_first[h], edge_next);
+          hosts[h].on_tx(host_tx_data[h], edge_next);
+          if (measuring && h == measured_port)
+            port_tx_words++;
+        end
+        tx_held[h] = host_tx_valid[h] === 1'b1 && !host_tx_ready[h];
+        tx_last[h] = host_tx_data[h];
+      end
+      for (int h = 0; h < HOSTS; h++) begin
+        if (host_rx_valid[h] && host_rx_ready[h] === 1'b1) begin
+          sb.on_host_rx(h, host_rx_data[h], edge_next);
+          hosts[h].rx_moved();
+          if (measuring && h == measured_port)
+            port_rx_words++;
+        end
+        if (check_rx_ready && h == measured_port && host_rx_ready[h] !== 1'b1)
+          bench_log::fail($sformatf("host %0d rx_ready fell with nothing to hold it", h));
+      end
+      if (qm_in_valid && qm_in_ready === 1'b1) begin
+        sb.on_qm_in(qm_in_data, edge_next);
+        qm.in_moved();
+        if (measuring)
+          qm_in_words++;
+      end
+      if (measuring)
+        measure_cycles++;
+      if (edge_next % 8 == 0)
+        sb.tick(edge_next);
+    endfunction
+
+    function void drive_core_idle();
+      for (int h = 0; h < HOSTS; h++) begin
+        host_rx_valid[h] = 1'b0;
+        host_rx_data[h] = '0;
+        host_tx_ready[h] = 1'b0;
+        tx_held[h] = 0;
+      end
+      qm_in_valid = 1'b0;
+      qm_in_data = '0;
+      qm_out_ready = 1'b0;
+      out_held = 0;
+    endfunction
+
+    function void ring_step();
+      if (ring_blind) begin
+        ring_req_valid = 1'b0;
+        ring_rsp_ready = 1'b0;
+        return;
+      end
+      if (ring_quiet) begin
+        if (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0)
+          bench_log::fail("ring ready or response not 0 in ring reset");
+        ring_req_valid = 1'b0;
+        ring_rsp_ready = 1'b1;
+        if (!ring_release_step)
+          return;
+        ring_quiet = 0;
+        ring_release_step = 0;
+      end
+      if (!known1(ring_req_ready) || !known1(ring_rsp_valid) || (ring_rsp_valid && $isunknown({ring_rsp_error, ring_rsp_rdata})))
+        bench_log::fail("ring output unknown");
+      if (!core_reset_pin && $realtime - core_assert_time > 2 * RING_PERIOD && ring_req_ready !== 1'b0)
+        bench_log::fail("ring_req_ready high in a core reset");
+      ring.step(ring_req_ready === 1'b1, ring_rsp_valid === 1'b1, ring_rsp_rdata, ring_rsp_error, ring_edge_cycle());
+      ring_req_valid = ring.req_valid;
+      ring_req_write = ring.req_write;
+      ring_req_addr = ring.req_address;
+      ring_req_wdata = ring.req_wdata;
+      ring_rsp_ready = ring.rsp_ready;
+    endfunction
+
+    // Waits and ring accesses
+
+    task wait_core(int cycles);
+      repeat (cycles) @(core_tick);
+    endtask
+
+    task ring_wait(ring_request r);
+      int guard = 0;
+      while (!r.done) begin
+        @(ring_tick);
+        guard++;
+        if (guard > 4000) begin
+          bench_log::fail($sformatf("ring access %06h never answered", r.address));
+          ring.current = null;
+          break;
+        end
+      end
+    endtask
+
+    function ring_request ring_post(bit write, bit [23:0] address, bit [31:0] data);
+      ring_request r = new();
+      r.write = write;
+      r.address = address;
+      r.wdata = data;
+      ring.queue.push_back(r);
+      return r;
+    endfunction
+
+    function void ring_write(bit [23:0] address, bit [31:0] data);
+      void'(ring_post(1, address, data));
+    endfunction
+
+    function void ring_check(bit [23:0] address);
+      void'(ring_post(0, address, 0));
+    endfunction
+
+    // Wait until every posted ring access has been answered
+    task ring_sync();
+      int guard = 0;
+      while (!ring.idle() && guard < 200000) begin
+        @(ring_tick);
+        guard++;
+      end
+      if (!ring.idle()) begin
+        bench_log::fail("ring accesses never answered");
+        ring.queue.delete();
+        ring.current = null;
+      end
+    endtask
+
+    function bit [23:0] reg_address(int port, int unit, int offset);
+      return {1'b0, port < 0, 3'(port < 0 ? 0 : port), 3'(unit), 16'(offset)};
+    endfunction
+
+    function void table_write(int port, int unit, int index, bit [63:0] value);
+      ring_write(reg_address(port, unit, 8 * index), value[31:0]);
+      ring_write(reg_address(port, unit, 8 * index + 4), value[63:32]);
+    endfunction
+
+    // Resets: the bench module drives the pins from core_reset_pin and ring_reset_pin
+
+    function void set_pins(bit core_value, bit ring_value);
+      core_reset_pin = core_value;
+      ring_reset_pin = ring_value;
+      -> pins;
+    endfunction
+
+    task core_reset(int cycles);
+      @(core_tick);
+      #(core_period / 4);
+      set_pins(0, ring_reset_pin);
+      core_assert_time = $realtime;
+      core_blind = 1;
+      qm_in_ready_due = 0;
+      sb.core_reset_begin();
+      qm.restart();
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].reset();
+      ring.core_reset();
+      wait_core(3);
+      core_quiet = 1;
+      core_blind = 0;
+      wait_core(cycles);
+      #(core_period / 4);
+      set_pins(1, ring_reset_pin);
+      release_steps = 3;
+      reset_release_edge = cycle + 1;
+      sb.core_reset_end(cycle + 1);
+    endtask
+
+    task ring_reset(int cycles);
+      @(ring_tick);
+      #1.0;
+      set_pins(core_reset_pin, 0);
+      ring_blind = 1;
+      ring.ring_reset();
+      @(ring_tick);
+      @(ring_tick);
+      ring_quiet = 1;
+      ring_blind = 0;
+      repeat (cycles) @(ring_tick);
+      #1.0;
+      set_pins(core_reset_pin, 1);
+      ring_release_step = 1;
+    endtask
+
+    task power_on_reset();
+      wait_core(4);
+      core_blind = 0;
+      core_quiet = 1;
+      @(ring_tick);
+      @(ring_tick);
+      ring_blind = 0;
+      ring_quiet = 1;
+      @(ring_tick);
+      #1.0;
+      set_pins(0, 1);
+      ring_release_step = 1;
+      wait_core(8);
+      #(core_period / 4);
+      set_pins(1, 1);
+      release_steps = 3;
+      reset_release_edge = cycle + 1;
+      sb.core_reset_end(cycle + 1);
+    endtask
+
+    // Configuration, as firmware writes it
+
+
+    function void bar_write(int port, int pf, int bar, bit [63:0] base, int size);
+      int offset = 'h40 * pf + 'h08 + 'h0C * bar;
+      if (base[31:0] != 0)
+        ring_write(reg_address(port, UNIT_CLASSIFIER, offset), base[31:0]);
+      if (base[63:32] != 0)
+        ring_write(reg_address(port, UNIT_CLASSIFIER, offset + 4), base[63:32]);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, offset + 8), 32'(size));
+    endfunction
+
+    function bit [31:0] pf_ctrl(bit enable, bit vf_enable, int num_vfs, int stride_log2);
+      return {14'd0, 2'(stride_log2), 2'd0, 6'(num_vfs), 6'd0, vf_enable, enable};
+    endfunction
+
+    function void configure_classifier(int port);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h04), {16'h0080, 16'h0100});
+      bar_write(port, 0, 0, PF0_BAR0, 16);
+      bar_write(port, 0, 1, PF0_BAR1, 20);
+      bar_write(port, 0, 2, PF0_VF_BAR0, 12);
+      bar_write(port, 0, 3, PF0_VF_BAR1, 16);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h00), pf_ctrl(1, 1, 6, 1));
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h44), {16'h0010, 16'h0200});
+      bar_write(port, 1, 0, PF1_BAR0, 13);
+      bar_write(port, 1, 1, PF1_BAR1, 32);
+      bar_write(port, 1, 2, PF1_VF_BAR0, 14);
+      bar_write(port, 1, 3, PF1_VF_BAR1, 20);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 3, 0));
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h84), {16'h0000, 16'h0300});
+      bar_write(port, 2, 0, PF2_BAR0, 12);
+      bar_write(port, 2, 1, PF2_BAR1, 47);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80), pf_ctrl(1, 0, 0, 0));
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC4), {16'h0000, 16'h0400});
+      bar_write(port, 3, 0, PF3_BAR0, 12);
+    endfunction
+
+    function bit [63:0] d_entry(bit valid, bit memory_enable, bit [15:0] queue_set);
+      return {32'd0, queue_set, 14'd0, memory_enable, valid};
+    endfunction
+
+    function bit [63:0] u_entry(bit valid, bit bus_master, bit msix, bit window, bit [15:0] rid,
+                                          int vector_base, int vector_count);
+      return {6'd0, 10'(vector_count), 7'd0, 9'(vector_base), rid, 12'd0, window, msix, bus_master, valid};
+    endfunction
+
+    // functions that the standard configuration reaches
+
+    function bit [15:0] standard_rid(int f);
+      case (f)
+        'h00: return 16'h0100;
+        'h40: return 16'h0200;
+        'h80: return 16'h0300;
+        'hC0: return 16'h0400;
+        default: return (f < 'h40) ? 16'(16'h0180 + 2 * (f - 1)) : 16'(16'h0210 + (f - 'h41));
+      endcase
+    endfunction
+
+    function bit [63:0] standard_d(int f);
+      return d_entry(f != 'h06, f != 'h05, 16'(16'h1000 + f));
+    endfunction
+
+    function bit [63:0] standard_u(int f);
+      bit [15:0] rid = standard_rid(f);
+      case (f)
+        'h00: return u_entry(1, 1, 1, 1, rid, 0, 4);
+        'h01: return u_entry(1, 1, 1, 1, rid, 4, 2);
+        'h02: return u_entry(1, 1, 1, 1, rid, 510, 4);
+        'h03: return u_entry(1, 1, 0, 0, rid, 20, 2);
+        'h04: return u_entry(1, 0, 1, 0, rid, 6, 2);
+        'h05: return u_entry(1, 1, 1, 0, rid, 8, 1);
+        'h06: return u_entry(1, 1, 1, 0, rid, 9, 1);
+        'h07: return u_entry(0, 1, 1, 0, rid, 0, 0);
+        'h40: return u_entry(1, 1, 1, 0, rid, 10, 3);
+        'h41: return u_entry(1, 1, 1, 0, rid, 13, 1);
+        'h42: return u_entry(1, 1, 1, 0, rid, 14, 2);
+        'h43: return u_entry(0, 1, 1, 0, rid, 0, 0);
+        'h80: return u_entry(1, 1, 1, 0, rid, 17, 0);
+        default: return u_entry(1, 1, 1, 0, rid, 16, 1);
+      endcase
+    endfunction
+
+    function bit [63:0] standard_window(int f);
+      case (f)
+        'h00: return {32'h0010_00FF, 32'h0010_0000};
+        'h01: return {32'hFFFF_FFFF, 32'h0000_0000};
+        'h02: return {32'h0000_0201, 32'h0000_0200};
+        default: return 64'd0;
+      endcase
+    endfunction
+
+    function void configure_tables(int port);
+      foreach (STANDARD_FUNCTIONS[i]) begin
+        int f = STANDARD_FUNCTIONS[i];
+        if (f != 'h07 && f != 'hC0)
+          table_write(port, UNIT_TABLE_D, f, standard_d(f));
+        table_write(port, UNIT_TABLE_U, f, standard_u(f));
+        if (standard_u(f)[3])
+          table_write(port, UNIT_WINDOW, f, standard_window(f));
+      end
+      for (int v = 0; v <= 16; v++)
+        ring_write(reg_address(port, UNIT_REMAP, 4 * v), 32'hA500_0000 | 32'(v * 32'h0001_0101));
+      ring_write(reg_address(port, UNIT_REMAP, 4 * 510), 32'h5A00_01FE);
+      ring_write(reg_address(port, UNIT_REMAP, 4 * 511), 32'h5A00_01FF);
+    endfunction
+
+    task configure_standard();
+      configure_classifier(-1);
+      configure_tables(-1);
+      ring_sync();
+      bench_log::note("configuration written");
+    endtask
+
+    // Traffic set-ups
+
+    function void standard_qm_functions();
+      for (int p = 0; p < PORTS; p++) begin
+        qm.functions[p].delete();
+        foreach (STANDARD_FUNCTIONS[i])
+          qm.functions[p].push_back(int'(STANDARD_FUNCTIONS[i]));
+        qm.functions[p].push_back('h00);
+        qm.functions[p].push_back('h01);
+        qm.functions[p].push_back('h40);
+        qm.functions[p].push_back('h41);
+      end
+    endfunction
+
+    function void traffic(bit on, int host_percent, int qm_percent);
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].enabled = on;
+        hosts[h].rx_percent = host_percent;
+      end
+      qm.enabled = on;
+      qm.in_percent = qm_percent;
+    endfunction
+
+    function bit credits_home();
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_credits[p] != FIFO_SLOTS || qm.tag_credits[p] != tracker_entries)
+          return 0;
+      return 1;
+    endfunction
+
+    // The entry count is the number of tag credits that each port returns after the first reset
+    function void learn_entries();
+      if (tracker_entries_known)
+        return;
+      for (int p = 1; p < PORTS; p++)
+        if (qm.tag_credits[p] != qm.tag_credits[0])
+          bench_log::fail($sformatf("port %0d returned %0d tag credits after the reset, port 0 %0d",
+                                    p, qm.tag_credits[p], qm.tag_credits[0]));
+      if (qm.tag_credits[0] < 24 || qm.tag_credits[0] > MAX_ENTRIES)
+        bench_log::fail($sformatf("%0d tag credits after the reset, outside 24 to 48", qm.tag_credits[0]));
+      else
+        tracker_entries = qm.tag_credits[0];
+      tracker_entries_known = 1;
+      bench_log::note($sformatf("%0d tracker entries a port", tracker_entries));
+    endfunction
+
+    // Locals written inside a loop that waits are not read after it: a simulator got them wrong
+    task wait_credits();
+      int guard = 0;
+      if (!tracker_entries_known) begin
+        while (cycle < reset_release_edge + 4 * 64 + RESET_SLACK + 64)
+          wait_core(8);
+        learn_entries();
+      end
+      while (!credits_home() && guard < 4000) begin
+        wait_core(8);
+        guard += 8;
+      end
+      if (!credits_home())
+        for (int p = 0; p < PORTS; p++)
+          bench_log::fail($sformatf("port %0d: QM holds %0d FIFO and %0d tag credits of %0d and %0d",
+                                    p, qm.fifo_credits[p], qm.tag_credits[p], FIFO_SLOTS, tracker_entries));
+    endtask
+
+    function bit quiet();
+      if (sb.pending_words() != 0 || !qm.idle_out())
+        return 0;
+      for (int h = 0; h < HOSTS; h++)
+        if (hosts[h].rx_valid || hosts[h].owed.size() > 0 || hosts[h].directed.size() > 0)
+          return 0;
+      return 1;
+    endfunction
+
+    task drain(int limit);
+      int guard = 0;
+      traffic(0, 100, 100);
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].hold_completions = 0;
+        hosts[h].tx_mode = 0;
+      end
+      qm.out_mode = 0;
+      while (!quiet() && guard < limit) begin
+        wait_core(16);
+        guard += 16;
+      end
+      wait_core(64);
+      sb.settle(cycle);
+      if (!quiet())
+        bench_log::fail($sformatf("traffic did not drain: %0d words still expected", sb.pending_words()));
+    endtask
+
+    // End of every run: drain, wait out quarantines, read counters, count credits
+    task finish_checks();
+      int longest_quarantine = 0;
+      bench_log::note("draining");
+      drain(20000);
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < tracker_entries; k++)
+          if (sb.entries[p][k].state == ENTRY_QUARANTINE && sb.entries[p][k].quarantine_high > longest_quarantine)
+            longest_quarantine = sb.entries[p][k].quarantine_high;
+      if (longest_quarantine > cycle)
+        wait_core(longest_quarantine - cycle + 8);
+      sb.tick(cycle);
+      wait_credits();
+      for (int p = 0; p < PORTS; p++) begin
+        ring_check(reg_address(p, UNIT_TRACKER, 'h0C));
+        ring_check(reg_address(p, UNIT_TRACKER, 'h10));
+      end
+      ring_sync();
+      sb.final_check();
+    endtask
+
+    task measure(int cycles);
+      qm_out_headers = 0;
+      qm_in_words = 0;
+      port_rx_words = 0;
+      port_tx_words = 0;
+      measure_cycles = 0;
+      measuring = 1;
+      wait_core(cycles);
+      measuring = 0;
+    endtask
+
+    function int per_kcycle(int count);
+      return (measure_cycles == 0) ? 0 : (count * 1000) / measure_cycles;
+    endfunction
+
+    // Directed QM words
+
+    function word_t qm_memory(int port, int f, bit write, bit [63:0] address, int length, int qm_tag = -1);
+      word_t w = '0;
+      bit four = address[63:32] != 0;
+      w[127:0] = rng.bits128();
+      w[31:29] = {1'b0, write, four};
+      w[28:24] = TYPE_MEMORY;
+      w[9:0] = 10'(length);
+      if (!write) begin
+        int tag = (qm_tag >= 0) ? qm_tag : qm.free_tag(port);
+        qm.tag_in_use[port][tag] = 1;
+        w[47:40] = 8'(tag);
+      end
+      if (four) begin
+        w[95:64] = address[63:32];
+        w[127:98] = address[31:2];
+      end else begin
+        w[95:66] = address[31:2];
+      end
+      return qm.sideband(w, KIND_REQUEST, port, 8'(f));
+    endfunction
+
+    function word_t qm_msix(int port, int f, int vector);
+      word_t w = '0;
+      w[127:0] = rng.bits128();
+      w[31:29] = 3'b010;
+      w[28:24] = TYPE_MEMORY;
+      w[9:0] = 10'd1;
+      w[105:96] = 10'(vector);
+      return qm.sideband(w, KIND_MSIX, port, 8'(f));
+    endfunction
+
+    function word_t qm_other(int port, int f, bit [2:0] kind);
+      word_t w = '0;
+      w[127:0] = rng.bits128();
+      w[31:29] = {1'b0, w[30:29]};
+      w[28:24] = TYPE_CONFIG0;
+      return qm.sideband(w, kind, port, 8'(f));
+    endfunction
+
+    // addresses inside the standard windows
+    function bit [63:0] window_address(int f, int index);
+      case (f)
+        'h00: return 64'h0000_0001_0000_0000 + 64'(index % 256) * 64'h1000 + 64'h40;
+        'h02: return 64'h0000_0000_0020_0000 + 64'(index % 2) * 64'h1000 + 64'h80;
+        default: return 64'h0000_0123_4560_0000 + 64'(index) * 64'h1000 + 64'h100;
+      endcase
+    endfunction
+
+    task qm_reads(int port, int f, int count);
+      for (int i = 0; i < count; i++)
+        qm.directed.push_back(qm_memory(port, f, 0, window_address(f, i), rng.range(1, 8)));
+    endtask
+
+    task wait_until_reads(int port, int count);
+      int guard = 0;
+      while (hosts[port].reads_seen < count && guard < 6000) begin
+        wait_core(4);
+        guard += 4;
+      end
+      if (hosts[port].reads_seen < count)
+        bench_log::fail($sformatf("host %0d saw %0d reads, expected %0d", port, hosts[port].reads_seen, count));
+    endtask
+
+    task wait_flr_done(int port, int count);
+      int guard = 0;
+      while (sb.flr[port].done_count < count && guard < 8000) begin
+        wait_core(4);
+        guard += 4;
+      end
+      if (sb.flr[port].done_count < count)
+        bench_log::fail($sformatf("port %0d FLR_DONE never came", port));
+    endtask
+
+    task wait_directed();
+      int guard = 0;
+      while ((qm.directed.size() > 0 || qm.in_valid) && guard < 8000) begin
+        wait_core(4);
+        guard += 4;
+      end
+      if (qm.directed.size() > 0)
+        bench_log::fail($sformatf("the QM could not send %0d words", qm.directed.size()));
+    endtask
+
+    task wait_quiet(int limit);
+      int guard = 0;
+      while (!quiet() && guard < limit) begin
+        wait_core(8);
+        guard += 8;
+      end
+    endtask
+
+    task hosts_directed_only();
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].enabled = 0;
+        hosts[h].most_parts = 1;
+      end
+      qm.enabled = 0;
+    endtask
+
+    function word_t host_memory(bit write, bit [63:0] address, int length);
+      word_t w = rng.bits160();
+      bit four = address[63:32] != 0;
+      w[31:29] = {1'b0, write, four};
+      w[28:24] = TYPE_MEMORY;
+      w[9:0] = 10'(length);
+      if (four) begin
+        w[95:64] = address[63:32];
+        w[127:98] = address[31:2];
+      end else begin
+        w[95:66] = address[31:2];
+      end
+      return w;
+    endfunction
+
+    function word_t host_routed(bit [4:0] tlp_type, bit [2:0] fmt, bit [15:0] target);
+      word_t w = rng.bits160();
+      w[31:29] = fmt;
+      w[28:24] = tlp_type;
+      w[95:80] = target;
+      return w;
+    endfunction
+
+    function word_t host_completion(bit [15:0] rid, int tag, int length, int byte_count);
+      word_t w = rng.bits160();
+      w[31:29] = 3'b010;
+      w[28:24] = TYPE_COMPLETION;
+      w[9:0] = 10'(length);
+      w[47:45] = 3'd0;
+      w[43:32] = 12'(byte_count);
+      w[95:80] = rid;
+      w[79:72] = 8'(tag);
+      return w;
+    endfunction
+
+    task print_statistics();
+      $display("NOTE statuses on qm_out host traffic: OK %0d, UNMATCHED %0d, DISABLED %0d, FENCED %0d",
+               sb.status_seen[STATUS_OK], sb.status_seen[STATUS_UNMATCHED], sb.status_seen[STATUS_DISABLED],
+               sb.status_seen[STATUS_FENCED]);
+      $display("NOTE own headers: UNMATCHED %0d, DISABLED %0d, WINDOW %0d, FENCED %0d, TIMEOUT %0d, FLR_DISCARD %0d",
+               sb.own_headers_seen[STATUS_UNMATCHED], sb.own_headers_seen[STATUS_DISABLED],
+               sb.own_headers_seen[STATUS_WINDOW], sb.own_headers_seen[STATUS_FENCED],
+               sb.own_headers_seen[STATUS_TIMEOUT], sb.own_headers_seen[STATUS_FLR_DISCARD]);
+      $display("NOTE completions that met the end of their read: %0d delivered, %0d dropped",
+               sb.races_delivered, sb.races_dropped);
+    endtask
+
+    // Sustained mixed traffic on every port and both QM directions
+
+    task test_workload();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      traffic(1, 100, 100);
+      wait_core(400);
+      measure(2000);
+      $display("FIGURE qm_out_per_kcycle %0d", per_kcycle(qm_out_headers));
+      $display("FIGURE qm_in_per_kcycle %0d", per_kcycle(qm_in_words));
+      if (qm_out_headers < measure_cycles)
+        bench_log::fail($sformatf("qm_out carried %0d headers in %0d cycles", qm_out_headers, measure_cycles));
+      if (qm_in_words < measure_cycles)
+        bench_log::fail($sformatf("qm_in carried %0d words in %0d cycles", qm_in_words, measure_cycles));
+      for (int h = 0; h < HOSTS; h++)
+        if (hosts[h].sent == 0 || hosts[h].received == 0)
+          bench_log::fail($sformatf("port %0d saw no traffic", h));
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Host 0 alone back to back, and the QM sending to port 0 alone
+
+    task test_one_port();
+      configure_standard();
+      for (int p = 0; p < PORTS; p++) begin
+        qm.functions[p].delete();
+        qm.functions[p] = '{'h00, 'h01, 'h40, 'h41, 'h42};
+      end
+      wait_credits();
+      qm.port_mask = 8'h01;
+      qm.outside_percent = 0;
+      qm.other_weight = 0;
+      qm.read_weight = 10;
+      qm.msix_in_range = 1;
+      hosts[0].completion_delay_low = 4;
+      hosts[0].completion_delay_high = 16;
+      hosts[0].enabled = 1;
+      hosts[0].rx_percent = 100;
+      qm.enabled = 1;
+      qm.in_percent = 100;
+      wait_core(400);
+      measured_port = 0;
+      check_rx_ready = 1;
+      measure(2000);
+      check_rx_ready = 0;
+      $display("FIGURE port_rx_per_kcycle %0d", per_kcycle(port_rx_words));
+      $display("FIGURE port_tx_per_kcycle %0d", per_kcycle(port_tx_words));
+      if (port_rx_words < measure_cycles)
+        bench_log::fail($sformatf("host 0 rx moved %0d words in %0d cycles", port_rx_words, measure_cycles));
+      if (port_tx_words < measure_cycles)
+        bench_log::fail($sformatf("host 0 tx moved %0d words in %0d cycles", port_tx_words, measure_cycles));
+      finish_checks();
+    endtask
+
+    // One header at a time on each port, from the rx handshake to qm_out
+
+    task latency_word(int host, word_t w);
+      hosts[host].directed.push_back(w);
+      wait_quiet(400);
+      wait_core(24);
+    endtask
+
+    task test_latency();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      hosts_directed_only();
+      wait_core(100);
+      sb.max_latency = 0;
+      sb.latency_samples = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].completion_delay_low = 40;
+        hosts[h].completion_delay_high = 40;
+        latency_word(h, host_memory(0, PF0_BAR0 + 64'h100, 4));
+        latency_word(h, host_memory(1, PF0_VF_BAR1 + 64'h2_0010, 2));
+        latency_word(h, host_memory(1, PF2_BAR1 + 64'h0000_7FFF_0000_0040, 1));
+        latency_word(h, host_routed(TYPE_CONFIG0, 3'b000, 16'h0211));
+        latency_word(h, host_routed(TYPE_MESSAGE_ID, 3'b001, 16'h0300));
+        latency_word(h, host_routed(5'b00010, 3'b000, 16'h0100));
+        qm.directed.push_back(qm_memory(h, 'h01, 0, window_address('h01, h), 4));
+        wait_quiet(600);
+        wait_core(24);
+      end
+      $display("FIGURE lookup_latency_cycles %0d", sb.max_latency);
+      $display("NOTE latency measured on %0d headers", sb.latency_samples);
+      if (sb.latency_samples < 7 * HOSTS)
+        bench_log::fail($sformatf("only %0d headers measured", sb.latency_samples));
+      if (sb.max_latency > 10)
+        bench_log::fail($sformatf("lookup latency %0d cycles, above 10", sb.max_latency));
+      finish_checks();
+    endtask
+
+    // Host 3 holds host_tx_ready low for long while the other seven run at full rate
+
+    task test_host_stall();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      traffic(1, 100, 100);
+      wait_core(300);
+      // the stall stays below the timeout, so that no read dies on its way to the host
+      hosts[3].tx_mode = 2;
+      wait_core(100);
+      measure(650);
+      hosts[3].tx_mode = 0;
+      $display("NOTE while host 3 stalled: %0d QM words in %0d cycles", qm_in_words, measure_cycles);
+      if (qm_in_words < measure_cycles)
+        bench_log::fail($sformatf("qm_in carried %0d words in %0d cycles while host 3 stalled", qm_in_words, measure_cycles));
+      wait_core(600);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Random ready stalls on every host and the QM, bad completions, addresses at the limits
+
+    task test_random_stall();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].tx_mode = 1;
+        hosts[h].bad_completion_percent = 3;
+        hosts[h].unmatched_percent = 10;
+      end
+      qm.out_mode = 1;
+      qm.outside_percent = 15;
+      qm.read_weight = 20;
+      ring.rsp_ready_percent = 60;
+      traffic(1, 85, 85);
+      wait_core(2500);
+      ring_check(reg_address(-1, UNIT_TABLE_D, 8 * 'h41 + 4));
+      ring_check(reg_address(2, UNIT_TABLE_U, 8 * 'h41));
+      ring_check(reg_address(6, UNIT_TABLE_D, 8 * 'h01));
+      ring_sync();
+      wait_core(2000);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // FLR of a VF with reads out, tag reuse after the quarantine, FLR racing completions, refused FLR
+
+    task test_flr_vf();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].most_parts = 1;
+      qm.port_mask = 8'b1001_1011;
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].enabled = h != 2 && h != 5 && h != 6;
+      qm.enabled = 1;
+      qm.in_percent = 60;
+
+      // VF 0,1 on port 2: four reads out, more on PF 0 fill the tracker
+      bench_log::note("VF 0,1 on port 2: four reads out, more on PF 0 fill the tracker");
+      hosts[2].hold_completions = 1;
+      qm_reads(2, 'h01, 4);
+      qm_reads(2, 'h00, tracker_entries - 4);
+      wait_until_reads(2, tracker_entries);
+      ring_write(reg_address(2, UNIT_FLR, 'h00), 32'h01);
+      ring_sync();
+      wait_flr_done(2, 1);
+      qm.directed.push_back(qm_memory(2, 'h01, 0, window_address('h01, 40), 2));
+      qm.directed.push_back(qm_memory(2, 'h01, 1, window_address('h01, 41), 2));
+      qm.directed.push_back(qm_msix(2, 'h01, 1));
+      qm.directed.push_back(qm_memory(2, 'h01, 0, window_address('h01, 42), 2));
+      ring_check(reg_address(2, UNIT_FLR, 'h00));
+      ring_check(reg_address(2, UNIT_FLR, 'h40));
+      ring_sync();
+      wait_directed();
+
+      // the four discarded entries leave quarantine and are the only free ones
+      bench_log::note("the four discarded entries leave quarantine and are the only free ones");
+      wait_core(4 * 64 + 80);
+      qm_reads(2, 'h00, 4);
+      wait_until_reads(2, tracker_entries + 4);
+      hosts[2].hold_completions = 0;
+      wait_core(300);
+
+      // VF 1,1 on port 5: completions arrive while the FLR ends their reads
+      bench_log::note("VF 1,1 on port 5: completions arrive while the FLR ends their reads");
+      hosts[5].hold_completions = 1;
+      qm_reads(5, 'h41, tracker_entries);
+      wait_until_reads(5, tracker_entries);
+      begin
+        ring_request r = ring_post(1, reg_address(5, UNIT_FLR, 'h00), 32'h41);
+        while (!r.accepted)
+          wait_core(1);
+        hosts[5].hold_completions = 0;
+        hosts[5].rx_percent = 50;
+        ring_wait(r);
+      end
+      wait_flr_done(5, 1);
+      hosts[5].rx_percent = 100;
+      wait_core(200);
+
+      // VF 1,2 on port 6: a second FLR write while the engine is stuck behind qm_out
+      bench_log::note("VF 1,2 on port 6: a second FLR write while the engine is stuck behind qm_out");
+      hosts[6].hold_completions = 1;
+      qm_reads(6, 'h42, tracker_entries);
+      wait_until_reads(6, tracker_entries);
+      qm.out_mode = 2;
+      ring_write(reg_address(6, UNIT_FLR, 'h00), 32'h42);
+      ring_write(reg_address(6, UNIT_FLR, 'h00), 32'h40);
+      ring_check(reg_address(6, UNIT_FLR, 'h00));
+      ring_sync();
+      qm.out_mode = 0;
+      wait_flr_done(6, 1);
+      ring_check(reg_address(6, UNIT_FLR, 'h00));
+      ring_check(reg_address(6, UNIT_FLR, 'h48));
+      ring_sync();
+      hosts[6].hold_completions = 0;
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // PF FLR with 32 reads out under full host traffic, fence held until the ring clears it
+
+    task test_flr_pf();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      traffic(1, 100, 70);
+      qm.port_mask = 8'b1111_1101;
+      hosts[1].hold_completions = 1;
+      for (int i = 0; i < tracker_entries; i++)
+        qm_reads(1, 'h40 + i % 3, 1);
+      wait_until_reads(1, tracker_entries);
+      ring_write(reg_address(1, UNIT_FLR, 'h00), 32'h40);
+      ring_sync();
+      wait_flr_done(1, 1);
+      ring_check(reg_address(1, UNIT_CLASSIFIER, 'h40));
+      ring_check(reg_address(1, UNIT_FLR, 'h48));
+      ring_check(reg_address(1, UNIT_FLR, 'h4C));
+      ring_check(reg_address(1, UNIT_FLR, 'h40));
+      ring_sync();
+
+      // fenced: the QM's requests to the PF and its VFs are refused, before and long after FLR_DONE
+      bench_log::note("fenced: the QM's requests to the PF and its VFs are refused, before and long after FLR_DONE");
+      for (int i = 0; i < 4; i++) begin
+        qm.directed.push_back(qm_memory(1, 'h40 + i % 3, i % 2, window_address('h40, 100 + i), 2));
+        qm.directed.push_back(qm_msix(1, 'h41, 0));
+      end
+      wait_directed();
+      hosts[1].hold_completions = 0;
+      wait_core(1000);
+      for (int i = 0; i < 4; i++)
+        qm.directed.push_back(qm_memory(1, 'h40 + i % 3, i % 2, window_address('h40, 200 + i), 2));
+      wait_directed();
+      ring_check(reg_address(1, UNIT_FLR, 'h48));
+      ring_sync();
+
+      // firmware rewrites the entries, clears the fence, enables the VFs again
+      bench_log::note("firmware rewrites the entries, clears the fence, enables the VFs again");
+      for (int f = 'h40; f <= 'h43; f++) begin
+        table_write(1, UNIT_TABLE_D, f, standard_d(f));
+        table_write(1, UNIT_TABLE_U, f, standard_u(f));
+      end
+      ring_write(reg_address(1, UNIT_FLR, 'h04), 32'h40);
+      ring_write(reg_address(1, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 3, 0));
+      ring_sync();
+      ring_check(reg_address(1, UNIT_FLR, 'h48));
+      ring_check(reg_address(1, UNIT_FLR, 'h4C));
+      ring_sync();
+      for (int i = 0; i < 4; i++) begin
+        qm.directed.push_back(qm_memory(1, 'h40 + i % 3, i % 2, window_address('h40, 300 + i), 2));
+        qm.directed.push_back(qm_msix(1, 'h41, 0));
+      end
+      qm.port_mask = 8'hFF;
+      wait_core(600);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Timeouts, late completions, tag reuse and completions racing the timeout
+
+    task test_timeout();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      hosts_directed_only();
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h00), 32'd16);
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h04), 32'd3);
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h08), 32'd3);
+      ring_sync();
+
+      // port 0: reads time out, late completions in and after the quarantine
+      bench_log::note("port 0: reads time out, late completions in and after the quarantine");
+      hosts[0].hold_completions = 1;
+      qm_reads(0, 'h00, 4);
+      wait_until_reads(0, 4);
+      wait_core(70);
+      hosts[0].release_budget = 2;
+      wait_core(120);
+      hosts[0].release_budget = 2;
+      wait_core(40);
+
+      // port 1: after the quarantine every entry is taken again by the same function
+      bench_log::note("port 1: after the quarantine every entry is taken again by the same function");
+      hosts[1].hold_completions = 1;
+      qm_reads(1, 'h00, 4);
+      wait_until_reads(1, 4);
+      wait_core(150);
+      qm_reads(1, 'h00, tracker_entries);
+      wait_until_reads(1, 4 + tracker_entries);
+      hosts[1].hold_completions = 0;
+      wait_core(200);
+
+      // port 2: completions timed to land around the timeout tick
+      bench_log::note("port 2: completions timed to land around the timeout tick");
+      hosts[2].completion_delay_low = 28;
+      hosts[2].completion_delay_high = 28;
+      qm_reads(2, 'h00, 24);
+      wait_quiet(2000);
+      hosts[2].completion_delay_low = 36;
+      hosts[2].completion_delay_high = 36;
+      qm_reads(2, 'h00, 24);
+      wait_quiet(2000);
+
+      // port 3: tags beyond the entries and foreign requester IDs
+      bench_log::note("port 3: tags beyond the entries and foreign requester IDs");
+      for (int i = 0; i < 4; i++)
+        hosts[3].directed.push_back(host_completion(16'h0100, tracker_entries + 37 * i, 1, 4));
+      hosts[3].directed.push_back(host_completion(16'h0100, 255, 1, 4));
+      hosts[3].directed.push_back(host_completion(16'hFFFF, 3, 1, 4));
+      wait_core(200);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Each reset alone in mid-traffic and during a ring access, then an access in the first cycle after
+
+    task test_resets();
+      ring_request interrupted;
+      ring_request first;
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      traffic(1, 100, 100);
+      wait_core(400);
+
+      // core reset while a ring read is out
+      bench_log::note("core reset while a ring read is out");
+      interrupted = ring_post(0, reg_address(3, UNIT_TABLE_D, 8 * 'h02), 0);
+      while (!interrupted.accepted)
+        wait_core(1);
+      wait_core(2);
+      core_reset(40);
+      first = ring_post(0, reg_address(4, UNIT_TRACKER, 'h00), 0);
+      ring_wait(interrupted);
+      ring_wait(first);
+      ring_check(reg_address(0, UNIT_CLASSIFIER, 'h00));
+      ring_check(reg_address(0, UNIT_TRACKER, 'h04));
+      ring_check(reg_address(0, UNIT_TRACKER, 'h08));
+      ring_check(reg_address(7, UNIT_FLR, 'h40));
+      ring_check(reg_address(5, UNIT_TABLE_U, 8 * 'h40 + 4));
+
+      // the tables survived, only the classifier needs writing again
+      bench_log::note("the tables survived, only the classifier needs writing again");
+      configure_classifier(-1);
+      ring_sync();
+      wait_core(500);
+
+      // ring reset while a write is out; data traffic must not notice
+      bench_log::note("ring reset while a write is out; data traffic must not notice");
+      interrupted = ring_post(1, reg_address(-1, UNIT_REMAP, 4 * 300), 32'h1234_5678);
+      while (!interrupted.accepted)
+        @(ring_tick);
+      ring_reset(4);
+      first = ring_post(0, reg_address(5, UNIT_TRACKER, 'h00), 0);
+      ring_wait(first);
+      ring_check(reg_address(2, UNIT_CLASSIFIER, 'h44));
+      ring_sync();
+      wait_core(400);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Register map, limits of the window, the vector count and 2^44, discard-flagged words
+
+    task test_registers();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      hosts_directed_only();
+
+      // read back what was written
+      bench_log::note("read back what was written");
+      for (int pf = 0; pf < 4; pf++) begin
+        ring_check(reg_address(4, UNIT_CLASSIFIER, 'h40 * pf));
+        ring_check(reg_address(4, UNIT_CLASSIFIER, 'h40 * pf + 'h04));
+      end
+      for (int offset = 'h08; offset <= 'h34; offset += 4)
+        ring_check(reg_address(4, UNIT_CLASSIFIER, 'h40 + offset));
+      ring_check(reg_address(4, UNIT_CLASSIFIER, 'h80 + 'h18));
+      ring_check(reg_address(4, UNIT_CLASSIFIER, 'h80 + 'h1C));
+      ring_check(reg_address(4, UNIT_TABLE_D, 8 * 'h02));
+      ring_check(reg_address(4, UNIT_TABLE_U, 8 * 'h02));
+      ring_check(reg_address(4, UNIT_TABLE_U, 8 * 'h02 + 4));
+      ring_check(reg_address(4, UNIT_WINDOW, 8 * 'h02));
+      ring_check(reg_address(4, UNIT_WINDOW, 8 * 'h02 + 4));
+      ring_check(reg_address(4, UNIT_REMAP, 4 * 510));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h00));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h04));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h08));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h10));
+      ring_check(24'h80_0000);
+
+      // addresses and accesses that must fail
+      bench_log::note("addresses and accesses that must fail");
+      ring_check(reg_address(4, UNIT_CLASSIFIER, 'h38));
+      ring_check(reg_address(4, UNIT_CLASSIFIER, 'h100));
+      ring_check(reg_address(4, 7, 'h00));
+      ring_check(reg_address(4, UNIT_FLR, 'h08));
+      ring_check(reg_address(4, UNIT_FLR, 'h60));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h14));
+      ring_check(reg_address(4, UNIT_TABLE_D, 'h800));
+      ring_check(reg_address(4, UNIT_REMAP, 'h800));
+      ring_check(reg_address(-1, UNIT_TRACKER, 'h00));
+      ring_check(24'h80_0004);
+      ring_write(24'h80_0000, 32'h1);
+      ring_write(reg_address(4, UNIT_FLR, 'h40), 32'hFFFF_FFFF);
+      ring_write(reg_address(4, UNIT_TRACKER, 'h10), 32'h1);
+      ring_write(reg_address(4, 7, 'h00), 32'h1);
+      ring_sync();
+
+      // zero reads as one
+      bench_log::note("zero reads as one");
+      ring_write(reg_address(4, UNIT_TRACKER, 'h00), 32'h0);
+      ring_write(reg_address(4, UNIT_TRACKER, 'h04), 32'h0);
+      ring_write(reg_address(4, UNIT_TRACKER, 'h08), 32'h0);
+      ring_check(reg_address(4, UNIT_TRACKER, 'h00));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h04));
+      ring_check(reg_address(4, UNIT_TRACKER, 'h08));
+      ring_write(reg_address(4, UNIT_TRACKER, 'h00), 32'd64);
+      ring_write(reg_address(4, UNIT_TRACKER, 'h04), 32'd15);
+      ring_write(reg_address(4, UNIT_TRACKER, 'h08), 32'd4);
+      ring_sync();
+
+      // dropped completions counted, and cleared by a write
+      bench_log::note("dropped completions counted, and cleared by a write");
+      for (int i = 0; i < 3; i++)
+        hosts[4].directed.push_back(host_completion(16'h0100, tracker_entries + i, 1, 4));
+      wait_quiet(400);
+      wait_core(40);
+      ring_check(reg_address(4, UNIT_TRACKER, 'h0C));
+      ring_write(reg_address(4, UNIT_TRACKER, 'h0C), 32'h0);
+      ring_check(reg_address(4, UNIT_TRACKER, 'h0C));
+      ring_sync();
+
+      // window limits and 2^44 on port 4
+      bench_log::note("window limits and 2^44 on port 4");
+      qm.directed.push_back(qm_memory(4, 'h02, 0, 64'h0020_0000, 1));
+      qm.directed.push_back(qm_memory(4, 'h02, 0, 64'h001F_FFFC, 1));
+      qm.directed.push_back(qm_memory(4, 'h02, 0, 64'h0020_1FFC, 1));
+      qm.directed.push_back(qm_memory(4, 'h02, 1, 64'h0020_1FFC, 2));
+      qm.directed.push_back(qm_memory(4, 'h02, 1, 64'h001F_FFFC, 2));
+      qm.directed.push_back(qm_memory(4, 'h00, 0, 64'h0000_0001_000F_F000, 0));
+      qm.directed.push_back(qm_memory(4, 'h00, 1, 64'h0000_0001_000F_F004, 0));
+      qm.directed.push_back(qm_memory(4, 'h41, 0, 64'h0000_0FFF_FFFF_FFFC, 1));
+      qm.directed.push_back(qm_memory(4, 'h41, 1, 64'h0000_0FFF_FFFF_FFFC, 2));
+      qm.directed.push_back(qm_memory(4, 'h41, 0, 64'h0000_1000_0000_0000, 1));
+      qm.directed.push_back(qm_memory(4, 'h41, 1, 64'h0000_1100_0000_0000, 4));
+      qm.directed.push_back(qm_memory(4, 'h41, 0, 64'hFFFF_FFFF_FFFF_FFFC, 1));
+      qm.directed.push_back(qm_memory(4, 'h41, 0, 64'h0000_0FFF_FFFF_F000, 0));
+      qm.directed.push_back(qm_memory(4, 'h41, 1, 64'h0000_0FFF_FFFF_F004, 0));
+      qm.directed.push_back(qm_memory(4, 'h01, 0, 64'h0000_0FFF_FFFF_FFF8, 2));
+      qm.directed.push_back(qm_memory(4, 'h04, 1, 64'h0000_0000_1000_0000, 1));
+      qm.directed.push_back(qm_memory(4, 'h07, 1, 64'h0000_0000_1000_0000, 1));
+      qm.directed.push_back(qm_memory(4, 'h43, 0, 64'h0000_0000_1000_0000, 1));
+
+      // vector counts, the remap wrap and MSI-X enables
+      bench_log::note("vector counts, the remap wrap and MSI-X enables");
+      qm.directed.push_back(qm_msix(4, 'h00, 3));
+      qm.directed.push_back(qm_msix(4, 'h00, 4));
+      qm.directed.push_back(qm_msix(4, 'h02, 2));
+      qm.directed.push_back(qm_msix(4, 'h02, 3));
+      qm.directed.push_back(qm_msix(4, 'h80, 0));
+      qm.directed.push_back(qm_msix(4, 'h03, 0));
+      qm.directed.push_back(qm_msix(4, 'h04, 1));
+      qm.directed.push_back(qm_msix(4, 'h43, 0));
+      qm.directed.push_back(qm_msix(4, 'h41, 1023));
+
+      // kinds the block does not handle
+      bench_log::note("kinds the block does not handle");
+      qm.directed.push_back(qm_other(4, 'h00, 3'd1));
+      for (int kind = 4; kind < 8; kind++)
+        qm.directed.push_back(qm_other(4, 'h40, 3'(kind)));
+      qm.directed.push_back(qm_other(4, 'h40, 3'd0));
+      wait_directed();
+
+      // host side: discard-flagged words and classification limits on port 4
+      bench_log::note("host side: discard-flagged words and classification limits on port 4");
+      hosts[4].directed.push_back(host_memory(1, PF3_BAR0 + 64'h10, 4));
+      hosts[4].directed.push_back(host_memory(1, PF0_VF_BAR0 + 4 * 64'h1000 + 64'h20, 4));
+      hosts[4].directed.push_back(host_memory(1, PF0_VF_BAR0 + 5 * 64'h1000 + 64'h20, 4));
+      hosts[4].directed.push_back(host_memory(0, PF0_VF_BAR0 + 6 * 64'h1000, 1));
+      hosts[4].directed.push_back(host_memory(0, PF0_VF_BAR0 + 5 * 64'h1000 + 64'hFFC, 1));
+      hosts[4].directed.push_back(host_memory(1, PF0_BAR0 + 64'hFFFC, 1));
+      hosts[4].directed.push_back(host_memory(1, PF0_BAR0 + 64'h1_0000, 1));
+      hosts[4].directed.push_back(host_memory(0, PF2_BAR1 + 64'h0000_7FFF_FFFF_FFFC, 1));
+      hosts[4].directed.push_back(host_memory(0, PF2_BAR1 + 64'h0000_8000_0000_0000, 1));
+      hosts[4].directed.push_back(host_memory(0, PF1_BAR1 + 64'h0000_0000_FFFF_FFFC, 1));
+      hosts[4].directed.push_back(host_memory(0, PF1_VF_BAR1 + 64'h0020_0000, 1));
+      hosts[4].directed.push_back(host_memory(0, PF1_VF_BAR1 + 64'h0030_0000, 1));
+      hosts[4].directed.push_back(host_routed(TYPE_CONFIG0, 3'b010, 16'h018A));
+      hosts[4].directed.push_back(host_routed(TYPE_CONFIG0, 3'b000, 16'h018C));
+      hosts[4].directed.push_back(host_routed(TYPE_CONFIG0, 3'b000, 16'h0181));
+      hosts[4].directed.push_back(host_routed(TYPE_MESSAGE_ID, 3'b011, 16'h0212));
+      hosts[4].directed.push_back(host_routed(TYPE_MESSAGE_ID, 3'b011, 16'h0400));
+      hosts[4].directed.push_back(host_routed(5'b00101, 3'b010, 16'h0100));
+      wait_core(300);
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // Scenarios of tests/cases, replayed as directed sequences
+
+    // flr_done_order.rst: host words to VF 1,5 stream across the FLR write, with the read's last
+    // completion among them; the stream starts one core cycle later in each round
+    task case_flr_done_order();
+      int port = 3;
+      bench_log::note("case flr_done_order");
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 8, 0));
+      table_write(port, UNIT_TABLE_D, 'h45, d_entry(1, 1, 16'h1045));
+      table_write(port, UNIT_TABLE_U, 'h45, u_entry(1, 1, 1, 0, 16'h0214, 13, 1));
+      ring_sync();
+      hosts[port].answer_reads = 0;
+      for (int round = 0; round < 16; round++) begin
+        qm.directed.push_back(qm_memory(port, 'h45, 0, 64'h0000_0123_0000_0000 + 64'(round) * 64'h1000, 4));
+        wait_until_reads(port, round + 1);
+        @(ring_tick);
+        void'(ring_post(1, reg_address(port, UNIT_FLR, 'h00), 32'h45));
+        wait_core(round);
+        for (int i = 0; i < 24; i++) begin
+          if (i == 10)
+            hosts[port].directed.push_back(host_completion(hosts[port].last_read[63:48],
+                                                           int'(hosts[port].last_read[47:40]), 4, 16));
+          hosts[port].directed.push_back(host_memory(i % 2, PF1_VF_BAR0 + 4 * 64'h4000 + 64'(16 * i), 2));
+        end
+        wait_flr_done(port, round + 1);
+        ring_write(reg_address(port, UNIT_FLR, 'h04), 32'h45);
+        ring_sync();
+        wait_quiet(2000);
+      end
+      hosts[port].answer_reads = 1;
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 3, 0));
+      ring_sync();
+    endtask
+
+    task set_tracker(int port, int tick, int timeout, int quarantine);
+      ring_write(reg_address(port, UNIT_TRACKER, 'h00), 32'(tick));
+      ring_write(reg_address(port, UNIT_TRACKER, 'h04), 32'(timeout));
+      ring_write(reg_address(port, UNIT_TRACKER, 'h08), 32'(quarantine));
+      ring_sync();
+    endtask
+
+    function void answer_last_read(int port, int length, int byte_count);
+      hosts[port].directed.push_back(host_completion(hosts[port].last_read[63:48],
+                                                     int'(hosts[port].last_read[47:40]), length, byte_count));
+    endfunction
+
+    // late_split_completion.rst: the first part of a timed-out read must leave the quarantine alone
+    task case_late_split_completion();
+      int port = 0;
+      bench_log::note("case late_split_completion");
+      table_write(port, UNIT_TABLE_U, 'h00, u_entry(1, 1, 1, 0, 16'h0100, 0, 4));
+      set_tracker(port, 16, 1, 15);
+      hosts[port].answer_reads = 0;
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_0000, 16, 'h11));
+      wait_until_reads(port, 1);
+      saved_read = hosts[port].last_read;
+      wait_core(60);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h10));
+      ring_sync();
+      hosts[port].directed.push_back(host_completion(saved_read[63:48], int'(saved_read[47:40]), 8, 64));
+      wait_core(20);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h10));
+      ring_sync();
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_1000, 16, 'h22));
+      wait_until_reads(port, 2);
+      hosts[port].directed.push_back(host_completion(saved_read[63:48], int'(saved_read[47:40]), 8, 32));
+      wait_core(20);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h10));
+      ring_sync();
+      answer_last_read(port, 16, 64);
+      wait_quiet(1000);
+      hosts[port].answer_reads = 1;
+      set_tracker(port, 64, 15, 4);
+    endtask
+
+    // own_header_order.rst: a non-last completion against the timeout of its read, with the
+    // other seven ports keeping qm_out busy
+    task case_own_header_order();
+      int port = 0;
+      bench_log::note("case own_header_order");
+      set_tracker(port, 64, 1, 15);
+      hosts[port].answer_reads = 0;
+      for (int h = 1; h < HOSTS; h++) begin
+        hosts[h].enabled = 1;
+        hosts[h].memory_weight = 100;
+      end
+      case_base = hosts[port].reads_seen;
+      for (int d = 1; d <= 70; d++) begin
+        qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_0000 + 64'(d) * 64'h40, 16));
+        wait_until_reads(port, case_base + d);
+        for (int i = 0; i < 4; i++)
+          hosts[port].directed.push_back(host_memory(1, PF0_BAR0 + 64'(64 * i), 2));
+        while (cycle + 1 < hosts[port].last_read_edge + d)
+          wait_core(1);
+        answer_last_read(port, 8, 64);
+      end
+      for (int h = 1; h < HOSTS; h++) begin
+        hosts[h].enabled = 0;
+        hosts[h].memory_weight = 60;
+      end
+      wait_quiet(4000);
+      hosts[port].answer_reads = 1;
+    endtask
+
+    // rejected_read_credit.rst: twice as many rejected reads as entries, then one that is accepted
+    task case_rejected_read_credit();
+      int port = 6;
+      bench_log::note("case rejected_read_credit");
+      table_write(port, UNIT_TABLE_U, 'h00, u_entry(1, 0, 1, 0, 16'h0100, 0, 4));
+      ring_sync();
+      for (int i = 0; i < 2 * tracker_entries; i++)
+        qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_5000_0000 + 64'(i) * 64'h100, 4));
+      qm.directed.push_back(qm_memory(port, 'h01, 0, 64'h0000_0000_5100_0000, 4));
+      wait_directed();
+      wait_until_reads(port, 1);
+      wait_quiet(2000);
+    endtask
+
+    // tracker_collision.rst: one completion, last or not, d cycles after its read left, against a
+    // timeout on the first tick; the 50 rounds are spread over five ports
+    task case_tracker_collision();
+      bench_log::note("case tracker_collision");
+      for (int port = 1; port <= 5; port++) begin
+        set_tracker(port, 16, 1, 4);
+        hosts[port].answer_reads = 0;
+        collision_base[port] = hosts[port].reads_seen;
+      end
+      for (int round = 0; round < 10; round++) begin
+        for (int port = 1; port <= 5; port++) begin
+          int pair = 10 * (port - 1) + round;
+          collision_delay[port] = pair / 2;
+          collision_last[port] = pair % 2;
+          collision_sent[port] = 0;
+          qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, pair), collision_last[port] ? 1 : 8));
+        end
+        for (int step = 0; step < 80; step++) begin
+          for (int port = 1; port <= 5; port++)
+            if (!collision_sent[port] && hosts[port].reads_seen == collision_base[port] + round + 1
+                && cycle + 1 >= hosts[port].last_read_edge + collision_delay[port]) begin
+              answer_last_read(port, collision_last[port] ? 1 : 8, collision_last[port] ? 4 : 64);
+              collision_sent[port] = 1;
+            end
+          wait_core(1);
+        end
+        for (int port = 1; port <= 5; port++)
+          if (!collision_sent[port])
+            bench_log::fail($sformatf("case tracker_collision: port %0d never saw its read", port));
+        wait_core(120);
+      end
+      wait_quiet(2000);
+      for (int port = 1; port <= 5; port++)
+        hosts[port].answer_reads = 1;
+    endtask
+
+    task test_cases();
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      hosts_directed_only();
+      case_flr_done_order();
+      case_late_split_completion();
+      case_own_header_order();
+      case_rejected_read_credit();
+      case_tracker_collision();
+      finish_checks();
+      print_statistics();
+    endtask
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "one_port": test_one_port();
+        "latency": test_latency();
+        "host_stall": test_host_stall();
+        "random_stall": test_random_stall();
+        "flr_vf": test_flr_vf();
+        "flr_pf": test_flr_pf();
+        "timeout": test_timeout();
+        "resets": test_resets();
+        "registers": test_registers();
+        "cases": test_cases();
+        default: bench_log::fail($sformatf("no run named %s", test_name));
+      endcase
+    endtask
+  endclass
+
+endpackage
