@@ -70,7 +70,8 @@
       "+test=flr_pf",
       "+test=timeout",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=cases"
     ],
     "instance": "dut.u_port0"
   },

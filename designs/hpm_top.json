@@ -82,7 +82,8 @@
       "+test=flr_pf",
       "+test=timeout",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,11 +3,17 @@ Solwezi-HPM design review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone. Each row gives a failing case that the review showed, its
-severity, the fix now in the plan (or the reason for none) and the bench or
-layout run that is to cover it. A fault found more than once is listed once. Rows
-N1 to N8 are the minor notes. Bench runs are named by their ``+test`` value.
-The table names the runs that are to cover each case, and their results are
-kept with the run records, not here.
+severity, the fix now in the design (or the reason for none) and the runs
+that check it. A fault found more than once is listed once. Rows N1 to N8 are
+the minor notes.
+
+Testbench runs are named by their ``+test`` value. All eleven of them
+(``workload``, ``one_port``, ``latency``, ``host_stall``, ``random_stall``,
+``flr_vf``, ``flr_pf``, ``timeout``, ``resets``, ``registers`` and
+``cases``) passed in the sign-off bench check of ``hpm_top`` on 20 December,
+and the partition is tested there as it stands (``u_port0``). Layout runs
+are named as in ``runs/runs.rst``, which holds their results. A check that
+has not been run yet is marked as planned, with the run that will make it.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +23,7 @@ kept with the run records, not here.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - 1
      - One host sends back to back. The credit loop from R5 through the
        spine stage and the arbiter FIFO back to R5 is 5 to 6 cycles against
@@ -25,10 +31,10 @@ kept with the run records, not here.
        loop from the QM to the partition fails the same way.
      - serious
      - Every FIFO is as deep as its credit round trip counted register by
-       register, with the spine stage and R5 as storage. The first count
-       gives 5 at the arbiter and 8 in the partition.
-     - ``+test=one_port`` (host 0 alone, and the QM to port 0 alone), each
-       rate 1000 per kcycle
+       register, with the spine stage and R5 as storage. The count gives 5 at
+       the arbiter and 8 in the partition.
+     - ``one_port`` (host 0 alone, and the QM to port 0 alone), 1000 words
+       per kcycle each way
    * - 2
      - ``qm_in_ready`` fell when the addressed port had no room. That is a
        combinational pin-to-pin path of about 161 ps, and a host holding
@@ -37,8 +43,9 @@ kept with the run records, not here.
      - The QM holds per-port credits, returned in the ``qm_out`` sideband or
        in a credit-only word. ``qm_in_ready`` is registered and falls only in
        reset.
-     - ``+test=host_stall`` (host 3 stalled while seven keep full rate).
-       Sign-off timing shows no path from a top input to a top output.
+     - ``host_stall`` (host 3 stalled while the other seven keep full
+       rate). Planned: the sign-off timing of the top after routing, to show
+       no path from a top input to a top output.
    * - 3
      - PCIe deadlock. Host 0 withholds non-posted credit, a DMA read blocks
        port 0's upstream head, MMIO read completions wait behind it, the QM
@@ -49,38 +56,47 @@ kept with the run records, not here.
        so its ready is low only for a bounded time. The QM reserves space for
        completions and never makes ``qm_out_ready`` wait on ``qm_in``. The
        interface specification states both rules.
-     - Murphi message model (deadlock under these rules),
-       ``+test=random_stall``
+     - ``random_stall``. The message model finds no deadlock under these
+       rules (``make model``), but it has no host requests, so the MMIO
+       completions of this case are outside it.
    * - 4
      - An FLR or a timeout frees entry 5, the QM reuses tag 5 for another
        VF, and the old completion arrives and goes to the wrong VF. A core
        reset restarts tags that the host still owes.
      - serious
-     - Ended entries stay in quarantine until the late completion arrives
-       (and is dropped) or the quarantine time passes. Every entry starts in
-       quarantine after a core reset. Completions are checked against the
-       entry's routing ID and function.
-     - ``+test=flr_vf`` and ``+test=timeout`` (late completions after tag
-       reuse), ``+test=resets`` (core reset in mid-traffic)
+     - Ended entries stay in quarantine until the last late completion of
+       the read arrives (and is dropped) or the quarantine time passes. The
+       protocol models showed that ending it on the first part of a split
+       completion is not enough. Every entry starts in quarantine after a
+       core reset. Completions are checked against the entry's routing ID
+       and function.
+     - ``flr_vf`` and ``timeout`` (late completions after tag reuse),
+       ``resets`` (core reset in mid-traffic), ``cases``
+       (``tests/cases/late_split_completion.rst``)
    * - 5
      - Entry 5 times out at R4 while its last completion, read at R1, is in
        flight, so the QM gets two final headers and one credit too many. The
        same happens with an FLR discard.
      - serious
      - An entry ends only at R4. Timer and FLR ends are posted into the R4
-       slot, and R4 forwards its update to R1 and R2.
-     - Murphi tracker pipeline model, ``+test=flr_vf`` (FLR racing
-       completions) and ``+test=timeout`` (completions timed around the
-       timeout tick)
+       slot, and R4 forwards its write to every copy in flight (R1, R2, the
+       SRAM stage and R3). The tracker pipeline model showed that forwarding
+       to R1 and R2 alone still gives two final headers.
+     - Tracker pipeline model, ``flr_vf`` (FLR racing completions),
+       ``timeout`` (completions timed around the timeout tick), ``cases``
+       (``tests/cases/tracker_collision.rst``)
    * - 6
      - Error, timeout, FLR discard and FLR done headers had no way into R5
        beside host traffic, and their demand could reach two words per
        cycle.
      - serious
      - A queue of four of the partition's own headers enters R5 ahead of
-       host traffic. A unit stalls while the queue is full.
-     - ``+test=flr_pf`` (PF FLR with 32 reads out under full host
-       traffic)
+       host traffic. A unit stalls while the queue is full. TIMEOUT,
+       FLR_DISCARD and FLR_DONE wait for the host words that had already
+       reached R4 when they were queued, which the protocol models showed to
+       be needed.
+     - ``flr_pf`` (PF FLR with every entry out, 24, under full host
+       traffic), ``cases`` (``tests/cases/own_header_order.rst``)
    * - 7
      - A ``ring_clk`` reset alone while write W1 is in flight. W2 is accepted
        after the reset and takes W1's late acknowledge, so W2 is reported
@@ -90,8 +106,8 @@ kept with the run records, not here.
      - Each side sees the other's reset through a synchronizer that asserts
        at once. ``ring_req_ready`` stays low until both sides are out of
        reset and idle, and a sequence bit discards a stale acknowledge.
-     - ``+test=resets`` (each reset alone during a ring access, then an
-       access in the first cycle after it)
+     - ``resets`` (each reset alone during a ring access, then an access in
+       the first cycle after it)
    * - 8
      - After a PF FLR the fence dropped while the function's enables in the
        SRAM stayed set, so a queued read made DMA with the old VF's
@@ -99,18 +115,18 @@ kept with the run records, not here.
      - serious
      - The fence stays until a ring write clears it, firmware rewrites the
        entries first, and a PF FLR clears that PF's VF Enable.
-     - ``+test=flr_pf`` (requests to the PF and its VFs before and after
-       the fence is cleared)
+     - ``flr_pf`` (requests to the PF and its VFs before and after the
+       fence is cleared)
    * - 9
      - With ``core_clk`` on the east edge the pin is 631 um from
        ``u_port0``'s clock pin. That is about 350 ps of buffered M6, and
        insertion would reach 610 to 650 ps with the derate.
      - serious
      - ``core_clk`` enters in the middle of the south edge. The farthest
-       partition clock pin is then about 430 um away (415 um in the first
-       estimate).
-     - Own flat insertion and skew script after the first clock tree of
-       both levels
+       partition clock pin is then about 490 um away at the outline of run
+       hpm_top-M (430 um on the first outline).
+     - Planned: a flat timing run of our own for insertion and skew after
+       the first clock tree of both levels. No clock tree is built yet.
    * - 10
      - The ring hop from ``u_port3`` to ``u_port4`` was about 656 um, with
        about 255 ps left for the wire.
@@ -118,86 +134,97 @@ kept with the run records, not here.
      - The south row is mirrored about the y axis and the north row about
        the x axis, so the ring snakes and no hop is longer than the crossing
        of the spine channel.
-     - Top timing at the first placement, ring paths reported
+     - Run hpm_top-M met setup on every path at placement (worst +61.5 ps,
+       ideal clocks). Planned: timing after routing.
    * - 11
      - A spine channel of 100 um gives about 2,520 usable tracks against
        about 2,800 wires at its east end.
      - serious
-     - Channel of about 116 um, top of about 636 x 320 um.
-     - Congestion map and overflow at the top's first global route
+     - Channel of about 116 um, 116.64 um at the supply pitch, and a top of
+       741.64 x 359.10 um.
+     - Global-route estimate after placement without overflow in run
+       hpm_top-M (tightest gcell 120%). Planned: detailed routing of the
+       top.
    * - 12
      - The top's structure alone (spine flops, FIFOs, QM registers, 2,592
        port buffers and read muxes) is about 13,000 cells before the tree and
        repairs, so 16,000 cells is out of reach.
      - minor
-     - The top's size is counted at its first synthesis and corrected in the
-       plan. ``TRACKER_ENTRIES`` sets only the partition.
-     - First synthesis of each level, cell count
+     - The top's size is counted at synthesis and corrected in the plan.
+       With the partitions as black boxes synthesis gave 18,253 cells and
+       9,294 registers, against the estimate of 16,000.
+       ``TRACKER_ENTRIES`` sets only the partition.
+     - Synthesis of each level (partition 00:26, top 00:20), and the cell
+       count of each top run (40,047 with 11,084 tap cells in run
+       hpm_top-M)
    * - 13
      - The latency was counted as eight, but R0 to R5 alone is six cycles.
      - minor
      - The recount gives six cycles in the partition, one in the spine stage
        and one through the arbiter (bypassing an empty FIFO) into the QM
        output register, eight in all.
-     - ``+test=latency``
+     - ``latency``, which measured 8 cycles
    * - N1
      - A PF with one BAR and one VF BAR cannot decode a second aperture, and
        the QM cannot tell which BAR a request hit.
      - minor
      - Two PF BARs and two VF BARs per PF, and the BAR number goes to the QM
        in the sideband.
-     - ``+test=workload`` and ``+test=registers`` (requests to PF BARs and
-       VF apertures)
+     - ``workload`` and ``registers`` (requests to PF BARs and VF
+       apertures)
    * - N2
      - A rejected write dropped whole leaves its payload unpaired, so every
        later payload of the port meets the wrong header.
      - minor
      - Rejected headers with payload are forwarded with the discard flag,
        because payload is paired by order outside the block.
-     - ``+test=registers`` (discard-flagged words)
+     - ``registers`` (discard-flagged words)
    * - N3
      - A gated register whose enable is low during reset keeps its old value
        after the reset.
      - minor
      - Every clock-gate enable includes the reset.
-     - Four-state simulation after reset, ``+test=resets``
+     - ``resets`` (classifier, tracker and fence registers read back after a
+       core reset). Planned: a four-state simulation after reset.
    * - N4
      - A completion whose tag is at or above the entry count indexes past
        the tracker. With 48 entries, tags above 31 need extended tags.
      - minor
      - Such completions are dropped and counted, and 48 entries need the
-       Extended Tag Field Enable of every function.
-     - ``+test=timeout`` (tags beyond the entries and foreign requester
-       IDs)
+       Extended Tag Field Enable of every function. The design uses 24.
+     - ``timeout`` (tags beyond the entries and foreign requester IDs),
+       ``registers`` (dropped completions counted)
    * - N5
      - An aperture slot or routing ID beyond NumVFs decodes a VF that does
        not exist.
      - minor
      - NumVFs bounds every aperture and routing-ID range.
-     - ``+test=registers`` (classification limits) and
-       ``+test=random_stall`` (unmatched headers)
+     - ``registers`` (classification limits) and ``random_stall``
+       (unmatched headers)
    * - N6
      - A device address at or above 2^44 passes the window compare of the
        44-bit page numbers.
      - minor
      - Addresses that reach 2^44 are rejected with WINDOW.
-     - ``+test=registers`` (window limits and 2^44)
+     - ``registers`` (window limits and 2^44)
    * - N7
      - The macros ask 50 ps of hold at every corner, and the hold buffers on
        their inputs (about 1,000 cells) were missing from the partition's
        estimate.
      - minor
-     - The buffers are in the 24,000-cell estimate, and the macro halos
-       leave room for them.
-     - Partition cell count at first placement, hold at FF in the sign-off
-       run
+     - A 2.16 um strip in front of each macro's pin edge leaves room for
+       them. They are not in the cell counts yet, because hold repair has not
+       been run.
+     - Planned: the partition's cell count after hold repair, and hold at FF
+       in the sign-off run of the partition
    * - N8
      - A mirrored partition's M6 straps miss the top's M8 straps, so the
        stacked vias do not land and that copy is unpowered.
      - minor
      - The partition's M6 straps are symmetric about both centre lines and
        share the M8 pitch.
-     - Top power-grid and IR checks in the sign-off run of the top
+     - Planned: the power-grid and IR checks in the sign-off run of the top,
+       after routing
 
 Changes after the first review
 ------------------------------
@@ -213,7 +240,7 @@ requirements, the plan and the change alone.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by
    * - A1
      - The first synthesis of the partition kept 7,980 registers before the
        tracker was written, and the tracker adds about 1,000 to 1,500. Four
@@ -223,5 +250,7 @@ requirements, the plan and the change alone.
      - Eight chains per partition, chains 8p to 8p+7 on ``u_port{p}``, and
        the top's own chains move to 64 to 71. The scan ports grow to
        ``scan_in[71:0]`` and ``scan_out[71:0]``. Eight chains hold 12,800
-       flops, enough for any tracker size from 24 to 48.
-     - Own floorplan and scan check after stitching, scan shift simulation
+       flops, against 10,419 at 24 entries and 11,004 at 32.
+     - ``make check-floorplan`` in run hpm_port-K (eight chains of 1,302 to
+       1,303 flops) and ``make check-floorplan-top`` in run hpm_top-M (9,286
+       flops on chains 64 to 71). Planned: a scan shift simulation.

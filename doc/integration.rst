@@ -1,10 +1,11 @@
 Solwezi-HPM integration notes
 =============================
 
-Solwezi-HPM is delivered as one hard block, ``hpm_top``, of about
-636 x 320 um on ASAP7 (the final size follows the partition's outline, which
-is set at RTL freeze). It contains eight placed copies of the hardened
-partition ``hpm_port`` and 56 SRAM macros. It runs on ``core_clk`` at
+Solwezi-HPM is delivered as one hard block, ``hpm_top``, of 741.64 x
+359.10 um on ASAP7 at its latest placement (run hpm_top-M). It contains
+eight placed copies of the hardened partition ``hpm_port``, each 155.95 x
+110.16 um, and 56 SRAM macros. Both sizes follow the partition's cell area
+until its outline is fixed at RTL freeze. It runs on ``core_clk`` at
 1.06 GHz (943 ps) with a 100 MHz ``ring_clk`` for register access. The
 behaviour at every port and register is stated in the Solwezi-HPM interface
 specification.
@@ -14,6 +15,11 @@ Hand-off views
 
 Each view is built by make from a clean checkout into ``build/``, and no view
 is committed. The make target that collects them is still to be written.
+Neither level is routed yet, so only the SDC and the kit script exist in
+their final form. The partition's LEF and its Liberty views at three corners
+are written today from the placed partition (``make views-port``, run
+hpm_port-K), and the top was placed against them. Their clock pin still
+shows the unbuffered clock net, because the partition has no clock tree yet.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +41,8 @@ is committed. The make target that collects them is still to be written.
      - SS, TT, FF
      - SS, TT, FF
      - One file per corner, each written in a session of its own so that
-       no corner's clock-to-output leaks into another.
+       no corner's clock-to-output leaks into another. Outputs that the
+       partition ties off carry their constant.
    * - Netlist
      - yes
      - yes
@@ -75,8 +82,9 @@ Clocks and resets
      - Expectation
    * - ``core_clk``
      - south, middle
-     - 943 ps. The block's insertion is at most 600 ps from this pin to any
-       flop or macro clock pin. The host controllers and the QM must be
+     - 943 ps. The block's insertion is to be at most 600 ps from this pin to
+       any flop or macro clock pin, which will be measured after the first
+       clock tree of both levels. The host controllers and the QM must be
        clocked from the same balanced tree, because the port budgets count
        from the mean clock arrival at the block's registers. The Liberty
        views give that arrival.
@@ -90,7 +98,7 @@ Clocks and resets
 
 The pin sits in the middle of the south edge, in the channel between
 ``u_port1`` and ``u_port2``, because from there the farthest partition clock
-pin is about 430 um away. On the east edge it would be about 631 um away,
+pin is about 490 um away. On the east edge it would be about 720 um away,
 which puts the insertion above the 600 ps limit.
 
 Neighbours
@@ -101,13 +109,17 @@ requires of them. In short:
 
 * The host controllers keep ``host{h}_tx_ready`` low only for a bounded time
   and keep their own queue per class ("Flow control", "Ordering").
-* The QM spends credits as stated, accepts ``qm_out`` at full rate whatever
-  the state of ``qm_in``, and reserves room for every completion that it
-  asked for ("Flow control").
-* Firmware aligns the VF BARs as stated ("Functions"), sets QUARANTINE x TICK above the hosts' longest
-  completion latency ("Tag tracker"), and rewrites a function's table entries
-  before it clears the fence ("Function-level reset"). With 48 tracker
-  entries every function needs the Extended Tag Field Enable.
+* The QM spends credits as stated, learns the tracker size from the tag
+  credits that it gets after a reset, accepts ``qm_out`` at full rate
+  whatever the state of ``qm_in``, and reserves room for every completion
+  that it asked for ("Flow control", "Tag tracker"). It takes the fall of
+  ``qm_in_ready`` as the end of every read that it has outstanding
+  ("Resets").
+* Firmware aligns the VF BARs as stated ("Functions"), sets QUARANTINE x
+  TICK above the hosts' longest completion latency ("Tag tracker"), and
+  rewrites a function's table entries before it clears the fence
+  ("Function-level reset"). The block has 24 tracker entries, so host tags
+  stay below 32 and the Extended Tag Field Enable is not needed.
 
 .. list-table:: Port timing outside the block
    :header-rows: 1
@@ -128,9 +140,10 @@ requires of them. In short:
 
 Every output comes straight from a register and every input goes to a
 register first, so no path crosses the block inside one cycle. The SDC
-assumes a driver of ``BUFx4_ASAP7_75t_R`` on every input and a load of 10 fF on
-every output. In ``func`` the scan pins are idle but still timed, with 200 ps
-outside.
+assumes a driver of ``BUFx4_ASAP7_75t_R`` on every input and a load of 10 fF
+on every output. In ``func`` the scan pins are idle. Their setup is not
+timed there, because ``scan_en`` is 0 and no flop captures ``scan_in``, and
+their hold is timed with 200 ps outside.
 
 Scan
 ----
@@ -158,18 +171,23 @@ registers' synchronous resets directly. In ``func`` both are 0.
      - ``ring_clk``
 
 Each chain holds at most 1,600 flops. Only the eight reset synchronizer
-flops at the top are off the chains. The chain lengths come from the stitched netlist.
+flops at the top are off the chains. In the latest placements a partition
+chain holds 1,302 or 1,303 flops (run hpm_port-K), a top ``core_clk`` chain
+1,312 or 1,313, and the ``ring_clk`` chain 98 (run hpm_top-M). The final
+lengths come from the routed netlist. No scan shift simulation has been run
+yet.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The block's grid is on M8 and M9, and
-it is fed at points on its M9 straps (21.6 um pitch). We plan on a
-checkerboard of ``VDD`` and ``VSS`` bumps at 43.2 um in both directions,
-about 50 points per net, each fed on the nearest M9 strap of its net. Chip
-integration must confirm that pitch. The block's static IR limit of 3% counts from those feed points (2.0%
-in the top grid and 1.0% inside a partition), so the drop up to the bumps
-belongs to the chip.
+The supplies are ``VDD`` and ``VSS``. The block's grid has its main straps
+on M8 and M9, and it is fed at points on its M9 straps (21.6 um pitch). We
+plan on a checkerboard of ``VDD`` and ``VSS`` bumps at 43.2 um in both
+directions, about 50 points per net, each fed on the nearest M9 strap of its
+net. Chip integration must confirm that pitch. The block's static IR limit of
+3% counts from those feed points (2.0% in the top grid and 1.0% inside a
+partition), so the drop up to the bumps belongs to the chip. No IR figure
+exists yet. The sign-off run of each level will give it after routing.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each
 ``fakeram_256x64`` 2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 87.2 mW for
@@ -197,5 +215,6 @@ west edge.
        and the test ports
 
 The host controllers belong along the north and south edges next to their
-ports, and the QM and the ring master along the east edge. The block routes
-signals on M1 to M7 and its grid on M8 and M9, so chip wires go around it.
+ports, and the QM and the ring master along the east edge. The block is to
+route signals on M1 to M7 and holds its grid up to M9, so chip wires go
+around it.

@@ -141,7 +141,9 @@ take as 240 ps because the fakeram macros ship a typical view only and get a
 10% derate. Of the 915 ps left after the 28 ps setup uncertainty, that leaves
 about 675 ps for the 2:1 bank mux, the wire across the macro channel and the
 setup of R3. The figure rests on the typical-only macro view, so it is an
-estimate.
+estimate. At placement the partition's worst path was an input path from
+``up_credit`` with +33.4 ps (run hpm_port-K), so the SRAM cycle had at least
+that much.
 
 QM to host
 ~~~~~~~~~~
@@ -233,12 +235,15 @@ because the arbiter lets a credit pulse from the spine leave in the word that
 the QM output register loads next. A per-port counter in front of the pick
 would add a cycle, and a single port would then run at 8/9 of full rate. The
 count also needs the partition to pop its FIFO in the cycle after a write.
-Both loops are counted the same way in the top's RTL. The bench runs
-``+test=one_port`` and ``+test=workload`` show the result, since each must
-print 1000 words per kcycle.
+Both loops are counted the same way in the top's RTL. The testbench runs
+``+test=one_port`` and ``+test=workload`` measure the result, and in the
+sign-off bench check of ``hpm_top`` on 20 December each printed 1000 words per
+kcycle in both directions (``port_rx_per_kcycle``, ``port_tx_per_kcycle``,
+``qm_out_per_kcycle`` and ``qm_in_per_kcycle``).
 
 The tracker entries are credits as well. The QM holds one tag credit per
-entry, and the block returns it when the entry becomes free again. The rules
+entry, and the block returns it when the entry becomes free again, or at once
+for a read that it rejects and that therefore never took an entry. The rules
 that the host controller and the QM must keep are in the interface
 specification, sections "Flow control" and "Ordering".
 
@@ -249,8 +254,10 @@ The specification's bound is 10 cycles from the host-port input register to
 the QM output register, without contention. We count six cycles in the
 partition (R0 to R5), one in the spine stage and one through the arbiter into
 the QM output register. The arbiter bypasses a port's FIFO when it is empty,
-so that is 8 cycles and leaves 2 cycles of margin. The bench run
-``+test=latency`` measures it from the ports.
+so that is 8 cycles and leaves 2 cycles of margin. The testbench run
+``+test=latency`` measures it from the ports and gave 8 cycles
+(``lookup_latency_cycles``) in the sign-off bench check of ``hpm_top`` on 20
+December.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -267,39 +274,46 @@ Special cases
 -------------
 
 The partition makes headers of its own (errors, completion timeouts, FLR
-discards and FLR done). They wait in a queue of four that enters R5 ahead of
-host traffic. A unit that would overflow the queue stalls, and
-``host{h}_rx_ready`` falls for those cycles.
+discards and FLR done). They wait in a queue of four and enter R5 ahead of
+host traffic, which waits meanwhile in a host queue of eight between R4 and
+R5. A TIMEOUT, FLR_DISCARD or FLR_DONE header is the exception. It takes a
+barrier when it is queued, the count of host words between R4 and R5 at that
+moment, and leaves only after that many host words have loaded into R5. A
+completion of the same read can therefore never arrive at the QM after its
+final header. Host words keep passing a header that waits for its barrier,
+because the port would otherwise stop for good. A unit that would overflow
+the queue stalls, and ``host{h}_rx_ready`` falls for those cycles.
 
 A tracker entry ends in one place only, stage R4. The timer and the FLR
-engine post their ends into the R4 slot, and R4 forwards its update to R1 and
-R2. A completion, a timeout and an FLR discard therefore cannot both end the
+engine post their ends into the R4 slot when it is free, and R4 forwards its
+write to every copy of the entry in flight (R1, R2, the SRAM stage and R3).
+A completion, a timeout and an FLR discard therefore cannot both end the
 same read. An entry ended by a timeout or an FLR discard stays in quarantine
-until its late completion arrives or the quarantine time passes, because the
-host may still return the old tag. After a core reset every entry starts in
-quarantine.
+until the last completion of its read arrives or the quarantine time passes,
+because the host may still return the old tag. An earlier part of a split
+completion is dropped and leaves the quarantine as it is. After a core reset
+every entry starts in quarantine.
 
 An FLR sets the fence of the functions it covers, drains the pipelines and
 the tracker of them, and sends FLR done to the QM. The fence is a registered
 256-bit vector in the FLR engine, checked at one stage per direction (R2 in
 the downstream pipeline), with a registered copy per region to kill words in
-flight. It stays set until firmware clears it over the ring.
-
-The protocol (tag reuse, late completions, FLR drain, credits and the reset
-of one domain) is model-checked before the tracker and FLR RTL is written.
-One Murphi model covers the messages and one the tracker pipeline, cycle by
-cycle, and ``make model`` runs both outside CI. Each counterexample becomes a
-bench test.
+flight. FLR done is queued only after a fixed wait from the FLR write, so
+that every word that was in R0 to R3 at the write has reached R4 and is
+counted by the barrier. The fence stays set until firmware clears it over
+the ring.
 
 Resets and modes
 ~~~~~~~~~~~~~~~~
 
-ASAP7 scan flops have no asynchronous reset, so every register inside the
-design has a synchronous reset or none. Each top reset pin feeds a
-synchronizer whose output asserts at once and releases after two edges of its
-clock. The partition takes its reset, already synchronized, through a pin.
-What a reset of one domain alone does at the ports is in the interface
-specification, section "Resets". The SRAM contents survive a reset.
+ASAP7 scan flops have no asynchronous reset, so every register has a
+synchronous reset or none, except the eight reset synchronizer flops. Each
+top reset pin feeds a synchronizer whose output asserts at once and releases
+after two edges of its clock. The partition takes its reset, already
+synchronized, through a pin and registers it first, like every other input,
+so its flops leave reset one cycle after the top's. What a reset of one
+domain alone does at the ports is in the interface specification, section
+"Resets". The SRAM contents survive a reset.
 
 In the ``scan`` mode ``test_mode`` and ``scan_en`` are held at 1, both
 clocks run at 10 ns, the clock gates are forced open through their test input
@@ -310,49 +324,141 @@ Scan
 
 Every flop is on a chain except the eight reset synchronizer flops at the
 top (two for each reset pin and two for each side's view of the other's
-reset in the ring controller). Chains stay
-within one clock domain and hold at most 1,600 flops. Flops are swapped for
-scan flops after the floorplan and stitched by location after the first
-global placement.
+reset in the ring controller). Chains stay within one clock domain and
+hold at most 1,600 flops. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 14 30 40
 
    * - Chains
      - Where
      - Domain
+     - Flops per chain
    * - 8p to 8p+7
      - ``u_port{p}``
      - ``core_clk``, eight chains per partition
+     - 1,302 to 1,303 (run hpm_port-K)
    * - 64 to 70
      - top
      - ``core_clk``
+     - 1,312 to 1,313 (run hpm_top-M)
    * - 71
      - top
      - ``ring_clk``
+     - 98 (run hpm_top-M)
 
-A partition holds about 9,000 to 10,000 flops, and eight chains of 1,600
-hold 12,800, so every chain stays under the limit at any tracker size from
-24 to 48. The first synthesis of the partition, with the tracker not yet
-written, kept 7,980 registers. The first count had four chains per
-partition, which hold only 6,400 flops. The change to eight went through
-the design review (row A1 of the review table). The first
-synthesis of the top (``hpm_port`` as a black box) kept 9,294 registers: 2,488 in the spine
-stages, 5,944 in the arbiter FIFOs, 162 in the completion return, 434 in the
-arbiter output and credit counters, 258 in the ring controller and 8 in the
-reset synchronizers. Without the 98 ``ring_clk`` registers and the 8
-synchronizer flops, the seven ``core_clk`` chains take about 1,313 flops
-each.
+The first synthesis of the partition, with the tracker not yet written, kept
+7,980 registers, and the first plan had four chains per partition, which hold
+only 6,400 flops. The change to eight went through the design review (row A1
+of the review table). Eight chains hold 12,800 flops, against 10,419 in the
+24-entry partition and 11,004 at 32 entries. The count at 48 entries has not
+been measured. The top's 9,294 registers are listed by unit under "Top cell
+count" below. Without the 98 ``ring_clk`` registers and the 8 synchronizer
+flops, 9,188 are left for the seven ``core_clk`` chains. The floorplan and
+scan check (``make check-floorplan`` and ``make check-floorplan-top``) passed
+on both placements. No scan shift simulation has been run yet.
 
 Clock gates
 ~~~~~~~~~~~
 
 Clock gates are instantiated through ``hpm_clock_gate`` on wide registers
-that load rarely: the classifier registers, the tracker entries and the
-fence vector. Each enable includes the reset, so gated registers are cleared.
-The test input is ``test_mode``. Clock-domain crossings go through
+that load rarely. In the partition these are the classifier registers, the
+tracker entries and the fence vector (89 gates in the 24-entry netlist). At
+the top every arbiter FIFO entry, every spine stage and the skid register
+load through a gate of their own (57 gates), which saves the enable
+multiplexers. Each enable includes the reset, so gated registers are
+cleared. The test input is ``test_mode``. Clock-domain crossings go through
 ``hpm_sync`` and the ring handshake only.
+
+Protocol models
+---------------
+
+Tag reuse, late completions, the FLR drain, the credits and a core reset all
+meet in the tracker and the own-header queue, where a testbench finds a bad
+interleaving only by chance. Two Murphi models explore these interleavings
+exhaustively. They are described in "Protocol models"
+(``model/murphi/README.rst``). The message model lets the QM, the partition,
+its host and firmware act in any order. The tracker pipeline model steps the
+tracker, the own queue and the FLR engine one clock cycle at a time, in the
+order of the RTL. Both check at the QM that every completion belongs to an
+outstanding read and carries that read's data, that every read gets exactly
+one final header, and that FLR_DONE comes after the final header of every
+read it covers. They also check that no credit is returned beyond its FIFO or
+the free entries, and, as a liveness property, that from every state every
+read can still end and every credit come home.
+
+The models are kept at the smallest size at which requests collide: two
+tracker entries, two QM tags so that a tag is reused, and queues of one or
+two words (the own queue has two places against four in the RTL). ``make
+model`` explored 4,804,036 states of the message model in 99 s and 176,863
+states of the pipeline model in 80 s, without an error. ``make model-faults``
+turns each of the 30 rules of the two models off in turn, and every
+such model reported an error. Neither target runs in CI.
+
+Five of those errors were real findings, because the first text of the
+specification or of this plan allowed the broken behaviour. Each one changed
+the specification or the RTL and became a test scenario. The testbench run
+``+test=cases`` replays all five scenarios, and it passed in the sign-off
+bench check of ``hpm_top`` on 20 December.
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 38 32 30
+
+   * - Finding (model rule)
+     - Change
+     - Scenario
+   * - The first part of a split completion of a timed-out read ended the
+       quarantine, so the second part reached the next read on that entry
+       (``LAST_ENDS_QUARANTINE``, both models).
+     - Only the last completion ends a quarantine. Specification, "Tag
+       tracker".
+     - "A late split completion after a timeout"
+       (``tests/cases/late_split_completion.rst``)
+   * - A TIMEOUT header overtook a completion of its read that was waiting
+       for R5, so the QM saw the final header first and then old data under
+       a tag that it may have reused (``OWN_BARRIER``,
+       ``BARRIER_COUNTS_R4``). FLR_DISCARD did the same, and FLR_DONE
+       against a final completion. Holding all host words behind a waiting
+       own header stopped the port (``BARRIER_BYPASS``).
+     - TIMEOUT, FLR_DISCARD and FLR_DONE wait for their barrier, and host
+       words pass them meanwhile. Specification, "The partition's own
+       headers" and "Ordering".
+     - "Own headers against completions in the host queue"
+       (``tests/cases/own_header_order.rst``)
+   * - A read rejected with FENCED, UNMATCHED, DISABLED or WINDOW never took
+       an entry, so its tag credit never came back, and after
+       ``TRACKER_ENTRIES`` rejections the QM could send no more reads
+       (``REJECT_RETURNS_TAG_CREDIT``, liveness).
+     - A rejected read returns its tag credit, except one rejected with
+       NO_ENTRY. Specification, "Flow control".
+     - "Tag credits of rejected reads"
+       (``tests/cases/rejected_read_credit.rst``)
+   * - FLR_DONE overtook a host request that was in R0 or R1 at the FLR
+       write, because the drain waited only for words past the fence check
+       (``FLR_WAITS``).
+     - The FLR engine waits a fixed time before it queues FLR_DONE, and the
+       barrier covers the rest. Specification, "Function-level reset",
+       step 2.
+     - "FLR_DONE after the words that were in the partition at the FLR
+       write" (``tests/cases/flr_done_order.rst``)
+   * - With R4's write forwarded to R1 and R2 only, a completion in the SRAM
+       stage or in R3 ended its entry a second time after a timeout
+       (``FORWARD_SRAM_STAGE``, ``FORWARD_R3``).
+     - R4 forwards to all four copies. Nothing changes at the ports.
+     - "A completion meets a timeout in the tracker pipeline"
+       (``tests/cases/tracker_collision.rst``)
+
+Some cases are outside the models, and only the testbench sees them. The
+message model has no host requests and no cycle timing, and its QM tags
+carry no generation count. The pipeline model has one function, at most one
+FLR and one host request in flight, and no read that the host never answers.
+The liveness property says that the quiet state can always be reached, not
+that it will be. That a timeout or FLR discard waiting for the R4 slot is
+never starved therefore rests on the one-cycle ``host{h}_rx_ready`` bubble
+after 16 cycles of waiting, which is argued but not model-checked.
 
 Memories
 --------
@@ -406,32 +512,45 @@ Sizes
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
+The outline follows from the cell area of the 24-entry netlist (00:26) and
+the 54% target, at the first plan's aspect ratio of 92/130. Every flop is
+counted at the size of its scan twin, because the scan swap comes right after
+the floorplan.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Value
-   * - Cells
-     - 24,000 x 0.15 um2 = 3,600 um2 (scan flops are 0.36 um2)
+   * - Cells, flops at scan size
+     - 6,204 um2
    * - Macros
      - 2,849 um2
    * - Total
-     - 6,449 um2
-   * - Outline at 54% utilization
-     - 6,449 / 0.54 = 11,943 um2
-   * - Chosen outline
-     - 130 x 92 um = 11,960 um2
+     - 9,053 um2
+   * - Core at 54% utilization
+     - 9,053 / 0.54 = 16,765 um2
+   * - Core at the aspect ratio
+     - 153.91 x 108.92 um
+   * - Core snapped to 8 sites and 8 rows
+     - 153.79 x 108.00 um = 16,609 um2, 54.5%
+   * - Die, with a 1.08 um margin
+     - 155.95 x 110.16 um
+
+The first plan took 24,000 cells of 0.15 um2 (3,600 um2) and an outline of
+130 x 92 um. The 32-entry netlist of 23:26 gave 6,581 um2 of cells and a core
+of 157.25 x 110.16 um (run hpm_port-J), and the 24-entry netlist brought that
+down to the figures above. After placement, with taps, port buffers and setup
+repair, the partition is at 56.5% (run hpm_port-K). The outline follows the
+cell area until ``PORT_CORE_SIZE`` fixes it at RTL freeze, and the top's sizes
+follow from the partition's LEF.
 
 Hold buffers on the macro inputs may add about 1,000 cells, because the
-macros ask 50 ps of hold at every corner. They are in the 24,000 estimate.
-
-The first synthesis of the partition, on RTL that was not yet complete, gave
-24,601 cells and 7,980 registers in about 4,050 um2 of cells. The scan swap
-adds about 0.07 um2 per flop (0.29 to 0.36 um2), about 560 um2. With the
-macros that is about 7,460 um2, which at 54% needs about 13,800 um2, or about
-140 x 99 um at the same aspect ratio. The outline and the top's sizes that
-follow from it are set from the count at RTL freeze.
+macros ask 50 ps of hold at every corner. They are not in the counts yet,
+because hold repair has not been run (run hpm_port-K). A 2.16 um strip in
+front of each macro's pin edge is kept for them. For a 128x64 macro that is
+about 70 um2, against about 27 um2 for five ``BUFx2`` per input.
 
 Tracker size
 ~~~~~~~~~~~~
@@ -442,10 +561,83 @@ tag, routing ID, function and timer, and the tracker's forwarding copies grow
 with it, so the partition grows roughly in proportion. The first complete
 synthesis at 32 entries gave 35,535 cells, of which 11,004 flops, against the
 plan's 24,000. We set the entry count to 24, the end of the accepted range
-that comes nearest the planned size, and the outline follows from the cell
-area at that count. Outstanding
-reads per port equal the entry count, and 48 entries need the Extended Tag
-Field Enable of every function.
+that comes nearest the planned size. Synthesis at 24 entries gave 33,318
+cells, of which 10,419 flops, 89 clock gates and 7 macros (netlist of 00:26).
+That is still 39% above the plan, but well inside the ceiling of 48,000.
+Outstanding reads per port equal the entry count. With 24 entries the host
+tags stay below 32, and 48 entries would need the Extended Tag Field Enable
+of every function.
+
+Top cell count
+~~~~~~~~~~~~~~
+
+The top's synthesis with the partitions as black boxes (netlist of 00:20)
+gave 18,253 cells: 9,294 registers, 57 clock gates, 8,886 logic cells, 8
+buffers and the 8 partitions. That is 2,253 cells (14%) above the first
+estimate of 16,000. The registers are what the structure gives, unit by unit.
+Synthesis removed 708 register bits that nothing reads, which are the 14
+sideband bits that the arbiter overwrites in every spine up stage and FIFO
+entry, and the QM credit model in the completion return, which feeds only an
+assertion.
+
+.. list-table:: Top registers by unit
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Unit
+     - Registers
+     - Made of
+   * - Spine up stages
+     - 1,192
+     - 8 x (146 data, valid, two credit pulses)
+   * - Spine down stages
+     - 1,296
+     - 8 x (160 data, valid, ``up_credit``)
+   * - Arbiter FIFO storage
+     - 5,840
+     - 8 ports x 5 entries x 146 bits
+   * - Arbiter FIFO pointers and counts
+     - 104
+     - 8 x (5 + 5 one-hot pointer bits, 3 count bits)
+   * - Arbiter output
+     - 338
+     - ``qm_out`` valid and data (161), skid valid and data (161),
+       round-robin state (8), ``up_credit`` (8)
+   * - FIFO credit counters
+     - 40
+     - 8 x 4 bits, round-robin state (8)
+   * - Tag credit counters
+     - 56
+     - 8 x 6 bits, round-robin state (8)
+   * - Completion return
+     - 162
+     - ``qm_in`` data (160), valid, ``qm_in_ready``
+   * - Ring controller, core side
+     - 160
+     - Access, answer, flit and handshake registers
+   * - Ring controller, ring side
+     - 98
+     - Request, response and handshake registers
+   * - Reset synchronizers
+     - 8
+     - Two per instance: core, ring and the two cross views
+   * - Total
+     - 9,294
+     -
+
+The review put the top's structure at about 13,000 cells, 2,592 port buffers
+included (row 12). Synthesis has no port buffers and still counts more,
+because its 8,886 logic cells beside the registers are several times what
+that count allowed. The netlist that the layout runs hpm_top-K to hpm_top-M read
+(00:28) has 18,246 cells with the same registers. An earlier top with enable
+multiplexers in place of the clock gates took 31,750 cells, so the gates must
+stay.
+
+Placement adds port buffers, setup repair and tap cells. Run hpm_top-M
+placed 40,047 instances, counting each partition as one: 11,084 tap cells,
+10,690 port and repair buffers, and the netlist's own cells. Without the taps
+that is 28,963 against the ceiling of 32,000, which leaves about 3,000 cells
+for the clock tree and hold repair.
 
 Top outline
 ~~~~~~~~~~~
@@ -457,27 +649,44 @@ Top outline
    * - Item
      - Value
    * - Width: four partitions and three channels
-     - 4 x 130 + 3 x 12 = 556 um
+     - 4 x 155.95 + 3 x 11.88 = 659.44 um
    * - Width: east region
      - 80 um
-   * - Width
-     - 636 um
-   * - Height: two partition rows
-     - 2 x 92 = 184 um
-   * - Height: spine channel
-     - 116 um
-   * - Height: edge strips north and south
-     - 2 x 10 = 20 um
-   * - Height
-     - 320 um
+   * - Width: margins
+     - 2 x 1.08 um
+   * - Width, snapped to sites
+     - 741.64 um
+   * - Height: south strip and margin, to the south row
+     - 10.80 um
+   * - Height: row pitch, 110.16 + 116 rounded up to 5.40 um
+     - 226.80 um (42 x 5.40)
+   * - Height: north row
+     - 110.16 um
+   * - Height: north strip and margin
+     - 10 + 1.08 um
+   * - Height, snapped to rows
+     - 359.10 um
+   * - Spine channel
+     - 226.80 - 110.16 = 116.64 um
 
-The top is about 636 x 320 um, close to 2:1 (the first estimate was 646 um
-wide). The floorplan script derives the outline from the partition's LEF. It
-rounds the row pitch up to a whole number of 5.4 um supply pitches, so that
-both rows meet the same M8 straps, which makes the spine channel a little
-wider than 116 um (118.6 um for a 92 um partition). The 10 um edge strips hold
-the top's port buffers, and the east region holds the arbiter, the completion return, the
-ring controller and the reset synchronizers next to the QM and ring pins.
+The top is 741.64 x 359.10 um (runs hpm_top-K to hpm_top-M), about 2:1. The
+first plan had 636 x 320 um around a 130 x 92 um partition, and the 32-entry
+partition gave 755.46 x 366.66 um (run hpm_top-J). The floorplan script
+derives the outline from the partition's LEF. It rounds the row pitch up to a
+whole number of 5.4 um supply pitches, so that both rows meet the same M8
+straps, which makes the spine channel 116.64 um wide instead of 116. The plain
+channels are set to 11.88 um and measured 11.86 to 11.90 um after track
+snapping (run hpm_top-M). The 10 um edge strips hold the top's port buffers.
+
+The east region holds the completion return, the ring controller and the
+reset synchronizers next to the QM and ring pins. The arbiter is placed
+freely, because held in the east region or at the east end of the spine
+channel it packed against the region's edge and global routing overflowed
+(runs hpm_top-B and hpm_top-F). In run hpm_top-M its FIFOs sit in the spine
+channel between x = 293 and 448 um, where the eight up buses balance, with
+the QM output and skid registers beside them (x = 410 to 564 um). The east
+region then holds about 430 cells against its west edge, so it may be
+narrowed once the clock tree and routing have been run.
 
 Spine channel
 ~~~~~~~~~~~~~
@@ -507,7 +716,9 @@ arrived.
      - about 116 um
 
 A channel of 100 um would give about 2,520 usable tracks, which is short of
-the wires. The first global route of the top sets the final figure.
+the wires. The global-route estimate after placement had no overflow, with
+the tightest gcell at 120% (run hpm_top-M). Routing of the top will set the
+final figure.
 
 Floorplan
 ---------
@@ -515,15 +726,17 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is 130 x 92 um. Host pins sit on the outer edge, spine pins
-(``up_*``, ``down_*`` and the credit pulses) on the inner edge, the ring pins
-at the two ends of the inner edge and ``core_clk`` in the middle of the inner
-edge. The four function-table macros form a 2 x 2 block with a channel of
-about 14 um between the columns. The left column is mirrored so that all four
-pin edges face the channel, where the D and U bank muxes sit. The window
-table and the two remap tables stand at the other end of the partition with
+The partition's core is 153.79 x 108.00 um and its die 155.95 x 110.16 um.
+Host pins sit on the outer edge, spine pins (``up_*``, ``down_*`` and the
+credit pulses) on the inner edge, the ring pins at the two ends of the inner
+edge and ``core_clk`` in the middle of the inner edge. The four
+function-table macros form a 2 x 2 block at the west end with a channel of
+14.04 um between the columns. The left column is mirrored so that all four
+pin edges face the channel, where the D and U bank muxes sit. The D banks
+take the row next to the spine pins and the U banks the row next to the host
+pins. The window table and the two remap tables stand at the east end with
 their pins facing the upstream logic. Every macro keeps a halo for its pin
-buffers and for about five hold buffers per input.
+buffers and a strip for about five hold buffers per input.
 
 Top
 ~~~
@@ -532,11 +745,11 @@ Partitions 0 to 3 form the south row, west to east, with their host pins on
 the south edge. They are mirrored about the y axis, so the ring runs west
 through them. Partitions 4 to 7 form the north row, mirrored about the x
 axis, with their host pins on the north edge and the ring running east. Plain
-channels between neighbouring partitions are 12 um wide. The spine channel
-runs between the rows and holds the spine registers and the clock trunk. The
-QM and ring pins, the ring clock, the resets and the test pins are on the
-east edge, and ``core_clk`` enters in the middle of the south edge, in the
-channel between ``u_port1`` and ``u_port2``.
+channels between neighbouring partitions are 11.88 um wide. The spine
+channel runs between the rows and holds the spine registers, the arbiter and
+the clock trunk. The QM and ring pins, the ring clock, the resets and the
+test pins are on the east edge, and ``core_clk`` enters in the middle of the
+south edge, in the channel between ``u_port1`` and ``u_port2``.
 
 Timing budgets
 --------------
@@ -590,7 +803,7 @@ outside delay and the 28 ps setup uncertainty.
      - 445 ps
      - 425 ps outside the top plus up to 45 ps of top buffer and wire in the
        edge strip
-   * - Partition spine, credit and ring pins
+   * - Partition spine, credit, ring and scan pins
      - 613 ps
      - 302 ps
      - Registered at both ends, about 35% of 943 ps (330 ps) inside
@@ -601,9 +814,10 @@ outside delay and the 28 ps setup uncertainty.
        split
    * - Top scan pins in ``func``
      - 200 ps
-     - 715 ps
-     - Idle but still timed, because ``scan_in`` reaches the scan inputs of
-       the first flops
+     - Hold only
+     - Setup from ``scan_in`` and to ``scan_out`` is cut, because
+       ``scan_en`` is held at 0 and no flop captures its scan input. The
+       ``scan`` mode times the shift paths in full.
 
 Inside a partition the 302 ps of a spine pin cover the clock-to-output of
 its register (about 70 ps at SS) and the wire to the inner edge. A ring hop
@@ -612,17 +826,24 @@ is then 302 ps in the sending partition, 302 ps in the receiving one and
 (``u_port3`` to the controller, and ``u_port0`` across the spine channel to
 ``u_port4``) are about 120 to 200 um.
 
-The reset is the tightest of these top paths. Its synchronizer sits in the
-east region, about 560 um from the farthest partition pins (``u_port0`` and
-``u_port4``), and has 613 ps to reach them. Inside, the 302 ps feed a reset
-buffer tree to every flop of the partition. The top may need the reset
-buffered on upper metal or copied per row.
+The reset is the longest single path at the top. Its synchronizer sits at the
+west edge of the east region, and in run hpm_top-M the farthest partition
+reset pins are about 610 um (``u_port0``) and 670 um (``u_port4``) away,
+with 613 ps to reach them. Inside, the 302 ps only reach the partition's own
+reset register, which then drives the reset tree with a cycle of its own.
 
-A spine bus is one register-to-register path from its spine register to the
-east region. The longest, from the west end, is about 500 um, which is about
-280 ps of buffered upper metal against a full cycle. (The
-design review put 631 um of buffered M6 at about 350 ps, which is the
+Each spine bus crosses the die in two register-to-register paths, split by
+its spine stage. The longest are the down buses to ``u_port0`` and
+``u_port4``, which run about 600 um from the QM input register in the east
+region, about 330 ps of buffered upper metal for the two paths together.
+(The design review put 631 um of buffered M6 at about 350 ps, which is the
 0.55 ps per um that we use here.)
+
+At placement every top path met, with the worst at +61.5 ps from an arbiter
+FIFO counter to the QM output register (run hpm_top-M, ideal clocks). The
+top's timing rests on the partition's placed view, whose clock pin still
+shows the unbuffered clock net, so it remains an estimate until the
+partition has its clock tree.
 
 Clock
 -----
@@ -633,10 +854,11 @@ partition's clock pin and into the spine and east-region registers. SRAM clock
 pins hang on the register tree, not on a tree of their own.
 
 The farthest partition clock pins are those of ``u_port4`` and ``u_port7``:
-213 um along the channel from the pin and 218 um north (a 10 um strip, a
-92 um row and the 116 um channel), about 430 um in all. That is a little more
-than the 415 um of the first estimate. At about 0.55 ps per um of buffered
-upper metal it is about 240 ps, inside the top's share.
+252 um along the channel from the pin and 238 um north (10.80 um to the south
+row, a 110.16 um row and the 116.64 um channel), about 490 um in all at the
+outline of run hpm_top-M. The first outline gave 430 um, and the first
+estimate 415 um. At about 0.55 ps per um of buffered upper metal it is about
+270 ps, inside the top's share.
 
 .. list-table:: Clock insertion and skew
    :header-rows: 1
@@ -660,9 +882,13 @@ upper metal it is about 240 ps, inside the top's share.
      - 100 ps, the specification's limit
 
 The top registers are balanced to the partitions' leaves, so the top's own
-tree is built to the same insertion. The own flat-timing script reads both
-levels' parasitics and reports insertion and skew after the first clock tree
-of each level. No figure is measured yet.
+tree is built to the same insertion. The table is a budget only, because no
+clock tree has been built at either level (runs hpm_port-K and hpm_top-M end
+at placement). The sign-off run of the top counts only the top's own
+registers, so insertion and skew across the hierarchy will come from a flat
+timing run of our own, which reads both levels' routed netlists and
+parasitics. That script is still to be written, and it will run after the
+first clock tree of each level.
 
 Power
 -----
@@ -672,8 +898,11 @@ straps. The M6 straps alternate VSS and VDD at half their 5.4 um pitch, with
 a VSS strap on each centre line, so the grid maps onto itself in every
 mirrored copy. The top's M8 straps have the same pitch, and the row pitch is a
 whole number of it, so every copy's M6 straps lie under the top's M8 straps.
-The top's grid is on M8 and M9 (M9 at a 21.6 um pitch) and reaches the
-partitions' M6 straps through stacked vias.
+The top's grid has its main straps on M8 and M9 (M9 at a 21.6 um pitch) and
+lighter ones on M5 to M7. Where an M7 strap crosses a partition's M6 strap
+under an M8 strap of the same net, stacked vias join the three, so every
+partition is fed from M8. The kit gives M8 and M9 no resistance, so the flow
+sets one for each, and the IR figures of the top rest on those values.
 
 The supply is fed on the top's M9 straps. We plan on a checkerboard of VDD and
 VSS bumps at 43.2 um, twice the M9 pitch, in both directions. Each bump's feed
@@ -711,15 +940,19 @@ partition's drop adds to the top's. A partition takes 1.0% and the top grid
      -
      - 10.9 mW, 87.2 mW for the block
 
-The cell power comes from the workload bench run on the final netlist. The IR
-figures are planned from the sign-off run of each level.
+The cell power will come from the workload testbench run on the final
+netlist. No IR figure exists yet. Both levels need a routed database first,
+and the sign-off run of each level will give them.
 
 Cells and layers
 ----------------
 
-Synthesis uses RVT and LVT cells, and SLVT only where timing needs it, to keep
-SLVT at 28% of the cells or less at each level. The share is counted after
-placement by our own script.
+Synthesis offers only RVT and LVT cells, so its netlists hold no SLVT. Layout
+repair may use SLVT where timing needs it, and the share must stay at 28% of
+the cells or less at each level. The placed top of run hpm_top-M holds no
+SLVT cell (its area report). The partition's share after placement was not
+recorded in run hpm_port-K, and ``scripts/cell_counts.py``, which counts it,
+has so far been run on the synthesized netlists only.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -733,124 +966,152 @@ placement by our own script.
      - M1 rails, M5 and M6 straps
    * - Top
      - M1 to M7
-     - M8 and M9
+     - M8 and M9, lighter straps on M5 to M7
 
 Targets
 -------
 
-None of the figures below is measured yet. The last column names the run that
-will give each one.
+The table gives each target, the result so far and the run that gave it.
+Where nothing has been measured yet, the last column names the run that will
+give the figure. The bench figures come from the sign-off bench check of
+``hpm_top`` on 20 December, in which all eleven testbench runs passed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 22 32 26
 
    * - Target
      - Value
-     - Measured by
+     - Result so far
+     - Run
    * - Setup and hold, both levels
      - 943 ps at SS, hold also at FF
-     - Sign-off run of each level
+     - Met at placement with ideal clocks: partition +33.4 ps setup and
+       +10.7 ps hold, top +61.5 ps and +44.2 ps. Not yet routed, and FF not
+       timed.
+     - Layout runs hpm_port-K and hpm_top-M. The sign-off run of each level
+       after routing will give the final figure.
    * - Lookup-to-issue latency
      - 10 cycles or fewer, uncontended
-     - Bench run ``+test=latency``
+     - 8 cycles
+     - ``+test=latency``
    * - QM side throughput
      - 1000 words per kcycle each way
-     - Bench run ``+test=workload``
+     - 1000 out, 1000 in
+     - ``+test=workload``
    * - One port alone
      - 1000 words per kcycle each way
-     - Bench run ``+test=one_port``
+     - 1000 on ``host_rx``, 1000 on ``host_tx``
+     - ``+test=one_port``
    * - Partition cells
      - about 24,000 planned, the specification's ceiling 48,000
-     - First synthesis, then sign-off
+     - 33,318 at synthesis, 38,444 placed
+     - Synthesis of 00:26, run hpm_port-K
    * - Top cells
-     - about 21,000 planned (16,000 first estimate), the specification's
-       ceiling 32,000
-     - Sign-off run of the top
+     - 16,000 first estimate, the specification's ceiling 32,000
+     - 18,253 at synthesis, 40,047 placed, of which 11,084 tap cells
+     - Synthesis of 00:20, run hpm_top-M
    * - Partition utilization
-     - 54% at first, fixed at RTL freeze
-     - Own floorplan check after placement
+     - 54%, fixed at RTL freeze
+     - 54.5% at the floorplan, 56.5% placed
+     - Run hpm_port-K
    * - Plain channels
      - 12 um or less
-     - Own floorplan check
+     - 11.86 to 11.90 um
+     - ``make check-floorplan-top``, run hpm_top-M
    * - Clock insertion
      - 600 ps or less
-     - Own flat-timing script after the first clock tree
+     - Not measured, no clock tree yet
+     - Flat timing run after the first clock tree of both levels (script
+       not yet written)
    * - Skew
      - 100 ps or less across the hierarchy
-     - Own flat-timing script after the first clock tree
+     - Not measured, no clock tree yet
+     - As for insertion
    * - SLVT share
      - 28% or less at each level
-     - Own script after placement
+     - None at synthesis, none in the placed top
+     - Synthesis, run hpm_top-M. The partition's placed share is not
+       recorded.
    * - Routing layers
      - Partition M1 to M6, top M1 to M7, power M8 and M9
-     - Sign-off routing check and own floorplan check
+     - Set in the flow and seen by the floorplan check. Nothing routed yet.
+     - ``make check-floorplan-top`` (run hpm_top-M), then the sign-off
+       routing check
    * - Static IR drop
      - 1.0% in a partition, 2.0% in the top grid
+     - Not run
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each
-     - Own floorplan check after stitching, scan shift simulation
-
-The first synthesis of the top gave 17,677 cells before port buffers, the
-clock tree and hold repair, with the FIFO entries and spine registers loading
-through 56 clock gates. About 3,100 port buffers (2,592 of them on the host
-ports) bring that to about 21,000 before the tree and hold repair. We now plan
-on about 21,000 cells at the top instead of 16,000, against the
-specification's ceiling of 32,000. With enable multiplexers in place of the
-clock gates the same top took 31,750 cells, so the gates must stay.
+     - Partition 1,302 to 1,303, top 1,312 to 1,313 and 98
+     - ``make check-floorplan`` (run hpm_port-K) and ``make
+       check-floorplan-top`` (run hpm_top-M). No scan shift simulation yet.
 
 Risks
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 25 40 35
 
    * - Risk
      - What addresses it
      - Seen in
    * - Clock reach. Eight spread partitions and the spine must stay within
-       600 ps of insertion.
+       600 ps of insertion, and the farthest partition clock pin is now
+       about 490 um from the clock pin.
      - The pin is in the middle of the south edge, the trunk runs on wide
        upper metal with large buffers, and the first clock tree is built
        early.
-     - Flat insertion and skew after the first clock tree
+     - Flat insertion and skew after the first clock tree of both levels.
+       Not built yet.
+   * - Top timing rests on a partition view without a clock tree. The view's
+       clock pin shows the unbuffered clock net (3.6 pF).
+     - New views are written once the partition has its tree, and the top is
+       placed again on them.
+     - The top's first run on views with a clock tree. Not run yet.
    * - Bank mux pin crowding. Four macros face one channel, and their read
        data and the mux must fit one cycle.
-     - Mirrored left column, muxes in the 14 um channel, R3 right after the
-       mux.
-     - Partition timing at first placement
-   * - Spine convergence. Sixteen 162-wire buses reach the east region.
-     - A 116 um channel sized from the wires, spine registers placed by the
-       floorplan script.
-     - Congestion and overflow at the top's first global route
+     - Mirrored left column, muxes in the 14.04 um channel, R3 right after
+       the mux.
+     - Run hpm_port-K met at placement (+33.4 ps worst, on an input path
+       from ``up_credit``).
+   * - Spine convergence. Sixteen 162-wire buses meet in the spine channel.
+     - A 116.64 um channel sized from the wires, and the arbiter left free
+       in it, because holding it east overflowed (runs hpm_top-B and
+       hpm_top-F).
+     - Global-route estimate of run hpm_top-M without overflow (tightest
+       gcell 120%). Detailed routing not run yet.
    * - Protocol hazards. Tag reuse, late completions, FLR drain, credits and
        the reset of one domain meet in the tracker and the credit loops.
-     - Murphi models of the messages and of the tracker pipeline before the
-       RTL, each counterexample a bench test.
-     - ``make model`` and the bench runs
+     - Murphi models of the messages and of the tracker pipeline, with each
+       real finding a test scenario (section "Protocol models").
+     - ``make model`` without an error, ``make model-faults`` catching all
+       30 broken rules, and ``+test=cases`` passing.
    * - Fence fan-out. The FLR fence reaches every pipeline stage.
      - A registered per-function vector checked at one stage per direction,
        with a registered copy per region for words in flight.
-     - Partition timing at first placement
-   * - Partition flop count. A partition holds about 9,000 to 10,000
-       flops, more than four chains of 1,600 can take.
+     - Run hpm_port-K met at placement.
+   * - Partition flop count. The 24-entry partition holds 10,419 flops,
+       more than four chains of 1,600 can take.
      - Eight chains per partition (review row A1).
-     - Own floorplan and scan check after stitching
-   * - Partition area. The first synthesis needs about 13,800 um2 at 54%,
-       against the 11,960 um2 of the first outline.
-     - The outline is set from the cell count at RTL freeze, and the top's
-       sizes follow from it.
-     - Own floorplan check after placement
+     - ``make check-floorplan`` in run hpm_port-K (chains of 1,302 to 1,303
+       flops).
+   * - Partition area. The complete RTL needs 16,765 um2 at 54%, against
+       the 11,960 um2 of the first outline.
+     - The outline follows the cell area until RTL freeze, and the top's
+       sizes follow from the partition's LEF.
+     - Run hpm_port-K at 56.5% placed. The SRAM hold buffers are not in yet.
    * - Reset reach. The partition reset has 613 ps from the east region to
-       pins about 560 um away.
-     - Buffering on upper metal, or a copy of the synchronized reset per
-       row.
-     - Top timing at the first placement
-   * - Top size. The top's first synthesis is above its 16,000-cell
-       estimate, and without the clock gates it came within 250 cells of the
-       specification's ceiling of 32,000.
-     - The plan now takes about 21,000 cells, and the FIFO and spine
-       registers stay behind clock gates.
+       pins about 610 to 670 um away.
+     - The partition registers its reset pin first, so only the top's wire
+       has to fit the 613 ps.
+     - Run hpm_top-M met at placement. Flat timing after routing not run
+       yet.
+   * - Top size. The top's synthesis gave 18,253 cells against its 16,000
+       estimate, and the placed top of run hpm_top-M holds 28,963 cells
+       besides its 11,084 tap cells, against the ceiling of 32,000.
+     - The FIFO, spine and skid registers stay behind clock gates. The
+       clock tree and hold repair must fit in about 3,000 cells.
      - Cell count at each top run
