@@ -10,7 +10,7 @@ package hpm_ref_model;
   typedef bit [159:0] word_t;
   typedef bit [127:0] header_t;
 
-  // sideband bit positions in_pf the 160-bit word
+  // sideband bit positions in the 160-bit word
   localparam int SB_KIND = 128;
   localparam int SB_PORT = 131;
   localparam int SB_FUNCTION = 134;
@@ -441,7 +441,8 @@ package hpm_ref_model;
           && last[43:12] >= base_page && last[43:12] <= limit_page;
     endfunction
 
-    // A QM word as the upstream pipeline treats it; the host word of an accepted read has tag 0
+    // A QM word as the upstream pipeline treats it. The host word of an accepted read carries tag 0,
+    // since the entry is the block's choice.
     function upstream_t qm_input(word_t received, bit fenced);
       upstream_t result;
       bit [2:0] kind = kind_of(received);
@@ -549,16 +550,16 @@ package hpm_ref_model;
     d.unit = int'(address[18:16]);
     case (d.unit)
       UNIT_CLASSIFIER: begin
-        int in_pf = offset % 'h40;
+        int pf_offset = offset % 'h40;
         d.pf = offset / 'h40;
         if (d.pf < 4) begin
-          if (in_pf == 'h00)
+          if (pf_offset == 'h00)
             d.kind = REG_PF_CTRL;
-          else if (in_pf == 'h04)
+          else if (pf_offset == 'h04)
             d.kind = REG_PF_RID;
-          else if (in_pf >= 'h08 && in_pf <= 'h34) begin
-            d.bar = (in_pf - 'h08) / 'h0C;
-            case ((in_pf - 'h08) % 'h0C)
+          else if (pf_offset >= 'h08 && pf_offset <= 'h34) begin
+            d.bar = (pf_offset - 'h08) / 'h0C;
+            case ((pf_offset - 'h08) % 'h0C)
               0: d.kind = REG_BAR_LOW;
               4: d.kind = REG_BAR_HIGH;
               default: d.kind = REG_BAR_SIZE;
@@ -608,7 +609,7 @@ package hpm_ref_model;
     return kind == REG_FENCE || kind == REG_BUSY;
   endfunction
 
-  // Write side effects that stay inside the configuration; FLR, DROPPED and FENCE_CLEAR are the bench's
+  // Write side effects on the configuration. FLR, DROPPED and FENCE_CLEAR are left to the scoreboard.
   function automatic void apply_write(port_config cfg, decoded_t d, bit [31:0] data);
     case (d.kind)
       REG_PF_CTRL: begin

@@ -36,11 +36,10 @@ package hpm_bench_env_pkg;
     ring_agent   ring;
     bench_random rng;
 
-    // the module counts core edges and raises these on every rising edge
-    int          cycle;
-    realtime     core_edge_time;
-    event        core_tick;
-    event        ring_tick;
+    // the module counts the rising edges of both clocks
+    int          cycle = 0;
+    int          ring_cycle = 0;
+    realtime     core_edge_time = 0.0;
     event        pins;
     bit          core_reset_pin = 0;
     bit          ring_reset_pin = 0;
@@ -106,7 +105,6 @@ package hpm_bench_env_pkg;
     int port_rx_words = 0;
     int port_tx_words = 0;
     int measured_port = 0;
-    int qm_out_stalled = 0;
     bit check_rx_ready = 0;
 
     function new(string name, bit [63:0] seed_value, realtime period);
@@ -202,7 +200,6 @@ package hpm_bench_env_pkg;
       if (qm_out_valid === 1'b1 && !out_held)
         out_first = cycle;
 
-      if (cycle % 1000 == 0 || (cycle > 10395 && cycle < 10405)) $display("DBG %0d %016h %016h", cycle, hosts[4].rng.state, rng.state);
       // inputs for the coming edge
       for (int h = 0; h < HOSTS; h++) begin
         hosts[h].offer(edge_next);
@@ -222,8 +219,6 @@ package hpm_bench_env_pkg;
         if (measuring && qm_out_data[130:128] != KIND_CREDIT)
           qm_out_headers++;
       end
-      if (qm_out_valid === 1'b1 && !qm_out_ready)
-        qm_out_stalled++;
       out_held = qm_out_valid === 1'b1 && !qm_out_ready;
       out_last = qm_out_data;
       for (int h = 0; h < HOSTS; h++) begin
@@ -301,14 +296,22 @@ package hpm_bench_env_pkg;
 
     // Waits and ring accesses
 
+    // Waits count edges rather than wait for events: simulators differ on an event that fires
+    // in the time step in which the wait starts.
+    task wait_ring(int cycles);
+      int target = ring_cycle + cycles;
+      wait (ring_cycle >= target);
+    endtask
+
     task wait_core(int cycles);
-      repeat (cycles) @(core_tick);
+      int target = cycle + cycles;
+      wait (cycle >= target);
     endtask
 
     task ring_wait(ring_request r);
       int guard = 0;
       while (!r.done) begin
-        @(ring_tick);
+        wait_ring(1);
         guard++;
         if (guard > 4000) begin
           bench_log::fail($sformatf("ring access %06h never answered", r.address));
@@ -339,7 +342,7 @@ package hpm_bench_env_pkg;
     task ring_sync();
       int guard = 0;
       while (!ring.idle() && guard < 200000) begin
-        @(ring_tick);
+        wait_ring(1);
         guard++;
       end
       if (!ring.idle()) begin
@@ -367,7 +370,7 @@ package hpm_bench_env_pkg;
     endfunction
 
     task core_reset(int cycles);
-      @(core_tick);
+      wait_core(1);
       #(core_period / 4);
       set_pins(0, ring_reset_pin);
       core_assert_time = $realtime;
@@ -390,16 +393,16 @@ package hpm_bench_env_pkg;
     endtask
 
     task ring_reset(int cycles);
-      @(ring_tick);
+      wait_ring(1);
       #1.0;
       set_pins(core_reset_pin, 0);
       ring_blind = 1;
       ring.ring_reset();
-      @(ring_tick);
-      @(ring_tick);
+      wait_ring(1);
+      wait_ring(1);
       ring_quiet = 1;
       ring_blind = 0;
-      repeat (cycles) @(ring_tick);
+      wait_ring(cycles);
       #1.0;
       set_pins(core_reset_pin, 1);
       ring_release_step = 1;
@@ -409,11 +412,11 @@ package hpm_bench_env_pkg;
       wait_core(4);
       core_blind = 0;
       core_quiet = 1;
-      @(ring_tick);
-      @(ring_tick);
+      wait_ring(1);
+      wait_ring(1);
       ring_blind = 0;
       ring_quiet = 1;
-      @(ring_tick);
+      wait_ring(1);
       #1.0;
       set_pins(0, 1);
       ring_release_step = 1;
@@ -584,7 +587,8 @@ package hpm_bench_env_pkg;
       bench_log::note($sformatf("%0d tracker entries a port", tracker_entries));
     endfunction
 
-    // Locals written inside a loop that waits are not read after it: a simulator got them wrong
+    // A local written in a loop that waits can read wrong after the loop in one of the simulators,
+    // so the loop conditions call functions instead
     task wait_credits();
       int guard = 0;
       if (!tracker_entries_known) begin
@@ -596,8 +600,8 @@ package hpm_bench_env_pkg;
         wait_core(8);
         guard += 8;
       end
-      if (!credits_home())
-        for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_credits[p] != FIFO_SLOTS || qm.tag_credits[p] != tracker_entries)
           bench_log::fail($sformatf("port %0d: QM holds %0d FIFO and %0d tag credits of %0d and %0d",
                                     p, qm.fifo_credits[p], qm.tag_credits[p], FIFO_SLOTS, tracker_entries));
     endtask
@@ -626,7 +630,8 @@ package hpm_bench_env_pkg;
       wait_core(64);
       sb.settle(cycle);
       if (!quiet())
-        bench_log::fail($sformatf("traffic did not drain: %0d words still expected", sb.pending_words()));
+        bench_log::fail($sformatf("traffic did not drain: %0d words still expected, %0d reads open at the QM",
+                                  sb.pending_words(), qm.open_reads()));
     endtask
 
     // End of every run: drain, wait out quarantines, read counters, count credits
@@ -968,7 +973,6 @@ package hpm_bench_env_pkg;
       qm.enabled = 1;
       qm.in_percent = 60;
 
-      // VF 0,1 on port 2: four reads out, more on PF 0 fill the tracker
       bench_log::note("VF 0,1 on port 2: four reads out, more on PF 0 fill the tracker");
       hosts[2].hold_completions = 1;
       qm_reads(2, 'h01, 4);
@@ -986,7 +990,6 @@ package hpm_bench_env_pkg;
       ring_sync();
       wait_directed();
 
-      // the four discarded entries leave quarantine and are the only free ones
       bench_log::note("the four discarded entries leave quarantine and are the only free ones");
       wait_core(4 * 64 + 80);
       qm_reads(2, 'h00, 4);
@@ -994,7 +997,6 @@ package hpm_bench_env_pkg;
       hosts[2].hold_completions = 0;
       wait_core(300);
 
-      // VF 1,1 on port 5: completions arrive while the FLR ends their reads
       bench_log::note("VF 1,1 on port 5: completions arrive while the FLR ends their reads");
       hosts[5].hold_completions = 1;
       qm_reads(5, 'h41, tracker_entries);
@@ -1011,7 +1013,6 @@ package hpm_bench_env_pkg;
       hosts[5].rx_percent = 100;
       wait_core(200);
 
-      // VF 1,2 on port 6: a second FLR write while the engine is stuck behind qm_out
       bench_log::note("VF 1,2 on port 6: a second FLR write while the engine is stuck behind qm_out");
       hosts[6].hold_completions = 1;
       qm_reads(6, 'h42, tracker_entries);
@@ -1031,7 +1032,7 @@ package hpm_bench_env_pkg;
       print_statistics();
     endtask
 
-    // PF FLR with 32 reads out under full host traffic, fence held until the ring clears it
+    // PF FLR with every entry out under full host traffic, fence held until the ring clears it
 
     task test_flr_pf();
       configure_standard();
@@ -1052,7 +1053,6 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(1, UNIT_FLR, 'h40));
       ring_sync();
 
-      // fenced: the QM's requests to the PF and its VFs are refused, before and long after FLR_DONE
       bench_log::note("fenced: the QM's requests to the PF and its VFs are refused, before and long after FLR_DONE");
       for (int i = 0; i < 4; i++) begin
         qm.directed.push_back(qm_memory(1, 'h40 + i % 3, i % 2, window_address('h40, 100 + i), 2));
@@ -1067,7 +1067,6 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(1, UNIT_FLR, 'h48));
       ring_sync();
 
-      // firmware rewrites the entries, clears the fence, enables the VFs again
       bench_log::note("firmware rewrites the entries, clears the fence, enables the VFs again");
       for (int f = 'h40; f <= 'h43; f++) begin
         table_write(1, UNIT_TABLE_D, f, standard_d(f));
@@ -1101,7 +1100,6 @@ package hpm_bench_env_pkg;
       ring_write(reg_address(-1, UNIT_TRACKER, 'h08), 32'd3);
       ring_sync();
 
-      // port 0: reads time out, late completions in and after the quarantine
       bench_log::note("port 0: reads time out, late completions in and after the quarantine");
       hosts[0].hold_completions = 1;
       qm_reads(0, 'h00, 4);
@@ -1112,29 +1110,25 @@ package hpm_bench_env_pkg;
       hosts[0].release_budget = 2;
       wait_core(40);
 
-      // port 1: after the quarantine every entry is taken again by the same function
       bench_log::note("port 1: after the quarantine every entry is taken again by the same function");
       hosts[1].hold_completions = 1;
       qm_reads(1, 'h00, 4);
       wait_until_reads(1, 4);
       wait_core(150);
+      set_tracker(1, 16, 15, 3);
       qm_reads(1, 'h00, tracker_entries);
       wait_until_reads(1, 4 + tracker_entries);
       hosts[1].hold_completions = 0;
       wait_core(200);
 
-      // port 2: completions timed to land around the timeout tick
       bench_log::note("port 2: completions timed to land around the timeout tick");
-      hosts[2].completion_delay_low = 28;
-      hosts[2].completion_delay_high = 28;
+      hosts[2].completion_delay_low = 20;
+      hosts[2].completion_delay_high = 60;
       qm_reads(2, 'h00, 24);
       wait_quiet(2000);
-      hosts[2].completion_delay_low = 36;
-      hosts[2].completion_delay_high = 36;
       qm_reads(2, 'h00, 24);
       wait_quiet(2000);
 
-      // port 3: tags beyond the entries and foreign requester IDs
       bench_log::note("port 3: tags beyond the entries and foreign requester IDs");
       for (int i = 0; i < 4; i++)
         hosts[3].directed.push_back(host_completion(16'h0100, tracker_entries + 37 * i, 1, 4));
@@ -1156,7 +1150,6 @@ package hpm_bench_env_pkg;
       traffic(1, 100, 100);
       wait_core(400);
 
-      // core reset while a ring read is out
       bench_log::note("core reset while a ring read is out");
       interrupted = ring_post(0, reg_address(3, UNIT_TABLE_D, 8 * 'h02), 0);
       while (!interrupted.accepted)
@@ -1172,17 +1165,15 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(7, UNIT_FLR, 'h40));
       ring_check(reg_address(5, UNIT_TABLE_U, 8 * 'h40 + 4));
 
-      // the tables survived, only the classifier needs writing again
       bench_log::note("the tables survived, only the classifier needs writing again");
       configure_classifier(-1);
       ring_sync();
       wait_core(500);
 
-      // ring reset while a write is out; data traffic must not notice
-      bench_log::note("ring reset while a write is out; data traffic must not notice");
+      bench_log::note("ring reset while a write is out, with data traffic going on");
       interrupted = ring_post(1, reg_address(-1, UNIT_REMAP, 4 * 300), 32'h1234_5678);
       while (!interrupted.accepted)
-        @(ring_tick);
+        wait_ring(1);
       ring_reset(4);
       first = ring_post(0, reg_address(5, UNIT_TRACKER, 'h00), 0);
       ring_wait(first);
@@ -1201,7 +1192,6 @@ package hpm_bench_env_pkg;
       wait_credits();
       hosts_directed_only();
 
-      // read back what was written
       bench_log::note("read back what was written");
       for (int pf = 0; pf < 4; pf++) begin
         ring_check(reg_address(4, UNIT_CLASSIFIER, 'h40 * pf));
@@ -1223,7 +1213,6 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(4, UNIT_TRACKER, 'h10));
       ring_check(24'h80_0000);
 
-      // addresses and accesses that must fail
       bench_log::note("addresses and accesses that must fail");
       ring_check(reg_address(4, UNIT_CLASSIFIER, 'h38));
       ring_check(reg_address(4, UNIT_CLASSIFIER, 'h100));
@@ -1241,7 +1230,6 @@ package hpm_bench_env_pkg;
       ring_write(reg_address(4, 7, 'h00), 32'h1);
       ring_sync();
 
-      // zero reads as one
       bench_log::note("zero reads as one");
       ring_write(reg_address(4, UNIT_TRACKER, 'h00), 32'h0);
       ring_write(reg_address(4, UNIT_TRACKER, 'h04), 32'h0);
@@ -1254,7 +1242,6 @@ package hpm_bench_env_pkg;
       ring_write(reg_address(4, UNIT_TRACKER, 'h08), 32'd4);
       ring_sync();
 
-      // dropped completions counted, and cleared by a write
       bench_log::note("dropped completions counted, and cleared by a write");
       for (int i = 0; i < 3; i++)
         hosts[4].directed.push_back(host_completion(16'h0100, tracker_entries + i, 1, 4));
@@ -1265,7 +1252,6 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(4, UNIT_TRACKER, 'h0C));
       ring_sync();
 
-      // window limits and 2^44 on port 4
       bench_log::note("window limits and 2^44 on port 4");
       qm.directed.push_back(qm_memory(4, 'h02, 0, 64'h0020_0000, 1));
       qm.directed.push_back(qm_memory(4, 'h02, 0, 64'h001F_FFFC, 1));
@@ -1286,7 +1272,6 @@ package hpm_bench_env_pkg;
       qm.directed.push_back(qm_memory(4, 'h07, 1, 64'h0000_0000_1000_0000, 1));
       qm.directed.push_back(qm_memory(4, 'h43, 0, 64'h0000_0000_1000_0000, 1));
 
-      // vector counts, the remap wrap and MSI-X enables
       bench_log::note("vector counts, the remap wrap and MSI-X enables");
       qm.directed.push_back(qm_msix(4, 'h00, 3));
       qm.directed.push_back(qm_msix(4, 'h00, 4));
@@ -1298,7 +1283,6 @@ package hpm_bench_env_pkg;
       qm.directed.push_back(qm_msix(4, 'h43, 0));
       qm.directed.push_back(qm_msix(4, 'h41, 1023));
 
-      // kinds the block does not handle
       bench_log::note("kinds the block does not handle");
       qm.directed.push_back(qm_other(4, 'h00, 3'd1));
       for (int kind = 4; kind < 8; kind++)
@@ -1306,7 +1290,6 @@ package hpm_bench_env_pkg;
       qm.directed.push_back(qm_other(4, 'h40, 3'd0));
       wait_directed();
 
-      // host side: discard-flagged words and classification limits on port 4
       bench_log::note("host side: discard-flagged words and classification limits on port 4");
       hosts[4].directed.push_back(host_memory(1, PF3_BAR0 + 64'h10, 4));
       hosts[4].directed.push_back(host_memory(1, PF0_VF_BAR0 + 4 * 64'h1000 + 64'h20, 4));
@@ -1334,7 +1317,7 @@ package hpm_bench_env_pkg;
     // Scenarios of tests/cases, replayed as directed sequences
 
     // flr_done_order.rst: host words to VF 1,5 stream across the FLR write, with the read's last
-    // completion among them; the stream starts one core cycle later in each round
+    // completion among them. The stream starts one core cycle later in each round.
     task case_flr_done_order();
       int port = 3;
       bench_log::note("case flr_done_order");
@@ -1346,7 +1329,7 @@ package hpm_bench_env_pkg;
       for (int round = 0; round < 16; round++) begin
         qm.directed.push_back(qm_memory(port, 'h45, 0, 64'h0000_0123_0000_0000 + 64'(round) * 64'h1000, 4));
         wait_until_reads(port, round + 1);
-        @(ring_tick);
+        wait_ring(1);
         void'(ring_post(1, reg_address(port, UNIT_FLR, 'h00), 32'h45));
         wait_core(round);
         for (int i = 0; i < 24; i++) begin
@@ -1450,7 +1433,7 @@ package hpm_bench_env_pkg;
     endtask
 
     // tracker_collision.rst: one completion, last or not, d cycles after its read left, against a
-    // timeout on the first tick; the 50 rounds are spread over five ports
+    // timeout on the first tick. The 50 rounds are spread over five ports.
     task case_tracker_collision();
       bench_log::note("case tracker_collision");
       for (int port = 1; port <= 5; port++) begin

@@ -35,7 +35,7 @@ package hpm_bench_pkg;
     endfunction
   endclass
 
-  // xorshift64*, so that every simulator sees the same stimulus
+  // xorshift64*, the same sequence in every simulator
   class bench_random;
     bit [63:0] state;
 

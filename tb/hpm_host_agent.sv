@@ -29,8 +29,6 @@ package hpm_host_agent_pkg;
     bit          hold_completions = 0;
     int          release_budget = 0;
     bit          answer_reads = 1;
-    bit [3:0]    pf_allowed = 4'hF;
-    bit          completions_only = 0;
 
     // output stalls: 0 ready, 1 random bounded, 2 held low
     int          tx_mode = 0;
@@ -42,9 +40,9 @@ package hpm_host_agent_pkg;
     word_t       rx_data = '0;
     owed_completion owed[$];
     word_t       directed[$];
-    int          sent;
-    int          received;
-    int          reads_seen;
+    int          sent = 0;
+    int          received = 0;
+    int          reads_seen = 0;
     word_t       last_read;
     int          last_read_edge;
 
@@ -91,9 +89,7 @@ package hpm_host_agent_pkg;
       bit [63:0] offset;
       if (rng.chance(unmatched_percent))
         return {rng.next()} & 64'hFFFF_FFFF_FFFF_FFFC;
-      do
-        pf = rng.range(0, 3);
-      while (!pf_allowed[pf]);
+      pf = rng.range(0, 3);
       bar = rng.range(0, 3);
       to_pf = rng.chance(80);
       if (bar >= 2 && (!c.vf_enable[pf] || c.num_vfs[pf] == 0) && to_pf)
@@ -116,9 +112,7 @@ package hpm_host_agent_pkg;
       bit to_vf;
       if (rng.chance(unmatched_percent))
         return rng.word32()[15:0];
-      do
-        pf = rng.range(0, 3);
-      while (!pf_allowed[pf]);
+      pf = rng.range(0, 3);
       to_vf = rng.chance(60);
       if (c.vf_enable[pf] && c.num_vfs[pf] != 0 && to_vf)
         return c.vf_rid(pf, rng.range(1, int'(c.num_vfs[pf]) + 1));
@@ -210,7 +204,7 @@ package hpm_host_agent_pkg;
       end
     endfunction
 
-    // The word offered for the coming now
+    // Word offered for the next edge
     function void offer(int now);
       if (rx_valid)
         return;
@@ -228,7 +222,7 @@ package hpm_host_agent_pkg;
           release_budget--;
         return;
       end
-      if (!enabled || completions_only)
+      if (!enabled)
         return;
       rx_valid = 1;
       if (rng.chance(bad_completion_percent))

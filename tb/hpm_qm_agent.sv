@@ -25,7 +25,6 @@ package hpm_qm_agent_pkg;
     int          other_weight = 3;
     int          outside_percent = 8;
     int          read_length_high = 16;
-    bit          answer_hosts = 1;
     bit          msix_in_range = 0;
     int          functions[PORTS][$];
 
@@ -35,8 +34,6 @@ package hpm_qm_agent_pkg;
 
     int          fifo_credits[PORTS];
     int          tag_credits[PORTS];
-    int          fifo_returned[PORTS];
-    int          tag_returned[PORTS];
     credit_arrival arrivals[$];
     bit          tag_in_use[PORTS][256];
     int          next_tag[PORTS];
@@ -47,7 +44,6 @@ package hpm_qm_agent_pkg;
     bit          in_valid = 0;
     word_t       in_data = '0;
     int          sent;
-    int          sent_to[PORTS];
 
     function new(scoreboard board, bit [63:0] seed);
       sb = board;
@@ -59,8 +55,6 @@ package hpm_qm_agent_pkg;
       for (int p = 0; p < PORTS; p++) begin
         fifo_credits[p] = 0;
         tag_credits[p] = 0;
-        fifo_returned[p] = 0;
-        tag_returned[p] = 0;
         reads_out[p] = 0;
         host_answers[p].delete();
         for (int t = 0; t < 256; t++)
@@ -197,7 +191,7 @@ package hpm_qm_agent_pkg;
       end
     endfunction
 
-    // Credits that the block returned at or before now - 2 may be spent at now
+    // A credit returned at edge t may be spent from edge t + 2
     function void collect(int now);
       for (int i = arrivals.size() - 1; i >= 0; i--)
         if (arrivals[i].usable_edge <= now) begin
@@ -209,7 +203,7 @@ package hpm_qm_agent_pkg;
         end
     endfunction
 
-    // The word offered for the coming now
+    // Word offered for the next edge
     function void offer(int now, bit ready);
       bit go;
       if (!ready) begin
@@ -254,6 +248,13 @@ package hpm_qm_agent_pkg;
       end
     endfunction
 
+    function int open_reads();
+      int count = 0;
+      for (int p = 0; p < PORTS; p++)
+        count += reads_out[p];
+      return count;
+    endfunction
+
     function bit idle_out();
       if (in_valid || directed.size() > 0)
         return 0;
@@ -266,7 +267,6 @@ package hpm_qm_agent_pkg;
     function void in_moved();
       in_valid = 0;
       sent++;
-      sent_to[port_of(in_data)]++;
     endfunction
 
     function bit out_ready();
@@ -293,7 +293,6 @@ package hpm_qm_agent_pkg;
         a.port = int'(w[SB_FIFO_PORT +: 3]);
         a.tag = 0;
         arrivals.push_back(a);
-        fifo_returned[a.port]++;
         if (fifo_credits[a.port] + pending(a.port, 0) > FIFO_SLOTS)
           bench_log::fail($sformatf("port %0d returned more FIFO credits than the QM spent", a.port));
       end
@@ -303,7 +302,6 @@ package hpm_qm_agent_pkg;
         a.port = int'(w[SB_TAG_PORT +: 3]);
         a.tag = 1;
         arrivals.push_back(a);
-        tag_returned[a.port]++;
         if (tag_credits[a.port] + pending(a.port, 1) > tracker_entries)
           bench_log::fail($sformatf("port %0d returned more tag credits than it has entries", a.port));
         sb.check_tag_credits(a.port, tag_credits[a.port] + pending(a.port, 1), now);
@@ -315,7 +313,7 @@ package hpm_qm_agent_pkg;
         else if (kind == KIND_ERROR)
           release_tag(p, w[47:40]);
       end
-      if (answer_hosts && kind == KIND_REQUEST && status_of(w) == STATUS_OK
+      if (kind == KIND_REQUEST && status_of(w) == STATUS_OK
           && (is_memory_read(w) || (type_of(w) == TYPE_CONFIG0))) begin
         word_t answer = '0;
         answer[127:0] = rng.bits128();

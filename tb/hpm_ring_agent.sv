@@ -10,7 +10,6 @@ package hpm_ring_agent_pkg;
     bit [31:0]  wdata;
     bit         accepted;
     bit         done;
-    bit         lost;
     bit         reset_hit;
     bit         error;
     bit [31:0]  rdata;
@@ -24,8 +23,8 @@ package hpm_ring_agent_pkg;
     ring_request queue[$];
     ring_request current;
     int          rsp_ready_percent = 100;
-    int          accesses;
-    int          longest;
+    int          accesses = 0;
+    int          longest = 0;
 
     bit          req_valid;
     bit          req_write;
@@ -55,7 +54,7 @@ package hpm_ring_agent_pkg;
       return !current.accepted;
     endfunction
 
-    // Called once a ring cycle, before the coming edge; core_edge is the core clock count
+    // Called once a ring cycle, before the next edge, with the core edge count at that edge
     function void step(bit req_ready, bit rsp_valid, bit [31:0] rsp_rdata, bit rsp_error, int core_edge);
       bit moved;
       rsp_ready = rng.chance(rsp_ready_percent);
@@ -111,7 +110,6 @@ package hpm_ring_agent_pkg;
     // A ring reset: the outstanding access is never answered
     function void ring_reset();
       if (outstanding()) begin
-        current.lost = 1;
         current.done = 1;
         sb.ring_lost(current.prediction);
         current = null;

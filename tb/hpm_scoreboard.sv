@@ -30,7 +30,7 @@ package hpm_scoreboard_pkg;
     int           quarantine_high;
   endclass
 
-  // A host word on its way to qm_out; a dropped completion leaves nothing
+  // A host word on its way to qm_out, or a completion that may be dropped
   class down_item;
     int         rx_edge;
     word_t      received;
@@ -58,10 +58,10 @@ package hpm_scoreboard_pkg;
   endclass
 
   class flr_record;
-    bit       active;
-    bit [7:0] target;
-    int       cutoff_edge;
-    int       done_count;
+    bit       active = 0;
+    bit [7:0] target = 0;
+    int       cutoff_edge = 0;
+    int       done_count = 0;
   endclass
 
   class ring_expect;
@@ -72,7 +72,6 @@ package hpm_scoreboard_pkg;
     bit        error;
     bit        data_known;
     bit [31:0] data;
-    bit        starts_flr;
     bit        clears_dropped;
     bit        ports[PORTS];
   endclass
@@ -85,15 +84,15 @@ package hpm_scoreboard_pkg;
     tracker_entry entries[PORTS][MAX_ENTRIES];
     read_record   detached[PORTS][$];
     flr_record    flr[PORTS];
-    int           dropped[PORTS];
-    int           max_latency;
-    int           latency_samples;
-    int           words_checked;
-    int           status_seen[8];
-    bit           trace[PORTS];
-    int           own_headers_seen[8];
-    int           races_delivered;
-    int           races_dropped;
+    int           dropped[PORTS] = '{default: 0};
+    int           max_latency = 0;
+    int           latency_samples = 0;
+    int           words_checked = 0;
+    int           status_seen[8] = '{default: 0};
+    bit           trace[PORTS] = '{default: 0};
+    int           own_headers_seen[8] = '{default: 0};
+    int           races_delivered = 0;
+    int           races_dropped = 0;
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -812,7 +811,6 @@ package hpm_scoreboard_pkg;
           flr[p].active = 1;
           flr[p].target = wdata[7:0];
           flr[p].cutoff_edge = now + 1;
-          r.starts_flr = 1;
           begin
             read_record list[$];
             open_reads(p, list);

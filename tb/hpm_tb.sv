@@ -138,12 +138,11 @@ module hpm_tb;
     if (clocks_on) begin
       env.cycle++;
       env.core_edge_time = $realtime;
-      -> env.core_tick;
     end
 
   always @(posedge ring_clk)
     if (clocks_on)
-      -> env.ring_tick;
+      env.ring_cycle++;
 
   always @(negedge core_clk)
     if (clocks_on) begin
