@@ -19,9 +19,13 @@ PNR_DIR := $(BUILD)/pnr
 PORT_LEF := $(PORT_DIR)/hpm_port.lef
 PORT_LIBS := $(foreach corner,SS TT FF,$(PORT_DIR)/hpm_port_$(corner).lib)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+kit_lefs = $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(LAYOUT_KIT)/lef/$(name).lef)
+kit_gds = $(foreach flavour,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_COMMON := flow/common/settings.tcl flow/common/design.tcl flow/common/checks.tcl $(LAYOUT_HOOKS) $(LAYOUT_KIT)/MANIFEST
 
-.PHONY: place place-port views-port place-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
+.PHONY: place place-port views-port cts-port route-port final-port place-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
 
 # $(call stamp,FILES,WORDS)
 define stamp
@@ -78,6 +82,50 @@ $(PORT_LEF): $(PORT_DIR)/hpm_port_SS.lib
 
 views-port: $(PORT_LEF) $(PORT_LIBS)
 
+# The tree builder trades skew for slack unless a bound is given.
+PORT_CTS_ARGS ?= -max_skew 25
+port_stage_common := $(LAYOUT_COMMON) flow/common/corners.tcl
+
+$(PORT_DIR)/stamps/cts: FORCE $(PORT_DIR)/3_place.odb
+	$(call stamp,$(port_stage_common) flow/hpm_port/cts.tcl $(PORT_DIR)/3_place.odb $(PORT_SDC),$(PORT_CTS_ARGS))
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/stamps/cts
+	$(call run_stage,$(PORT_DIR),flow/hpm_port/cts.tcl,4_cts,$(port_variables) CTS_ARGS="$(PORT_CTS_ARGS)")
+
+cts-port: $(PORT_DIR)/4_cts.odb
+
+$(PORT_DIR)/stamps/route: FORCE $(PORT_DIR)/4_cts.odb
+	$(call stamp,$(port_stage_common) flow/hpm_port/route.tcl $(PORT_DIR)/4_cts.odb $(PORT_SDC))
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/stamps/route
+	$(call run_stage,$(PORT_DIR),flow/hpm_port/route.tcl,5_route,$(port_variables))
+
+route-port: $(PORT_DIR)/5_route.odb
+
+# Final database, netlist and parasitics, the GDS, and the hand-off views of the routed partition
+PORT_ROUTED_DIR := $(PORT_DIR)/routed
+PORT_ROUTED_LIBS := $(foreach corner,SS TT FF,$(PORT_ROUTED_DIR)/hpm_port_$(corner).lib)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(PORT_DIR)/stamps/final: FORCE $(PORT_DIR)/5_route.odb
+	$(call stamp,$(port_stage_common) flow/common/final.tcl $(PORT_DIR)/5_route.odb $(PORT_SDC))
+$(PORT_DIR)/6_final.odb: $(PORT_DIR)/stamps/final
+	$(call run_stage,$(PORT_DIR),flow/common/final.tcl,6_final,$(port_variables))
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/6_final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(PORT_DIR)/final.def --lyt $(LAYOUT_KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,$(kit_lefs),--lef $(lef)) $(foreach gds,$(kit_gds),--gds $(gds)) --allow-empty 'fakeram.*' \
+	  --out $@ > $(PORT_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(PORT_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(PORT_DIR)/logs/6_gds.log
+
+$(PORT_DIR)/stamps/routed_views: FORCE $(PORT_DIR)/6_final.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/common/views.tcl $(PORT_DIR)/6_final.odb $(PORT_DIR)/final.spef $(PORT_SDC))
+$(PORT_ROUTED_DIR)/hpm_port_%.lib: $(PORT_DIR)/stamps/routed_views
+	$(call run_stage,$(PORT_DIR),flow/common/views.tcl,routed_views_$*,$(port_variables) CORNER=$* DESIGN_NAME=hpm_port \
+	  VIEW_SOURCE=6_final VIEW_SPEF=$(PORT_DIR)/final.spef VIEW_DIR=$(PORT_ROUTED_DIR))
+$(PORT_ROUTED_DIR)/hpm_port.lef: $(PORT_ROUTED_DIR)/hpm_port_SS.lib
+	@test -f $@ || { echo "layout: the SS session wrote no $@"; exit 1; }
+
+final-port: $(PORT_DIR)/final.gds $(PORT_ROUTED_DIR)/hpm_port.lef $(PORT_ROUTED_LIBS)
+
 
 # Top, against the placed partition's abstract and slow view
 
@@ -100,11 +148,7 @@ place-top: $(TOP_DIR)/3_place.odb
 place: place-port place-top
 
 
-# Pictures, drawn by OpenROAD from the placed DEF
-
-kit_lefs = $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,R L SL,$(LAYOUT_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(LAYOUT_KIT)/lef/$(name).lef)
+# Pictures, drawn by OpenROAD from the placed or routed DEF
 
 # $(call picture,DEF,EXTRA_LEFS,HIDDEN_LAYERS,PNG,WIDTH)
 define picture
@@ -120,24 +164,30 @@ $(PORT_DIR)/hpm_port_place.png: $(PORT_DIR)/3_place.odb scripts/picture.tcl
 $(TOP_DIR)/hpm_top_place.png: $(TOP_DIR)/3_place.odb scripts/picture.tcl
 	$(call picture,$(TOP_DIR)/3_place.def,$(PORT_LEF),M1 M2 M3 M4 M6 M7 M8 M9,$@,3200)
 
+$(PORT_DIR)/hpm_port_route.png: $(PORT_DIR)/6_final.odb scripts/picture.tcl
+	$(call picture,$(PORT_DIR)/final.def,,M1 M2,$@,2400)
+
 pictures: $(PORT_DIR)/hpm_port_place.png $(TOP_DIR)/hpm_top_place.png
 
-# Reduced copies for runs/, each labelled with the run that drew it: make run-pictures PORT_RUN=K TOP_RUN=M
+# Reduced copies for runs/, each labelled with the run that drew it: make run-pictures PORT_RUN=K TOP_RUN=M,
+# and make runs/hpm_port-route.png PORT_RUN=O for the routed partition
 PORT_RUN ?=
 TOP_RUN ?=
 
-# $(call run_picture,PICTURE,LEVEL,RUN,WIDTH)
+# $(call run_picture,PICTURE,LEVEL,RUN,WIDTH,STAGE)
 define run_picture
 	@test -n "$(3)" || { echo "layout: name the run of $(2) that drew $(1)"; exit 1; }
 	convert $(1) -resize $(4)x -background white -fill black -font DejaVu-Sans -gravity south -splice 0x28 \
-	  -pointsize 16 -annotate +0+5 "$(2), run $(3): placed DEF drawn by scripts/picture.tcl, reduced by make run-pictures" \
+	  -pointsize 16 -annotate +0+5 "$(2), run $(3): $(5) DEF drawn by scripts/picture.tcl, reduced by make run-pictures" \
 	  -colors 32 -set comment "$(2) run $(3), generated by make run-pictures from $(1)" PNG8:$@
 endef
 
 runs/hpm_port-place.png: $(PORT_DIR)/hpm_port_place.png FORCE
-	$(call run_picture,$<,hpm_port,$(PORT_RUN),1000)
+	$(call run_picture,$<,hpm_port,$(PORT_RUN),1000,placed)
 runs/hpm_top-place.png: $(TOP_DIR)/hpm_top_place.png FORCE
-	$(call run_picture,$<,hpm_top,$(TOP_RUN),1400)
+	$(call run_picture,$<,hpm_top,$(TOP_RUN),1400,placed)
+runs/hpm_port-route.png: $(PORT_DIR)/hpm_port_route.png FORCE
+	$(call run_picture,$<,hpm_port,$(PORT_RUN),1000,routed)
 
 run-pictures: runs/hpm_port-place.png runs/hpm_top-place.png
 
