@@ -15,6 +15,11 @@ partition as one), where the run kept its area report, and otherwise the netlist
 placed share of the core, and area the die in um. Top figures rest on the partition's abstract and Liberty
 view and on SRAM models that have only a typical view, so they are estimates.
 
+From run N on, the partition is timed behind its clock tree, with propagated clocks, at the slow and the fast
+corner in one session. WNS and TNS are then those of the slow corner and hold is the worse of the two corners,
+taken at global route for a run that stops before the end and on extracted wires for a routed run. Overflow is
+that of the global route itself, DRC the router's own count of violations, and cells leave out the fillers.
+
 .. csv-table::
    :header: "Level", "Run", "Date", "Netlist", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Cells", "Utilization", "Area (um)"
    :widths: 8, 4, 10, 16, 14, 7, 8, 6, 8, 4, 12, 7, 12
@@ -38,7 +43,10 @@ view and on SRAM models that have only a typical view, so they are estimates.
    "hpm_top", "K", "2026-12-20", "top 00:28, partition K", "floorplan, stopped", "n/a", "n/a", "n/a", "n/a", "n/a", "18,246 (netlist)", "n/a", "741.64 x 359.10"
    "hpm_top", "L", "2026-12-20", "as K", "placement", "+41.1", "0", "+32.8", "0", "n/a", "40,376", "54.2%", "741.64 x 359.10"
    "hpm_top", "M", "2026-12-20", "as K, constant partition outputs", "placement", "+61.5", "0", "+44.2", "0", "n/a", "40,047", "54.2%", "741.64 x 359.10"
+   "hpm_port", "N", "2026-12-20", "01:18, 33,239 cells", "detailed route, stopped at 2 violations", "+23.6", "0", "+13.1", "0", "2", "41,476", "58.3%", "155.95 x 110.16"
+   "hpm_port", "O", "2026-12-20", "as N, gap between the bank rows", "final, GDS, views, sign-off timing and layout", "+19.9", "0", "+12.2", "0", "0", "41,697", "58.4%", "155.95 x 110.16"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run K) and ``hpm_top-place.png`` (run M), drawn by
-``make pictures`` from the placed DEF and reduced by ``make run-pictures``. ``excerpts/`` holds the worst path of
+``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
+``hpm_port-route.png``, from its final DEF. ``excerpts/`` holds the worst path of
 each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.

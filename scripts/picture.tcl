@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef

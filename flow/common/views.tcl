@@ -5,6 +5,18 @@ source $::env(FLOW_DIR)/common/design.tcl
 
 set corner $::env(CORNER)
 set design $::env(DESIGN_NAME)
+set view_dir $results_dir
+if {[info exists ::env(VIEW_DIR)] && $::env(VIEW_DIR) ne ""} {
+  set view_dir $::env(VIEW_DIR)
+  file mkdir $view_dir
+}
+
+# A routed source comes with its extracted parasitics and a built tree.
+set spef ""
+if {[info exists ::env(VIEW_SPEF)]} {
+  set spef $::env(VIEW_SPEF)
+}
+set ::clock_tree_built [expr {$spef ne ""}]
 read_libraries $corner
 read_db $results_dir/$::env(VIEW_SOURCE).odb
 
@@ -13,15 +25,25 @@ read_db $results_dir/$::env(VIEW_SOURCE).odb
 set source [open $::env(SDC_FILE)]
 set lines [split [read $source] \n]
 close $source
-set plain_sdc $results_dir/views_$corner.sdc
+set plain_sdc $view_dir/views_$corner.sdc
 set target [open $plain_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
 close $target
-read_constraints $plain_sdc
 set_wire_values
-estimate_parasitics -placement
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $results_dir/${design}_$corner.lib
+# The port budgets count from the mean clock arrival, so the parasitics come
+# before the SDC, and again after it for the loads that it sets.
+if {$spef ne ""} {
+  read_spef $spef
+  read_constraints $plain_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  read_constraints $plain_sdc
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
 # Tied outputs
 # The model gives an output that the design ties off neither arcs nor a
@@ -63,7 +85,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
-set model_file $results_dir/${design}_$corner.lib
+set model_file $view_dir/${design}_$corner.lib
 set source [open $model_file]
 set lines [split [read $source] \n]
 close $source
@@ -87,5 +109,5 @@ utl::info FLW 91 "$marked tied outputs written as constants"
 
 # Abstract
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

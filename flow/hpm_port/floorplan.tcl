@@ -96,8 +96,10 @@ if {[llength $banks] != 4} {
 }
 set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-set south_row_y [expr {floor(($middle_y - $bank_height) / $macro_step) * $macro_step}]
-set north_row_y [expr {$south_row_y + $bank_height}]
+# One macro step between the bank rows, because a D bank's lowest pin sits
+# 0.048 um above its edge and no M4 wire reaches it beside the U bank below.
+set south_row_y [expr {floor(($middle_y - $bank_height - $macro_step / 2.0) / $macro_step) * $macro_step}]
+set north_row_y [expr {$south_row_y + $bank_height + $macro_step}]
 set east_column_x [expr {$core_left + $bank_width + $mux_channel}]
 foreach inst $banks {
   switch [bank_of $inst] {

@@ -1,0 +1,143 @@
+# Partition clock tree and timing repair
+
+source $::env(FLOW_DIR)/common/settings.tcl
+source $::env(FLOW_DIR)/common/design.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/corners.tcl
+
+open_corners_stage $results_dir/3_place.odb 0
+set top_layer [dict get $signal_layers_max hpm_port]
+set_routing_layers -signal $signal_layers_min-$top_layer -clock $clock_layers_min-$top_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops, which costs hold buffers on every SRAM input. They are
+# taken off the clock here and hung on the register tree below.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    utl::error FLW 100 "SRAM [$inst getName] has no clock"
+  }
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+
+# Clock tree
+set clock_root_cell BUFx12f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_options {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set tree_options $::env(CTS_ARGS)
+}
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells {*}$tree_options
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer of the nearest flop
+# whose clock comes through tree buffers alone. It has the same cell and the
+# same input net, so the SRAM is clocked with the flops around it, and its
+# 25 fF pin does not slow those flops down.
+proc ungated_leaf {net clock_port} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $clock_port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [ungated_leaf $net core_clk]
+  }
+  if {[dict get $leaves [$net getName]]} {
+    lassign [$clock_pin getAvgXY] found x y
+    lappend leaf_flops [list $x $y $net]
+  }
+}
+foreach pin $sram_clocks {
+  lassign [$pin getAvgXY] found sram_x sram_y
+  set best ""
+  set best_distance 1e30
+  foreach flop $leaf_flops {
+    lassign $flop x y net
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set sram [[$pin getInst] getName]
+  $pin connect [[$leaf_buffer findITerm A] getNet]
+  set sram_buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $sram/clk] \
+    -location [list [expr {[ord::dbu_to_microns $sram_x] - 4.0}] [ord::dbu_to_microns $sram_y]] \
+    -buffer_name ${sram}_clock_buffer -net_name ${sram}_clock]
+  utl::info FLW 101 [format "%s/clk beside %s (%s), nearest flop %.1f um away" \
+    $sram [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree
+report_corner_summary 4_cts_tree
+
+# Setup and hold repair at both corners
+# Sizing and buffering only, as at placement. Hold is repaired with scan_en
+# free, because the functional mode holds it at 0 and would leave the shift
+# paths from each flop to the next one's SI without hold repair. The hold
+# margin covers the step from estimated to extracted wires, since the SRAMs'
+# 50 ps hold is already in their Liberty.
+set setup_margin 10
+set hold_margin 15
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+require_legal_macros
+require_connected_supplies {VDD VSS}
+report_clock_tree 4_cts
+report_corner_summary 4_cts 1
+save_stage 4_cts
