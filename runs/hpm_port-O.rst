@@ -6,6 +6,9 @@ a copy of the project in which ``flow/hpm_port/floorplan.tcl`` leaves one macro 
 rows. The D banks stay at y 54.00 and the U banks move down from 32.40 to 30.24. Everything else, netlist
 included, is as in run N. The copy lay in ``build/hpm_port/scratch/gap_tree``. The committed floorplan has no
 gap yet, so these figures hold for the committed flow only once the floorplan takes the same two lines.
+The floorplan took them in commit 5d0d9b6, and ``make final-port`` on the committed tree then gave the same
+figures: placement +49.7 ps, no router violation, final setup +19.9 ps at the slow corner and hold +12.2 ps at
+the fast one.
 
 Detailed routing ended clean, and the flow went on to the final database, DEF, netlist, SPEF, the GDS and the
 three routed views. Running the stages from the tree onwards a second time gave the same DEF and netlist, byte for

@@ -50,3 +50,4 @@ The latest placements are pictured in ``hpm_port-place.png`` (run K) and ``hpm_t
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
 ``hpm_port-route.png``, from its final DEF. ``excerpts/`` holds the worst path of
 each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
+   "hpm_top", "N", "2026-12-20", "as K, partition views of the bank-row gap", "placement", "+29.9", "0", "+40.4", "0", "n/a", "40,464", "54.2%", "741.64 x 359.10"
