@@ -45,9 +45,12 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "M", "2026-12-20", "as K, constant partition outputs", "placement", "+61.5", "0", "+44.2", "0", "n/a", "40,047", "54.2%", "741.64 x 359.10"
    "hpm_port", "N", "2026-12-20", "01:18, 33,239 cells", "detailed route, stopped at 2 violations", "+23.6", "0", "+13.1", "0", "2", "41,476", "58.3%", "155.95 x 110.16"
    "hpm_port", "O", "2026-12-20", "as N, gap between the bank rows", "final, GDS, views, sign-off timing and layout", "+19.9", "0", "+12.2", "0", "0", "41,697", "58.4%", "155.95 x 110.16"
+   "hpm_top", "N", "2026-12-20", "as K, partition views of the bank-row gap", "placement", "+29.9", "0", "+40.4", "0", "n/a", "40,464", "54.2%", "741.64 x 359.10"
 
-The latest placements are pictured in ``hpm_port-place.png`` (run K) and ``hpm_top-place.png`` (run M), drawn by
+The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
 ``hpm_port-route.png``, from its final DEF. ``excerpts/`` holds the worst path of
 each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
-   "hpm_top", "N", "2026-12-20", "as K, partition views of the bank-row gap", "placement", "+29.9", "0", "+40.4", "0", "n/a", "40,464", "54.2%", "741.64 x 359.10"
+
+``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
+project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.

@@ -1,0 +1,177 @@
+CI runs
+=======
+
+The runs of the CI entry point that decided something are recorded here, with the time of each step, the
+verdicts and what failed.
+
+``.ci/run`` installs the Debian packages that the scripts call and runs ``make ci`` (``tools/synth.mk``). At
+the time of these runs that target made the kit copy and then ran these lines side by side, keeping on past a
+failing step:
+
+#. sign-off of ``hpm_port`` and of ``hpm_top`` with ``--only lock,design,bench`` (the bench steps),
+#. synthesis and placement of the partition, followed by the equivalence of the placed netlist, the early
+   sign-off run on the placed DEF and the floorplan and scan check,
+#. the kit test, synthesis of the top and the early sign-off run on its netlist.
+
+Each run below was made in a fresh copy of the work tree without ``.git`` and without a build folder, with
+``HOME`` unset, under ``build/syn/scratch/ci_tree`` (the first run) and ``ci_tree2`` to ``ci_tree4``. Its console
+and step times are kept in ``build/syn/scratch/ci_tree*.log``, in the build folder only. Times before midnight
+are on 19 December 2026 and times after it on 20 December.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 10 36
+
+   * - Run
+     - RTL
+     - Exit
+     - Whole run
+     - What failed
+   * - 23:13 to 23:18
+     - partition units still stubs, top complete
+     - 0
+     - 330 s
+     - Nothing. The bench steps ended OPEN.
+   * - 23:37 to 23:53
+     - complete partition (RTL of 23:26)
+     - 2
+     - 942 s
+     - The equivalence of the placed netlist was undecided.
+   * - 23:57 to 00:07
+     - as 23:37
+     - 2
+     - 604 s
+     - The equivalence again. The bench did not build, and its steps ended OPEN.
+   * - 00:10 to 00:19
+     - open inputs driven (RTL of 00:04)
+     - 0
+     - 547 s
+     - Nothing. Six of 13 bench items passed, and the bench steps ended OPEN.
+
+.. list-table:: Wall time of each step, in seconds, with exit status where it was not 0
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Step
+     - 23:13
+     - 23:37
+     - 23:57
+     - 00:10
+   * - Kit test
+     - not in CI
+     - 2
+     - 2
+     - 2
+   * - Synthesis of the top
+     - 8
+     - 7
+     - 7
+     - 8
+   * - Synthesis of the partition
+     - 10
+     - 17
+     - 16
+     - 17
+   * - Placement of the partition
+     - 16
+     - 50
+     - 55
+     - 42
+   * - Equivalence of the placed partition
+     - 13
+     - 866, exit 2
+     - 524, exit 2
+     - 24
+   * - Floorplan and scan check (with its planted faults after the first run)
+     - 2
+     - not reached
+     - 5
+     - 7
+   * - Early sign-off, top
+     - 171
+     - 241
+     - 203
+     - 205
+   * - Early sign-off, partition
+     - 281
+     - not reached
+     - 452
+     - 480
+   * - Bench, partition
+     - 275
+     - 246
+     - 14
+     - 145
+   * - Bench, top
+     - 246
+     - 247
+     - 15
+     - 147
+
+First run
+---------
+
+Every step passed. The lock item of sign-off is not applicable in a scratch copy and ended N/A. Every bench run
+still failed at a null handle in ``tb/hpm_ring_agent.sv`` line 51. ``signoff/pending`` listed the bench rows of
+both levels, so the bench steps ended OPEN with exit 0 and CI passed. The kit test and the planted faults of the
+floorplan check joined CI after this run.
+
+Second run
+----------
+
+The equivalence proof of the placed partition used up its time budget with no relation found between the
+registers, and the step ended undecided (exit 2) after 866 s. The cause was the two inputs that
+``rtl/hpm_port.sv`` left open, which put unknown values into the reference. CI failed, as it should, and the early
+run and the floorplan check of the partition, which came after the proof, were never reached. Two changes
+followed. The proof's budget went from 1,200 s to 600 s and make's time-out from 1,500 s to 900 s, because a pass
+takes under a minute and an open proof otherwise pushes CI past 20 minutes. The three checks of the placed
+partition now run in parallel with ``make -k``, so that the others still report when one fails.
+
+Third run
+---------
+
+With both changes, the proof was undecided again after 524 s for the same reason, and CI failed with every other
+step reported. The bench did not build, because ``tb/hpm_bench_env.sv`` was new and ``designs/*.json`` did not
+list it yet. The bench steps still ended OPEN with exit 0, so CI would have passed a bench that did not build.
+After the file was added, ``signoff run signoff/hpm_top.toml --only lock,design,bench`` (00:08, 145 s) built
+the bench, and every run ended BENCH FAIL in the bench's own checks. The workload run failed on the QM model's
+credit check at cycle 13,313 on port 0. ``signoff/pending`` then gave that as the reason for the bench rows.
+
+Fourth run
+----------
+
+On the RTL of 00:04, with both inputs driven, the proof found the placed netlist equal to the RTL in 24 s and
+every step passed. Six of the 13 bench items passed and the other runs ended BENCH FAIL, so the bench steps ended
+OPEN. Both early runs ended PARTIAL, with sdc, constrained and exceptions passed, and placement (taps) as well
+for the partition.
+
+Planted faults
+--------------
+
+Since the first run, CI carries two checks that plant their own faults. The kit test builds the withdrawn
+SRAM against the kit copy, which must refuse it, and against the installed kit, which must accept it. The
+floorplan check is run again on a copy of the placed partition with a bank turned, a host pin moved and the
+routing limit raised, and must fail on each. The kit test passed in the last three runs and the planted
+floorplan faults were caught in the last two. The second run never reached them.
+
+One fault was planted in a scratch copy outside CI, from 23:08 to 23:15. ``tag_credit`` was taken out of the
+partition's list of output delays. Placement still passed (floorplan 2 s, power grid 1 s, placement 11 s),
+because check_setup with ``-unconstrained_endpoints`` returned 1 and printed nothing. OpenSTA counts no output
+port without an output delay as an endpoint. The early sign-off run on that placed DEF also ended PARTIAL with
+sdc, constrained and exceptions passed. So at that time nothing in CI stopped on an output without a delay. The
+layout flow now stops on it (FLW-0011) and on an input without an input delay (FLW-0012), as seen on SDC copies
+at 23:55 (``runs/own_checks.rst``). No CI run has been made with this fault since. The logs are
+``build/syn/scratch/tree_unconstrained.log`` and ``tree_early_unconstrained.log``.
+
+Not covered
+-----------
+
+No CI run is recorded after 00:19. Since then CI runs coverage and mutants beside the bench checks (commit
+f1249a5), and the partition has gained its clock-tree, routing and final stages, which CI does not run. CI does
+not run the top's placement, ``make check-floorplan-top``, the equivalence of the synthesized netlist, the
+protocol models or ``make bench``. CI passes while the bench fails, as long as ``signoff/pending`` lists the
+bench rows. The bench file lists in ``designs/*.json`` are copied by hand from ``BENCH_TB`` in
+``tools/sim.mk``, which is how the third run came to lack a file.
