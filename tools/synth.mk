@@ -161,7 +161,7 @@ ci-bench-port:
 	$(call timed,bench-port,$(SIGNOFF) run signoff/hpm_port.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_port.bench)
 
 ci-bench-top:
-	$(call timed,bench-top,$(SIGNOFF) run signoff/hpm_top.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_top.bench)
+	$(call timed,bench-top,$(SIGNOFF) run signoff/hpm_top.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_top.bench)
 
 ci-place-port:
 	$(call timed,synth-port,$(MAKE) --no-print-directory synth-port)
