@@ -21,14 +21,16 @@ the spine stages and the register-ring controller.
 The figures below come from commit `FIGURES_COMMIT` and name the run that gave
 each (`runs/runs.rst` holds every layout run). Both levels are placed, and the
 partition also has a clock tree, a clean route, a GDS and routed views. The
-top has no clock tree or route yet. The design is **not signed off**:
+top has no clock tree or route yet. The partition's first whole sign-off run
+passed every check but the gate-level simulation, the netlist structure
+(since listed) and the record of figures. The design is **not signed off**:
 `signoff/pending` lists every sign-off item that does not pass, with its
 reason.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, slow corner, at placement | 943 ps, setup uncertainty 28 ps, 5% derates | partition +49.7 ps, top +29.9 ps worst slack (ideal clocks) | layout runs `hpm_port` O, `hpm_top` N |
-| Partition after routing | setup and hold met at SS and FF | setup +19.9 ps (SS), hold +12.2 ps (FF), no router violation | layout run `hpm_port` O |
+| Partition after routing | setup and hold met in both modes at every corner | setup +29.3 ps, hold +13.0 ps, no router or DRC violation | partition sign-off run 1 (`runs/hpm_port-signoff-1.rst`) |
 | Lookup latency, host input register to QM output register | 10 cycles or fewer | 8 cycles | bench `+test=latency` |
 | QM side throughput, each direction | 1000 headers per kcycle | 1000 out, 1000 in | bench `+test=workload` |
 | One port alone, each direction | 1000 headers per kcycle | 1000 rx, 1000 tx | bench `+test=one_port` |
@@ -38,10 +40,10 @@ reason.
 | Plain channels between partitions | 12 um or less | 11.86 to 11.90 um, top die 741.64 x 359.10 um | layout run N |
 | SLVT share at each level | 28% or less | 0% at both levels (RVT and LVT) | synthesis |
 | Scan chains | eight per partition, at most 1,600 flops each | 1,302 to 1,303 flops per partition chain, 1,312 to 1,313 and 98 at the top | layout runs O and N, own check |
-| Clock insertion inside a partition | 250 ps of the 600 ps | 210 to 231 ps, skew 22 ps | layout run O |
+| Clock insertion inside a partition | 250 ps of the 600 ps | 198 ps mean arrival at SS, skew 30 ps | partition sign-off run 1 |
 | Clock insertion and skew across the hierarchy | 600 ps and 100 ps | not measured, no top clock tree yet | |
 | Routing layers | partition M1-M6, top M1-M7, power M8-M9 | partition routed on M1-M6; top settings checked by the own check | layout run O, own check |
-| Static IR drop | 1.0% partition plus 2.0% top | not run | |
+| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%, top not run | partition sign-off run 1 |
 
 Closed: the specification (`doc/interface.rst`), the plan and its review
 (`doc/plan.rst`, `doc/design_review.rst`), the protocol models (`make model`),
