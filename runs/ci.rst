@@ -166,11 +166,40 @@ layout flow now stops on it (FLW-0011) and on an input without an input delay (F
 at 23:55 (``runs/own_checks.rst``). No CI run has been made with this fault since. The logs are
 ``build/syn/scratch/tree_unconstrained.log`` and ``tree_early_unconstrained.log``.
 
+Run of 02:04
+------------
+
+``.ci/run`` on a fresh clone of commit 71722e8 (with the bank-row gap), with
+an empty HOME and a plain ``build/`` folder, exited 0 in 3,007 s. The machine was running a whole sign-off run
+and two mutant runs beside it, so the times are long. The mutant checks ended OPEN on their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - kit-test, synth-top, synth-port
+     - 1 s, 8 s, 16 s
+   * - place-port
+     - 50 s
+   * - floorplan check and its planted-fault twin
+     - 12 s
+   * - eqcheck-placed
+     - 34 s
+   * - early-top, early-port
+     - 316 s, 862 s
+   * - bench, coverage and mutants, partition
+     - 1,292 s
+   * - bench, coverage and mutants, top
+     - 2,998 s
+
+The top's mutant run set the length, so it now gets eight cores in CI.
+
 Not covered
 -----------
 
-No CI run is recorded after 00:19. Since then CI runs coverage and mutants beside the bench checks (commit
-f1249a5), and the partition has gained its clock-tree, routing and final stages, which CI does not run. CI does
+CI runs coverage and mutants beside the bench checks (commit f1249a5). The partition has gained its
+clock-tree, routing and final stages, which CI does not run. CI does
 not run the top's placement, ``make check-floorplan-top``, the equivalence of the synthesized netlist, the
 protocol models or ``make bench``. CI passes while the bench fails, as long as ``signoff/pending`` lists the
 bench rows. The bench file lists in ``designs/*.json`` are copied by hand from ``BENCH_TB`` in
