@@ -541,6 +541,37 @@ package hpm_bench_env_pkg;
       bench_log::note("configuration written");
     endtask
 
+    // BARs that the standard configuration leaves at 0. PF 2 has VF Enable clear and PF 3 is
+    // disabled, so these decode nothing until a run enables them.
+    function void spare_bars_write(int port);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h20), 32'h0008_0000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h24), 32'h0000_0500);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h28), 32'd13);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h2C), 32'h0010_0000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h30), 32'h0004_0000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h80 + 'h34), 32'd14);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h14), 32'h0000_4000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h18), 32'h0000_0600);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h1C), 32'd14);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h20), 32'h0100_0000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h24), 32'h0000_0700);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h28), 32'd12);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h2C), 32'h0200_0000);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h30), 32'h0000_0800);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'hC0 + 'h34), 32'd15);
+    endfunction
+
+    function void classifier_check_all(int port);
+      for (int pf = 0; pf < 4; pf++)
+        for (int offset = 'h00; offset <= 'h34; offset += 4)
+          ring_check(reg_address(port, UNIT_CLASSIFIER, 'h40 * pf + offset));
+    endfunction
+
+    function void fence_check_all(int port);
+      for (int k = 0; k < 8; k++)
+        ring_check(reg_address(port, UNIT_FLR, 'h40 + 4 * k));
+    endfunction
+
     // Traffic set-ups
 
     function void standard_qm_functions();
@@ -743,6 +774,25 @@ package hpm_bench_env_pkg;
       end
       if (sb.flr[port].done_count < count)
         bench_log::fail($sformatf("port %0d FLR_DONE never came", port));
+    endtask
+
+    function bit flr_any_active();
+      for (int p = 0; p < PORTS; p++)
+        if (sb.flr[p].active)
+          return 1;
+      return 0;
+    endfunction
+
+    task flr_every_port(bit [7:0] target);
+      int guard = 0;
+      ring_write(reg_address(-1, UNIT_FLR, 'h00), 32'(target));
+      ring_sync();
+      while (flr_any_active() && guard < 8000) begin
+        wait_core(4);
+        guard += 4;
+      end
+      if (flr_any_active())
+        bench_log::fail($sformatf("FLR %02h written to every port: FLR_DONE missing", target));
     endtask
 
     task wait_directed();
@@ -1084,9 +1134,53 @@ package hpm_bench_env_pkg;
       end
       qm.port_mask = 8'hFF;
       wait_core(600);
+
+      bench_log::note("every port: a VF FLR, then each PF in turn, the fences read back and cleared");
+      drain(20000);
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].enabled = 1;
+      flr_every_port(8'h41);
+      traffic(0, 100, 100);
+      wait_quiet(2000);
+      fence_check_all(5);
+      for (int pf = 0; pf < 4; pf++)
+        flr_every_port(8'(pf << 6));
+      ring_check(reg_address(0, UNIT_CLASSIFIER, 'h00));
+      ring_check(reg_address(0, UNIT_CLASSIFIER, 'h40));
+      ring_check(reg_address(3, UNIT_CLASSIFIER, 'h00));
+      ring_check(reg_address(0, UNIT_FLR, 'h04));
+      ring_check(reg_address(2, UNIT_FLR, 'h04));
+      ring_write(reg_address(-1, UNIT_FLR, 'h04), 32'h01);
+      ring_write(reg_address(-1, UNIT_FLR, 'h04), 32'h6A);
+      ring_write(reg_address(-1, UNIT_FLR, 'h04), 32'h85);
+      ring_write(reg_address(-1, UNIT_FLR, 'h04), 32'hC7);
+      fence_check_all(0);
+      fence_check_all(2);
+      for (int pf = 0; pf < 4; pf++)
+        ring_write(reg_address(-1, UNIT_FLR, 'h04), 32'(pf << 6));
+      fence_check_all(0);
+      ring_write(reg_address(-1, UNIT_CLASSIFIER, 'h00), pf_ctrl(1, 1, 6, 1));
+      ring_write(reg_address(-1, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 3, 0));
+      ring_sync();
+      wait_core(300);
       finish_checks();
       print_statistics();
     endtask
+
+    // With no other timeout waiting, the header follows the ending tick within 25 cycles, and that
+    // tick comes at most TIMEOUT x TICK cycles after the read moved on qm_in
+    function void check_timed_out(int window);
+      for (int p = 0; p < PORTS; p++) begin
+        read_record list[$];
+        sb.open_reads(p, list);
+        foreach (list[i])
+          if (cycle > list[i].alloc_low + window && !list[i].late_reported) begin
+            bench_log::fail($sformatf("port %0d QM tag %02h (entry %0d) not timed out %0d cycles after it moved on qm_in",
+                                      p, list[i].qm_tag, list[i].entry, window));
+            list[i].late_reported = 1;
+          end
+      end
+    endfunction
 
     // Timeouts, late completions, tag reuse and completions racing the timeout
 
@@ -1135,6 +1229,58 @@ package hpm_bench_env_pkg;
       hosts[3].directed.push_back(host_completion(16'h0100, 255, 1, 4));
       hosts[3].directed.push_back(host_completion(16'hFFFF, 3, 1, 4));
       wait_core(200);
+
+      // The odd entries are freed by their completions and taken again 1000 cycles later, so
+      // neighbouring entries differ in age by two or three ticks. The window allows 25 cycles for
+      // each of the other twelve timeouts that may wait ahead of a header.
+      bench_log::note("port 0: every entry timed out, odd entries younger than their even neighbours");
+      wait_quiet(2000);
+      set_tracker(0, 400, 3, 1);
+      hosts[0].answer_reads = 0;
+      case_base = hosts[0].reads_seen;
+      qm_reads(0, 'h00, tracker_entries);
+      wait_until_reads(0, case_base + tracker_entries);
+      for (int k = 1; k < tracker_entries; k += 2)
+        hosts[0].directed.push_back(host_completion(16'h0100, k, 1, 4));
+      wait_core(1000);
+      qm_reads(0, 'h00, tracker_entries / 2);
+      for (int step = 0; step < 40; step++) begin
+        wait_core(50);
+        check_timed_out(3 * 400 + 13 * 25);
+      end
+      hosts[0].answer_reads = 1;
+      wait_core(400);
+
+      bench_log::note("port 0: a completion held in the partition by qm_out while its read times out");
+      set_tracker(0, 300, 2, 1);
+      hosts[0].answer_reads = 0;
+      case_base = hosts[0].reads_seen;
+      qm_reads(0, 'h00, 1);
+      wait_until_reads(0, case_base + 1);
+      qm.out_mode = 2;
+      hosts[0].directed.push_back(host_completion(hosts[0].last_read[63:48], int'(hosts[0].last_read[47:40]), 8, 64));
+      hosts[0].directed.push_back(host_memory(1, PF0_BAR0 + 64'h40, 2));
+      wait_core(700);
+      qm.out_mode = 0;
+      wait_quiet(1000);
+      hosts[0].answer_reads = 1;
+      wait_core(400);
+
+      bench_log::note("every port: one unanswered read against ticks of 600 cycles, with bit 14 set in its routing ID");
+      wait_quiet(2000);
+      table_write(-1, UNIT_TABLE_U, 'h03, u_entry(1, 1, 0, 0, 16'hC184, 20, 2));
+      set_tracker(-1, 600, 2, 2);
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].answer_reads = 0;
+        qm_reads(h, 'h03, 1);
+      end
+      wait_directed();
+      wait_core(2 * 600 + 100);
+      check_timed_out(2 * 600 + 60);
+      table_write(-1, UNIT_TABLE_U, 'h03, standard_u('h03));
+      set_tracker(-1, 16, 3, 3);
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].answer_reads = 1;
       finish_checks();
       print_statistics();
     endtask
@@ -1147,6 +1293,8 @@ package hpm_bench_env_pkg;
       configure_standard();
       standard_qm_functions();
       wait_credits();
+      spare_bars_write(-1);
+      ring_sync();
       traffic(1, 100, 100);
       wait_core(400);
 
@@ -1164,6 +1312,7 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(0, UNIT_TRACKER, 'h08));
       ring_check(reg_address(7, UNIT_FLR, 'h40));
       ring_check(reg_address(5, UNIT_TABLE_U, 8 * 'h40 + 4));
+      classifier_check_all(0);
 
       bench_log::note("the tables survived, only the classifier needs writing again");
       configure_classifier(-1);
@@ -1212,6 +1361,44 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(4, UNIT_TRACKER, 'h08));
       ring_check(reg_address(4, UNIT_TRACKER, 'h10));
       ring_check(24'h80_0000);
+
+      bench_log::note("every classifier register of port 0, the spare BARs written last");
+      spare_bars_write(-1);
+      classifier_check_all(0);
+
+      bench_log::note("port 1: a VF of PF 2 whose VF BAR1 base sets address bit 50");
+      table_write(1, UNIT_TABLE_D, 'h81, d_entry(1, 1, 16'h1081));
+      ring_write(reg_address(1, UNIT_CLASSIFIER, 'h80), pf_ctrl(1, 1, 2, 0));
+      ring_sync();
+      hosts[1].directed.push_back(host_memory(1, 64'h0004_0000_0010_0020, 2));
+      hosts[1].directed.push_back(host_memory(0, 64'h0004_0000_0010_0FFC, 1));
+      hosts[1].directed.push_back(host_memory(0, 64'h0004_0001_0010_0020, 1));
+      hosts[1].directed.push_back(host_memory(0, 64'h0000_0000_0010_0020, 1));
+      wait_quiet(400);
+      ring_write(reg_address(1, UNIT_CLASSIFIER, 'h80), pf_ctrl(1, 0, 0, 0));
+
+      bench_log::note("low halves of three tables staged together, every bit read back");
+      for (int port = 0; port < HOSTS; port += 3) begin
+        ring_write(reg_address(port, UNIT_WINDOW, 8 * 'h10), 32'h1234_5670 | 32'(port));
+        ring_write(reg_address(port, UNIT_TABLE_D, 8 * 'h10), 32'hC3A5_0F00 | 32'(port));
+        ring_write(reg_address(port, UNIT_TABLE_U, 8 * 'h10), 32'hF0F0_7FF0 | 32'(port));
+        ring_write(reg_address(port, UNIT_WINDOW, 8 * 'h10 + 4), 32'h89AB_CDE0 | 32'(port));
+        ring_write(reg_address(port, UNIT_TABLE_D, 8 * 'h10 + 4), 32'h5A5A_0000 | 32'(port));
+        ring_write(reg_address(port, UNIT_TABLE_U, 8 * 'h10 + 4), 32'h0F0F_A5A0 | 32'(port));
+        for (int half = 0; half < 8; half += 4) begin
+          ring_check(reg_address(port, UNIT_TABLE_D, 8 * 'h10 + half));
+          ring_check(reg_address(port, UNIT_TABLE_U, 8 * 'h10 + half));
+          ring_check(reg_address(port, UNIT_WINDOW, 8 * 'h10 + half));
+        end
+      end
+
+      bench_log::note("FLR unit of port 0");
+      ring_check(reg_address(0, UNIT_FLR, 'h00));
+      ring_check(reg_address(0, UNIT_FLR, 'h04));
+      ring_check(reg_address(0, UNIT_FLR, 'h08));
+      ring_check(reg_address(0, UNIT_FLR, 'h44));
+      ring_write(reg_address(0, UNIT_FLR, 'h04), 32'h10);
+      ring_sync();
 
       bench_log::note("addresses and accesses that must fail");
       ring_check(reg_address(4, UNIT_CLASSIFIER, 'h38));
@@ -1282,6 +1469,18 @@ package hpm_bench_env_pkg;
       qm.directed.push_back(qm_msix(4, 'h04, 1));
       qm.directed.push_back(qm_msix(4, 'h43, 0));
       qm.directed.push_back(qm_msix(4, 'h41, 1023));
+
+      bench_log::note("rejected writes fill the own queues of ports 0, 5 and 6 while qm_out is held");
+      wait_directed();
+      qm.out_mode = 2;
+      for (int i = 0; i < FIFO_SLOTS; i++) begin
+        qm.directed.push_back(qm_memory(0, 'h04, 1, 64'h0000_0000_1000_0000 + 64'(64 * i), 1));
+        qm.directed.push_back(qm_memory(5, 'h04, 1, 64'h0000_0000_1000_0000 + 64'(64 * i), 1));
+        qm.directed.push_back(qm_memory(6, 'h04, 1, 64'h0000_0000_1000_0000 + 64'(64 * i), 1));
+      end
+      wait_core(200);
+      qm.out_mode = 0;
+      wait_directed();
 
       bench_log::note("kinds the block does not handle");
       qm.directed.push_back(qm_other(4, 'h00, 3'd1));

@@ -546,6 +546,10 @@ package hpm_scoreboard_pkg;
                                   p, tag, first_seen, timeout_earliest(p, r)));
       if (status == STATUS_FLR_DISCARD && r.flr_edge < 0)
         bench_log::fail($sformatf("port %0d QM tag %02h discarded with no FLR of its function", p, tag));
+      for (int i = 0; i < down[p].size(); i++)
+        if (down[p][i].is_completion && down[p][i].read == r && !down[p][i].racing)
+          bench_log::fail($sformatf("port %0d QM tag %02h ended ahead of its completion from edge %0d",
+                                    p, tag, down[p][i].rx_edge));
       r.open = 0;
       for (int i = 0; i < down[p].size(); i++)
         if (down[p][i].read == r && down[p][i].racing)
