@@ -184,7 +184,7 @@ and two mutant runs beside it, so the times are long. The mutant checks ended OP
      - 50 s
    * - floorplan check and its planted-fault twin
      - 12 s
-   * - eqcheck-placed
+   * - equivalence of the placed partition
      - 34 s
    * - early-top, early-port
      - 316 s, 862 s
