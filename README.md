@@ -18,7 +18,7 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-The figures below come from commit `FIGURES_COMMIT` and name the run that gave
+The figures below hold for commit `cedc864` (RTL, flow and bench; no input of the layout runs changed after them) and name the run that gave
 each (`runs/runs.rst` holds every layout run). Both levels are placed, and the
 partition also has a clock tree, a clean route, a GDS and routed views. The
 top has no clock tree or route yet. The partition's first whole sign-off run
@@ -48,14 +48,20 @@ reason.
 Closed: the specification (`doc/interface.rst`), the plan and its review
 (`doc/plan.rst`, `doc/design_review.rst`), the protocol models (`make model`),
 the RTL at full size, the self-checking testbench with its reference model
-(eleven runs passing, coverage passing at both levels), constraints by level
+(eleven runs passing in about 34 s, coverage 99.6% of lines and 98.5% of
+branches, mutants caught at or above both bars at both levels: 26 of 30 and
+18 of 20 at the top, 30 of 30 and 17 of 20 at the partition), constraints by level
 and mode, synthesis, equivalence of the placed partition with its RTL, and
 placement of both levels within the timing target.
 
-Open: the mutant bar (the first draw caught 21 of 30 at the top and 23 of 30
-at the partition, against 26), the top's clock tree and routing, the hand-off
-views of the top, whole sign-off runs at both levels, flat timing across the
-hierarchy, and the scan shift and four-state simulations.
+Open: the gate-level simulation of the partition (the `flr_pf` run fails on
+the netlist while the RTL passes it, see `runs/hpm_port-signoff-1.rst`), the
+top's clock tree, routing, GDS and hand-off views, the whole sign-off run of
+the top, flat timing across the hierarchy, the scan shift and four-state
+simulations, and the recorded sign-off figures (`runs/signoff.csv`). CI takes
+longer than its 20-minute aim, because the top's mutant proofs run for about
+half an hour. The own checks that have not yet been seen to fail are listed in
+`runs/own_checks.rst`.
 
 ## Building and testing
 
