@@ -382,7 +382,9 @@ Function-level reset
 
 Firmware starts a function-level reset (FLR) by a ring write of a function
 index to the FLR register. An index with ``n = 0`` resets PF ``pf`` with all
-its VFs, and clears that PF's VF Enable. An index with ``n >= 1`` resets that
+its VFs, and clears that PF's VF Enable. The fences are set at the write and
+VF Enable clears one cycle later, so a host header of one of the PF's VFs
+that meets the write can leave with status FENCED as well as UNMATCHED. An index with ``n >= 1`` resets that
 VF alone. The engine then
 
 #. sets the fence of each function that it covers,

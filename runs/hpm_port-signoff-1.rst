@@ -15,6 +15,11 @@ Real misses:
   not in the start state. The rtl and equiv checks proved the netlist equal to the RTL, which points at the
   simulation of the gated fence registers rather than at the logic; this is not settled. From all ones, the
   other runs stop at time 0 on the top RTL's ring assertions, which are judged before the reset has acted.
+  A later bench trial found the cause of the first failure: a PF FLR sets the fences one cycle before it
+  clears VF Enable, so a VF header that meets the FLR write leaves FENCED, and the scoreboard accepts only the
+  state before the write (OK) or after it (UNMATCHED). The netlist's simulation shifts the traffic by a cycle
+  against the FLR write, which the RTL run does not. The specification now states both outcomes; the
+  scoreboard does not accept the FENCED one yet.
 * structure. 42 constant outputs and 53 unread inputs of the partition were not listed. They are the host
   sideband bits that the specification fixes or ignores, and the up word's fields that the top's arbiter fills
   in. They are now listed under ``[[allow]]`` with that reason; the check has not been run again.
