@@ -17,8 +17,8 @@ Real misses:
   other runs stop at time 0 on the top RTL's ring assertions, which are judged before the reset has acted.
   A later bench trial found the cause of the first failure: a PF FLR sets the fences one cycle before it
   clears VF Enable, so a VF header that meets the FLR write leaves FENCED, and the scoreboard accepts only the
-  state before the write (OK) or after it (UNMATCHED). The netlist's simulation shifts the traffic by a cycle
-  against the FLR write, which the RTL run does not. The specification now states both outcomes; the
+  state before the write (OK) or after it (UNMATCHED). Most likely a header meets the write in that cycle
+  in the netlist run and not in the RTL run; this was not traced. The specification now states both outcomes; the
   scoreboard does not accept the FENCED one yet.
 * structure. 42 constant outputs and 53 unread inputs of the partition were not listed. They are the host
   sideband bits that the specification fixes or ignores, and the up word's fields that the top's arbiter fills
