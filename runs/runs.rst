@@ -55,3 +55,4 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
 ``hpm_port-signoff-1.rst`` records the first whole sign-off run of the partition.
+``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.
