@@ -195,6 +195,35 @@ and two mutant runs beside it, so the times are long. The mutant checks ended OP
 
 The top's mutant run set the length, so it now gets eight cores in CI.
 
+Run of 03:20
+------------
+
+``.ci/run`` on a fresh clone of commit cedc864 (the bench that brings both mutant draws to their bars), with an
+empty HOME and a plain ``build/`` folder, on an otherwise idle machine, exited 0 in 1,309 s. Every check ended
+PASS at both levels: lock was not applicable (the clone has no locked folder beside it), design, bench,
+coverage and mutants passed at both levels, and the early runs passed sdc, constrained and exceptions. The
+floorplan check's planted faults were each caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - kit-test, synth-top, synth-port
+     - 2 s, 8 s, 16 s
+   * - place-port
+     - 36 s
+   * - floorplan check and its planted-fault twin
+     - 9 s
+   * - equivalence of the placed partition
+     - 22 s
+   * - early-top, early-port
+     - 237 s, 477 s
+   * - bench, coverage and mutants, partition
+     - 669 s
+   * - bench, coverage and mutants, top
+     - 1,300 s
+
 Not covered
 -----------
 

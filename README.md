@@ -58,9 +58,9 @@ Open: the gate-level simulation of the partition (the `flr_pf` run fails on
 the netlist while the RTL passes it, see `runs/hpm_port-signoff-1.rst`), the
 top's clock tree, routing, GDS and hand-off views, the whole sign-off run of
 the top, flat timing across the hierarchy, the scan shift and four-state
-simulations, and the recorded sign-off figures (`runs/signoff.csv`). CI takes
-longer than its 20-minute aim, because the top's mutant proofs run for about
-half an hour. The own checks that have not yet been seen to fail are listed in
+simulations, and the recorded sign-off figures (`runs/signoff.csv`). CI took 22
+minutes on a clean clone (run of 03:20 in `runs/ci.rst`), a little over its
+20-minute aim, because the top's mutant check runs for about 20 minutes. The own checks that have not yet been seen to fail are listed in
 `runs/own_checks.rst`.
 
 ## Building and testing
