@@ -77,9 +77,10 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both reset pins assert asynchronously and are released through the synchronizers, so only their
-# assertion reaches registers unclocked. It is bounded to one core period, which every register
-# sees well inside the reset pulse, and hold is left out because the release is timed on the clock.
+# Both reset pins reach only the asynchronous clears of the synchronizers' first two stages; the
+# two plain stages behind them register both edges, so every other register sees the reset as
+# timed data. The pin paths are bounded to one core period, and hold is left out because the
+# release is timed on the clock.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Hold on the reset pins is covered by the release path through the synchronizers.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -170,7 +170,7 @@ registers' synchronous resets directly. In ``func`` both are 0.
      - one at the top
      - ``ring_clk``
 
-Each chain holds at most 1,600 flops. Only the eight reset synchronizer
+Each chain holds at most 1,600 flops. Only the sixteen reset synchronizer
 flops at the top are off the chains. In the latest placements a partition
 chain holds 1,302 or 1,303 flops (run hpm_port-K), a top ``core_clk`` chain
 1,312 or 1,313, and the ``ring_clk`` chain 98 (run hpm_top-M). The final

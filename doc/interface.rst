@@ -295,7 +295,13 @@ Byte Count of 0 stands for 4096. A
 completion is dropped, and the port's drop count rises, when its Tag is at or
 above the entry count, its entry holds no outstanding read, or its requester
 ID differs from the entry's routing ID. A completion for an entry in
-quarantine is dropped, and ends the quarantine if it is the last.
+quarantine is dropped, and ends the quarantine if it is the last. A dropped
+completion without payload leaves the stream. One with payload (Fmt bit 30)
+still goes to the QM in its place, as kind COMPLETION with its header as
+received, function 0, status UNMATCHED, the discard flag set and ``final``
+clear, so that the QM drops the payload that travels beside it and every
+later payload of the port stays paired with its own header. Such a header
+is never the final header of a read.
 
 Lookup latency. A word that moves on ``host{h}_rx`` at edge t appears on
 ``qm_out`` after edge t+8 when nothing else competes for the QM output and
@@ -617,18 +623,27 @@ Resets
 ------
 
 A core reset alone clears the partitions, the spine, the arbiter, the
-completion return and the core side of the ring controller. The reset is
-synchronized inside and reaches the partitions through one more register, so
-every ready output and every valid output on ``core_clk`` is 0 from the
-second rising edge after ``core_rst_n`` falls until at least the third rising
-edge after it rises, and ``ring_req_ready`` is 0 meanwhile. A ring
+completion return and the core side of the ring controller. Its pin is caught
+by two stages with an asynchronous clear, so that a pulse however short takes
+effect, and two plain stages register the result again, so that both edges
+of the internal reset fall on ``core_clk`` edges and reach every register
+as timed data; it reaches the partitions through one more register. Every
+register of a domain therefore enters and leaves reset on one edge, and a
+table write in flight is either done whole or not at all. Every ready output
+and every valid output on ``core_clk`` is 0 from the fifth rising edge after
+``core_rst_n`` falls until at least the fifth rising edge after it rises, and
+``ring_req_ready`` is 0 meanwhile. A ring
 request that was taken before the core reset is answered with
 ``ring_rsp_error``. The tables keep their contents, and the classifier,
 tracker and fence registers return to their reset values. Reads outstanding
 at a core reset end without a final header, and the QM takes the fall of
 ``qm_in_ready`` as their end.
 
-A ring reset alone clears the ring side of the ring controller:
+A ring reset alone clears the ring side of the ring controller. Its pin is
+synchronized to ``ring_clk`` in the same way, and each side of the ring
+controller sees the other side's internal reset through one more such
+synchronizer, so neither side's registers see a reset edge that is not on
+their own clock:
 ``ring_req_ready`` and ``ring_rsp_valid`` are 0 while it lasts. An access that
 the core side has started is finished or dropped there, and its response is
 never given. A write in flight may or may not take effect. Traffic on the

@@ -307,11 +307,16 @@ Resets and modes
 ~~~~~~~~~~~~~~~~
 
 ASAP7 scan flops have no asynchronous reset, so every register has a
-synchronous reset or none, except the eight reset synchronizer flops. Each
-top reset pin feeds a synchronizer whose output asserts at once and releases
-after two edges of its clock. The partition takes its reset, already
-synchronized, through a pin and registers it first, like every other input,
-so its flops leave reset one cycle after the top's. What a reset of one
+synchronous reset or none, except the first two stages of each reset
+synchronizer. Each top reset pin feeds a synchronizer of four stages: two
+with an asynchronous clear catch a pulse however short, and two plain stages
+register it again, so that the internal reset both asserts and releases on
+an edge of its clock and every register sees it as timed data (it asserts
+two or three edges after the pin falls and releases four edges after the pin
+rises). Each side of the ring controller sees the other side's internal
+reset through one more such synchronizer. The partition takes its reset,
+already synchronized, through a pin and registers it first, like every other
+input, so its flops enter and leave reset one cycle after the top's. What a reset of one
 domain alone does at the ports is in the interface specification, section
 "Resets". The SRAM contents survive a reset.
 
@@ -322,8 +327,8 @@ and the reset synchronizers are bypassed.
 Scan
 ~~~~
 
-Every flop is on a chain except the eight reset synchronizer flops at the
-top (two for each reset pin and two for each side's view of the other's
+Every flop is on a chain except the sixteen reset synchronizer flops at the
+top (four for each reset pin and four for each side's view of the other's
 reset in the ring controller). Chains stay within one clock domain and
 hold at most 1,600 flops. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement.

@@ -353,11 +353,21 @@ module hpm_downstream (
   logic         host_word_valid;
   logic [159:0] host_word;
 
-  assign host_word_valid = r4_valid && !(r4_completion && r4_drop);
+  // A dropped completion leaves the stream only when it has no payload. One
+  // with payload (Fmt bit 30) goes on to the QM in its place, as received,
+  // with status UNMATCHED, the discard flag set and final clear, so that its
+  // payload, which travels outside the block, stays paired with its header.
+  logic r4_drop_removed;
+
+  assign r4_drop_removed = r4_completion && r4_drop && !r4_word[30];
+  assign host_word_valid = r4_valid && !r4_drop_removed;
 
   always_comb begin
     host_word = r4_word;
-    if (r4_is_completion) begin
+    if (r4_is_completion && r4_drop) begin
+      host_word[SB_STATUS_LO +: 3] = STATUS_UNMATCHED;
+      host_word[SB_DISCARD] = 1'b1;
+    end else if (r4_is_completion) begin
       host_word[79:72] = r4_qm_tag;
       host_word[SB_FUNC_LO +: 8] = r4_function;
       host_word[SB_FINAL] = r4_final;
@@ -470,7 +480,7 @@ module hpm_downstream (
   assign in_flight = 4'(r0_valid) + 4'(r1_valid) + 4'(r2_valid) + 4'(rs_valid)
                      + 4'(r3_valid) + 4'(r4_valid);
   assign committed = 5'(in_flight) + 5'(queue_words) + 5'(host_rx_ready)
-                     - 5'(take_host) - 5'(r4_valid && r4_completion && r4_drop);
+                     - 5'(take_host) - 5'(r4_valid && r4_drop_removed);
   assign ring_bubble = table_request && !ring_seen;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,11 @@
 // Reset synchronizer, bypassed in scan
+//
+// Two stages with an asynchronous clear catch a reset pulse however short and
+// hold it until two edges of clk after it ends. Two plain stages behind them
+// register both edges of that reset again, so that the output falls and rises
+// only on an edge of clk and every register that it drives sees it as timed
+// data. The output falls two or three edges after the input falls and rises
+// four edges after the input rises.
 module hpm_reset_sync (
   input  logic clk,
   input  logic test_mode,
@@ -8,9 +15,11 @@ module hpm_reset_sync (
 
   logic first_stage_n;
   logic second_stage_n;
+  logic third_stage_n;
+  logic fourth_stage_n;
 
-  // These are the design's only flops with an asynchronous clear, and they
-  // stay off the scan chains.
+  // These two are the design's only flops with an asynchronous clear. All
+  // four stay off the scan chains.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       first_stage_n <= 1'b0;
@@ -21,6 +30,11 @@ module hpm_reset_sync (
     end
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : second_stage_n;
+  always_ff @(posedge clk) begin
+    third_stage_n <= second_stage_n;
+    fourth_stage_n <= third_stage_n;
+  end
+
+  assign reset_out_n = test_mode ? reset_in_n : fourth_stage_n;
 
 endmodule

@@ -34,8 +34,8 @@ module hpm_ring_ctrl
   logic [31:0] answer_rdata;
   logic answer_error;
 
-  // Each side sees the other's reset at once, however short, and until the
-  // other side has left it.
+  // Each side sees the other's reset, however short, and until the other side
+  // has left it, registered on its own clock.
   hpm_reset_sync u_core_reset_seen (
     .clk(ring_clk),
     .test_mode(test_mode),

@@ -111,16 +111,16 @@ reason = "answer words, loaded before the acknowledge toggle flips and held unti
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through the two-stage synchronizers"
+reason = "asynchronous reset pins, caught by two stages with an asynchronous clear and registered again on both edges by two plain stages"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.second_stage_n", "u_ring_reset_sync.second_stage_n"]
+from = ["u_core_reset_sync.fourth_stage_n", "u_ring_reset_sync.fourth_stage_n"]
 modes = ["func"]
-reason = "each side of the ring controller sees the other side's reset through a synchronizer that asserts at once"
+reason = "each side of the ring controller sees the other side's registered reset through a synchronizer of the same kind, which catches a pulse however short"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "u_core_reset_sync.second_stage_n", "u_ring_reset_sync.second_stage_n"]
+from = ["core_rst_n", "ring_rst_n", "u_core_reset_sync.fourth_stage_n", "u_ring_reset_sync.fourth_stage_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"

@@ -67,8 +67,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width 14
 
 # Scan swap
-# The reset synchronizers stay plain and off the chains.
-swap_scan_flops scan_en {reset_sync\.}
+# The reset synchronizers, and each ring controller side's view of the other's
+# reset, stay plain and off the chains.
+swap_scan_flops scan_en {reset_s(ync|een)\.}
 
 # East region
 # The completion return, ring controller and reset synchronizers are held
