@@ -649,6 +649,12 @@ the core side has started is finished or dropped there, and its response is
 never given. A write in flight may or may not take effect. Traffic on the
 data ports goes on undisturbed.
 
+After either reset every control output is known (0 or 1) even where the
+registers held unknown values before it: every valid and ready output,
+``ring_rsp_error`` and ``ring_rsp_rdata``. ``scan_out`` is not among them.
+Outside the ``scan`` mode it carries the last flop of each chain, which can be
+a data register without reset, and the tester reads it only while shifting.
+
 After either reset ``ring_req_ready`` rises only once both sides are out of
 reset and the core side is idle. A word offered in the first cycle after a
 reset ends moves as soon as the ready output rises, and is handled like any

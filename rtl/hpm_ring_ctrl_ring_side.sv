@@ -93,7 +93,10 @@ module hpm_ring_ctrl_ring_side (
 
   // response
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if (!rst_n) begin
+      ring_rsp_rdata <= '0;
+      ring_rsp_error <= 1'b0;
+    end else if (finish) begin
       ring_rsp_rdata <= core_reset_seen_n ? answer_rdata : '0;
       ring_rsp_error <= !core_reset_seen_n || answer_error;
     end
