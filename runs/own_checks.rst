@@ -546,6 +546,92 @@ of ``tools/sim.mk`` compiles them in. One was seen to fire. In a build started f
 ``no_overflow`` of ``rtl/hpm_sync_fifo.sv`` fired at time 0 in every run, before the reset had acted (note
 only). None has been seen to fail on a planted bad input.
 
+Netlist simulations
+-------------------
+
+The scan shift run and the four-state run are rules of ``tools/sim.mk`` (``make sim-checks`` runs them all). Both
+take the kit's cell models and the SRAM models of ``model/macros``, with the physical cells left out
+(``scripts/sim_cells.py``). The chain lengths come from ``scripts/scan_chains.py``, which traces each chain through
+the netlist. The planted faults are written by ``tests/checks/plant_sim_fault.py`` into copies of the
+netlists. The runs of 04:31 to 04:44 used copies of ``build/hpm_port/final.v`` (04:15) and of the top's
+``3_place.v`` (02:01) and ``final.v`` (04:39) in ``build/sim/netlists``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 34 12
+
+   * - Check
+     - What it holds
+     - Target or script
+     - Bad input and what it printed
+     - Evidence
+   * - Chain trace
+     - Each chain runs from its ``scan_in`` to its ``scan_out`` through scan flops, buffers and inverters alone,
+       each net feeds one scan input, and every scan flop is on a chain.
+     - ``scripts/scan_chains.py``, run by the scan targets
+     - The planted partition netlist of ``make sim-scan-fail``, where the 601st flop of chain 3 takes its scan
+       input from the 599th (04:43). It printed ``FAIL chain 3: net _07869_ feeds 2 scan inputs (flop
+       u_downstream.r2_header[59]$_DFF_P_, flop u_downstream.rs_header[53]$_DFF_P_)``. The same fault in chain
+       66 of the routed top (``make sim-scan-fail-top``, 04:44) gave ``FAIL chain 66: net _08301_ feeds 2 scan
+       inputs``. The
+       stops for an open link, a loop, a ``scan_out`` that taps a chain and a flop on no chain have not been seen
+       to fail.
+     - logs ``build/sim/scan_fail/trace.log``, ``build/sim/scan_fail_top/trace.log``
+   * - Chain lengths against the plan
+     - Each chain holds the number of flops that the plan gives, and at most 1,600.
+     - ``scripts/scan_chains.py --plan``
+     - The partition netlist against a range of 1,290 to 1,300 (04:31). It printed ``FAIL chain 0 holds 1302
+       flops, the plan 1290 to 1300`` and the same for the other seven. The limit of 1,600 has not been seen to
+       fail.
+     - log ``build/sim/negative/plan.log``
+   * - Scan shift
+     - With ``test_mode`` and ``scan_en`` at 1, each ``scan_out`` is unknown until exactly the chain's flop
+       count of shifts and then shows the pattern (32 alternating bits, then random ones) shifted in that many
+       cycles earlier, inverted where the count is odd.
+     - ``make sim-scan-port``, ``make sim-scan-top``
+     - The same planted netlist, run against the lengths of the good one (04:43). It printed ``SCAN FAIL chain
+       3: netlist gives 1302 flops, output first known after 1301 shifts, 106 of 258 bits wrong from shift 1337,
+       pattern seen at a lag of 1301, inverted``, and no other chain failed. The top's planted netlist gave
+       ``SCAN FAIL chain 66: netlist gives 1312 flops, output first known after 1311 shifts, 111 of 258 bits wrong
+       from shift 1345, pattern seen at a lag of 1311, inverted``, again alone (04:44).
+     - logs ``build/sim/scan_fail/scan.log``, ``build/sim/scan_fail_top/scan.log``
+   * - Four-state run, unknown outputs
+     - From unknown flops and SRAM contents, with the clocks running, the resets applied and the inputs idle,
+       every control output is 0 or 1 from the end of the reset window to the end of the run.
+     - ``make sim-xcheck-port``, ``make sim-xcheck-top``
+     - The partition netlist with the input of the buffer that drives ``host_rx_ready`` left open (``make
+       sim-xcheck-fail``, 04:43). It printed ``XCHECK FAIL core_clk outputs host_rx_ready unknown in 399 samples
+       from 42.492 ns``. It also failed for real at the top on ``ring_rsp_rdata`` and ``ring_rsp_error``, which had no
+       reset then (routed top of 04:39). The first version also watched ``scan_out``, which the specification
+       leaves out of the control outputs, and failed on each chain that ends on a register without reset.
+     - log ``build/sim/xcheck_fail/xcheck.log``
+   * - Four-state run, outputs in reset
+     - Every ready and valid output is 0 from the fifth rising edge after its reset falls until the fifth after
+       it rises (at the partition's pin, from the second edge after the fall until the rise).
+     - ``make sim-xcheck-port``, ``make sim-xcheck-top``
+     - The same planted netlist (04:43) gave ``XCHECK FAIL core_clk outputs host_rx_ready not 0 in reset in 39
+       samples from 5.715 ns``. It failed for real on the top's ``3_place.v`` of 02:01, whose reset synchronizers
+       still had two stages: ``qm_in_ready not 0 in reset in 2 samples from 206.574 ns`` and each
+       ``host{h}_rx_ready`` in one sample (04:43). The routed top of 04:39 passes it.
+     - logs ``build/sim/xcheck_fail/xcheck.log``, ``build/sim/place_0201/top/xcheck.log``
+   * - Cell models
+     - Every cell of the netlists has a model.
+     - ``scripts/sim_cells.py``
+     - The partition netlist without the SRAM models (04:37). It printed ``no model for 3 cells:
+       fakeram7_128x64, fakeram7_256x32, fakeram_256x64`` and exited with 1. A first try of this input (04:31)
+       found that the script missed every instance with an escaped name, which was fixed before the runs above.
+     - log ``build/sim/negative/models.log``
+   * - Verdicts of ``sim-scan-fail``, ``sim-scan-fail-top`` and ``sim-xcheck-fail``
+     - Each passes only when its check fails on the planted fault and for the expected reason.
+     - ``tools/sim.mk``
+     - Not seen to fail. Each has caught its fault in every run so far.
+     -
+   * - Time-out of the rules
+     - A run ends within 1,800 s.
+     - ``tools/sim.mk``
+     - Not seen to fire. The longest simulation took 6 s, and the longest target 21 s.
+     -
+
 CI
 --
 
