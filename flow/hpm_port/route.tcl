@@ -17,8 +17,11 @@ report_corner_summary 5_global_route_first
 
 # Repair on global routes
 # scan_en is freed for hold repair, as after the tree.
+# The hold margin leaves about 15 ps after detailed routing, since flat
+# timing across the hierarchy reads a few ps less hold inside a partition
+# than the partition's own timing does.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
