@@ -11,10 +11,10 @@ PORT_SDC ?= constraints/hpm_port.func.sdc
 TOP_SDC ?= constraints/hpm_top.func.sdc
 PORT_UTILIZATION ?= 54
 # Outline fixed at RTL freeze, as "width height" of the core in um; empty sizes it from the cells.
-PORT_CORE_SIZE ?=
+PORT_CORE_SIZE ?= 154.224 108
 
 PORT_DIR := $(BUILD)/hpm_port
-TOP_DIR := $(BUILD)/hpm_top
+TOP_DIR ?= $(BUILD)/hpm_top
 PNR_DIR := $(BUILD)/pnr
 PORT_LEF := $(PORT_DIR)/hpm_port.lef
 PORT_LIBS := $(foreach corner,SS TT FF,$(PORT_DIR)/hpm_port_$(corner).lib)
