@@ -71,6 +71,7 @@
       "+test=timeout",
       "+test=resets",
       "+test=registers",
+      "+test=reset_access",
       "+test=cases"
     ],
     "instance": "dut.u_port0"

@@ -83,6 +83,7 @@
       "+test=timeout",
       "+test=resets",
       "+test=registers",
+      "+test=reset_access",
       "+test=cases"
     ]
   },

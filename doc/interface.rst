@@ -631,8 +631,13 @@ as timed data; it reaches the partitions through one more register. Every
 register of a domain therefore enters and leaves reset on one edge, and a
 table write in flight is either done whole or not at all. Every ready output
 and every valid output on ``core_clk`` is 0 from the fifth rising edge after
-``core_rst_n`` falls until at least the fifth rising edge after it rises, and
-``ring_req_ready`` is 0 meanwhile. A ring
+``core_rst_n`` falls until at least the fifth rising edge after it rises.
+The ring side learns of the core reset through its own synchronizer, so
+``ring_req_ready`` is 0 from the fourth rising edge of ``ring_clk`` after the
+internal core reset asserts until the core side is out of reset again. After a
+core reset the core side takes no ring request until the ring side has seen
+that reset and left it, so an access that the reset interrupted never starts
+again. A ring
 request that was taken before the core reset is answered with
 ``ring_rsp_error``. The tables keep their contents, and the classifier,
 tracker and fence registers return to their reset values. Reads outstanding
@@ -643,8 +648,10 @@ A ring reset alone clears the ring side of the ring controller. Its pin is
 synchronized to ``ring_clk`` in the same way, and each side of the ring
 controller sees the other side's internal reset through one more such
 synchronizer, so neither side's registers see a reset edge that is not on
-their own clock:
-``ring_req_ready`` and ``ring_rsp_valid`` are 0 while it lasts. An access that
+their own clock.
+``ring_req_ready`` and ``ring_rsp_valid`` are 0 from the fourth rising edge of
+``ring_clk`` after ``ring_rst_n`` falls until at least the fifth after it
+rises. An access that
 the core side has started is finished or dropped there, and its response is
 never given. A write in flight may or may not take effect. Traffic on the
 data ports goes on undisturbed.

@@ -77,6 +77,7 @@ module hpm_ring_ctrl
     .clk(core_clk),
     .rst_n(core_reset_n),
     .ring_reset_seen_n(ring_reset_seen_n),
+    .core_reset_echo_n(core_reset_seen_n),
     .request_sequence(request_sequence),
     .request_write(request_write),
     .request_addr(request_addr),

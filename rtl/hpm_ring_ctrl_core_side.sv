@@ -8,6 +8,7 @@ module hpm_ring_ctrl_core_side
   input  logic               clk,
   input  logic               rst_n,
   input  logic               ring_reset_seen_n,
+  input  logic               core_reset_echo_n,
   input  logic               request_sequence,
   input  logic               request_write,
   input  logic [23:0]        request_addr,
@@ -45,8 +46,56 @@ module hpm_ring_ctrl_core_side
   logic returned_answered;
   logic [RING_W-1:0] flit;
 
+  // restart after a core reset
+  // The ring side learns of a core reset tens of ns after it starts, and only
+  // then clears its request toggle. Until the ring side has seen the reset and
+  // left it again we take no request, because a toggle that changes under us
+  // would start the interrupted access once or twice more.
+  typedef enum logic [1:0] {
+    WAIT_SEEN,
+    WAIT_CLEAR,
+    RUNNING
+  } restart_t;
+
+  restart_t restart;
+  logic core_reset_echo_sync_n;
+  logic restarted;
+
+  hpm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_reset_echo_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(core_reset_echo_n),
+    .sync_out(core_reset_echo_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= WAIT_SEEN;
+    end else begin
+      case (restart)
+        WAIT_SEEN: begin
+          if (!core_reset_echo_sync_n) begin
+            restart <= WAIT_CLEAR;
+          end
+        end
+        WAIT_CLEAR: begin
+          if (core_reset_echo_sync_n) begin
+            restart <= RUNNING;
+          end
+        end
+        default: begin
+          restart <= RUNNING;
+        end
+      endcase
+    end
+  end
+
+  assign restarted = (restart == RUNNING);
+
   // The handshake restarts from zero on a reset of either side.
-  assign handshake_rst_n = rst_n && ring_reset_seen_n;
+  assign handshake_rst_n = rst_n && ring_reset_seen_n && restarted;
 
   hpm_sync u_request_sync (
     .clk(clk),
@@ -96,7 +145,7 @@ module hpm_ring_ctrl_core_side
       core_idle <= 1'b0;
     end else begin
       state <= state_next;
-      core_idle <= (state_next == IDLE) && ring_reset_seen_n;
+      core_idle <= (state_next == IDLE) && ring_reset_seen_n && restarted;
     end
   end
 

@@ -106,6 +106,11 @@ scheme = "qualified"
 from = ["u_ring_ctrl.u_core_side.answer_rdata", "u_ring_ctrl.u_core_side.answer_error"]
 reason = "answer words, loaded before the acknowledge toggle flips and held until the next request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_ctrl.u_core_reset_seen.fourth_stage_n"]
+reason = "the ring side's view of the core reset, echoed back so that the core side restarts the handshake only after the ring side has cleared its toggle"
+
 # Resets
 [[crossing]]
 scheme = "reset"
