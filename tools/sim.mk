@@ -5,7 +5,7 @@
 SIM_BUILD := $(BUILD)/tb
 BENCH_THREADS ?= 2
 BENCH_PERIOD ?= 0.943
-BENCH_RUNS ?= workload one_port latency host_stall random_stall flr_vf flr_pf timeout resets registers cases
+BENCH_RUNS ?= workload one_port latency host_stall random_stall flr_vf flr_pf timeout resets registers reset_access cases
 
 # The cell models come last: their timescale directive would otherwise apply to the files after them.
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
