@@ -254,3 +254,81 @@ requirements, the plan and the change alone.
      - ``make check-floorplan`` in run hpm_port-K (eight chains of 1,302 to
        1,303 flops) and ``make check-floorplan-top`` in run hpm_top-M (9,286
        flops on chains 64 to 71). Planned: a scan shift simulation.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements raised five more
+cases. Each got a directed test in the bench, run on the design as it stood,
+and the two that failed were fixed in the design. The scenarios are in
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by
+   * - B1
+     - A tracker entry is read at R1 and written at R4, so the headers
+       behind a completion hold stale copies. Two completions of one read in
+       successive cycles could both count down from the same remainder and
+       never end the read, and a timeout that takes the R4 slot behind a
+       last completion could give the QM two final headers.
+     - serious
+     - Already handled. An entry keeps no remaining byte count, because each
+       completion is the last by its own Byte Count and Length. A completion
+       takes the R4 slot ahead of a timeout, and R4's write is forwarded to
+       R1, R2, the SRAM stage and R3.
+     - ``cases`` (``tracker_forwarding.rst``: two and four completions in
+       successive cycles, and the last completion behind a timeout at each
+       of the 16 tick phases), and ``tracker_collision.rst``
+   * - B2
+     - A read answered by four completions times out. If the first late
+       completion ended the quarantine, a new read could take the tag and
+       receive the old read's second completion as its data.
+     - serious
+     - Already handled. Only a last completion, or the QUARANTINE-th tick,
+       ends a quarantine.
+     - ``cases`` (``late_completions_four.rst``, extending
+       ``late_split_completion.rst`` to four parts)
+   * - B3
+     - Payload travels outside the block and is paired with headers by
+       order. A dropped host completion with payload was removed in the
+       partition while its payload stayed, so every later payload of the
+       port was paired with the wrong header.
+     - serious
+     - Fixed. A dropped completion with payload goes on to the QM in its
+       place as COMPLETION with status UNMATCHED, the discard flag set and
+       ``final`` clear. One without payload is still removed.
+     - ``cases`` (``dropped_payload.rst``: late, out-of-range tag and
+       requester ID mismatch), ``timeout``, ``flr_pf``
+   * - B4
+     - A core reset alone clears the partition FIFOs and the tracker, while
+       the QM still holds credits and open reads. Credits could be lost or
+       granted twice, and open reads never end.
+     - serious
+     - Already handled in the specification. While ``qm_in_ready`` is 0 the
+       QM zeroes its credits and ends its open reads. After the reset the
+       block grants 8 FIFO credits per port and one tag credit per entry as
+       it leaves quarantine.
+     - ``cases`` (``core_reset_credits.rst``: full FIFO, ten open reads)
+   * - B5
+     - The reset synchronizers asserted their outputs at once into
+       registers with synchronous resets, so the reset's fall was untimed
+       data at their D pins and could clear some address bits of a table
+       write but not others. A short core reset could also end before the
+       ring side of the ring controller had seen it, and the core side then
+       started the interrupted ring access again.
+     - serious
+     - Fixed. Each synchronizer has two plain stages behind its two
+       asynchronous-clear stages, so every internal reset falls and rises
+       on a clock edge. After a core reset the ring controller's core side
+       waits until the ring side has seen the reset and left it.
+     - ``cases`` (``reset_table_write.rst``: core and ring resets at several
+       points inside a cycle during table writes), ``reset_access``
+       (register and FLR writes interrupted by a core reset), ``resets``,
+       and the timing of the reset nets in every sign-off run
