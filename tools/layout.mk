@@ -25,7 +25,7 @@ kit_lefs = $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
 kit_gds = $(foreach flavour,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_COMMON := flow/common/settings.tcl flow/common/design.tcl flow/common/checks.tcl $(LAYOUT_HOOKS) $(LAYOUT_KIT)/MANIFEST
 
-.PHONY: place place-port views-port cts-port route-port final-port place-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
+.PHONY: place place-port views-port cts-port route-port final-port place-top cts-top route-top final-top flat-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
 
 # $(call stamp,FILES,WORDS)
 define stamp
@@ -50,7 +50,6 @@ endef
 
 port_variables = NETLIST=$(PORT_NETLIST) SDC_FILE=$(PORT_SDC) CORE_UTILIZATION=$(PORT_UTILIZATION) \
   CORE_WIDTH=$(word 1,$(PORT_CORE_SIZE)) CORE_HEIGHT=$(word 2,$(PORT_CORE_SIZE))
-top_variables = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) PORT_LEF=$(PORT_LEF) PORT_LIB=$(PORT_DIR)/hpm_port_SS.lib
 
 
 # Partition
@@ -127,25 +126,83 @@ $(PORT_ROUTED_DIR)/hpm_port.lef: $(PORT_ROUTED_DIR)/hpm_port_SS.lib
 final-port: $(PORT_DIR)/final.gds $(PORT_ROUTED_DIR)/hpm_port.lef $(PORT_ROUTED_LIBS)
 
 
-# Top, against the placed partition's abstract and slow view
+# Top, against the routed partition's abstract and timing views
+# The partition's files are hashed into the top's stamps but are no make
+# prerequisites, so no top target ever rebuilds a partition stage. TOP_PORT_BUILD
+# names a folder laid out as $(PORT_DIR), for a copy of a finished partition.
+TOP_PORT_BUILD ?= $(PORT_DIR)
+TOP_PORT_LEF := $(TOP_PORT_BUILD)/routed/hpm_port.lef
+TOP_PORT_LIBS := $(foreach corner,SS TT FF,$(TOP_PORT_BUILD)/routed/hpm_port_$(corner).lib)
+TOP_PORT_VIEWS := $(TOP_PORT_LEF) $(TOP_PORT_LIBS)
+TOP_LAYOUT_HOOKS := tools/layout_hooks_top.tcl
+top_variables = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) PORT_LEF=$(TOP_PORT_LEF) \
+  PORT_LIB=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib \
+  BLOCK_LIB_SS=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib BLOCK_LIB_FF=$(TOP_PORT_BUILD)/routed/hpm_port_FF.lib
+top_stage_common := $(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/corners.tcl flow/hpm_top/clock_reports.tcl
 
-$(TOP_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(TOP_NETLIST) $(PORT_LEF) $(PORT_DIR)/hpm_port_SS.lib
-	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_swap.tcl flow/hpm_top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(PORT_LEF) $(PORT_DIR)/hpm_port_SS.lib)
+$(TOP_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(TOP_NETLIST)
+	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_swap.tcl flow/hpm_top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/floorplan.tcl,1_floorplan,$(top_variables))
 
 $(TOP_DIR)/stamps/pdn: FORCE $(TOP_DIR)/1_floorplan.odb
-	$(call stamp,$(LAYOUT_COMMON) flow/hpm_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(PORT_DIR)/hpm_port_SS.lib)
+	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/hpm_top/pdn.tcl $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/pdn.tcl,2_pdn,$(top_variables))
 
 $(TOP_DIR)/stamps/place: FORCE $(TOP_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(PORT_DIR)/hpm_port_SS.lib)
+	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/place.tcl,3_place,$(top_variables))
 
 place-top: $(TOP_DIR)/3_place.odb
 place: place-port place-top
+
+TOP_CTS_ARGS ?= -max_skew 25
+$(TOP_DIR)/stamps/cts: FORCE $(TOP_DIR)/3_place.odb
+	$(call stamp,$(top_stage_common) flow/hpm_top/cts.tcl $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_PORT_VIEWS),$(TOP_CTS_ARGS))
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/cts.tcl,4_cts,$(top_variables) CTS_ARGS="$(TOP_CTS_ARGS)")
+
+cts-top: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/4_cts.odb
+	$(call stamp,$(top_stage_common) flow/hpm_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/route.tcl,5_route,$(top_variables))
+
+route-top: $(TOP_DIR)/5_route.odb
+
+# Final database, netlist and parasitics, the GDS with the partition's GDS in
+# each of the eight places, and timing across both levels
+$(TOP_DIR)/stamps/final: FORCE $(TOP_DIR)/5_route.odb
+	$(call stamp,$(top_stage_common) flow/common/final.tcl $(TOP_DIR)/5_route.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/final
+	$(call run_stage,$(TOP_DIR),flow/common/final.tcl,6_final,$(top_variables))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/6_final.odb scripts/merge_gds.py
+	@test -f $(TOP_PORT_BUILD)/final.gds || { echo "layout: no partition GDS in $(TOP_PORT_BUILD)"; exit 1; }
+	$(GDS_PYTHON) scripts/merge_gds.py --def $(TOP_DIR)/final.def --lyt $(LAYOUT_KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,$(kit_lefs) $(TOP_PORT_LEF),--lef $(lef)) $(foreach gds,$(kit_gds),--gds $(gds)) \
+	  --gds $(TOP_PORT_BUILD)/final.gds --allow-empty 'fakeram.*' \
+	  --out $@ > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(TOP_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/6_gds.log
+
+# Feed points of the bump array on the M9 straps, as sign-off's power sources
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/6_final.odb flow/hpm_top/bumps.tcl
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/bumps.tcl,6_bumps,)
+
+# One session for each corner, as sign-off times them
+top_flat_inputs := $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_PORT_BUILD)/final.v $(TOP_PORT_BUILD)/final.spef
+$(TOP_DIR)/stamps/flat: FORCE $(TOP_DIR)/6_final.odb
+	$(call stamp,$(LAYOUT_COMMON) flow/hpm_top/flat.tcl $(top_flat_inputs) $(TOP_SDC))
+$(TOP_DIR)/reports/flat_%.rpt: $(TOP_DIR)/stamps/flat
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/flat.tcl,flat_$*,CORNER=$* NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+	  SDC_FILE=$(TOP_SDC) PORT_NETLIST=$(TOP_PORT_BUILD)/final.v PORT_SPEF=$(TOP_PORT_BUILD)/final.spef)
+
+flat-top: $(TOP_DIR)/reports/flat_SS.rpt $(TOP_DIR)/reports/flat_FF.rpt
+
+final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/power_sources.toml flat-top
 
 
 # Pictures, drawn by OpenROAD from the placed or routed DEF
@@ -162,15 +219,18 @@ endef
 $(PORT_DIR)/hpm_port_place.png: $(PORT_DIR)/3_place.odb scripts/picture.tcl
 	$(call picture,$(PORT_DIR)/3_place.def,,M1 M2 M3 M4 M6,$@,2400)
 $(TOP_DIR)/hpm_top_place.png: $(TOP_DIR)/3_place.odb scripts/picture.tcl
-	$(call picture,$(TOP_DIR)/3_place.def,$(PORT_LEF),M1 M2 M3 M4 M6 M7 M8 M9,$@,3200)
+	$(call picture,$(TOP_DIR)/3_place.def,$(TOP_PORT_LEF),M1 M2 M3 M4 M6 M7 M8 M9,$@,3200)
 
 $(PORT_DIR)/hpm_port_route.png: $(PORT_DIR)/6_final.odb scripts/picture.tcl
 	$(call picture,$(PORT_DIR)/final.def,,M1 M2,$@,2400)
+$(TOP_DIR)/hpm_top_route.png: $(TOP_DIR)/6_final.odb scripts/picture.tcl
+	$(call picture,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),M1 M2 M8 M9,$@,3200)
 
 pictures: $(PORT_DIR)/hpm_port_place.png $(TOP_DIR)/hpm_top_place.png
 
 # Reduced copies for runs/, each labelled with the run that drew it: make run-pictures PORT_RUN=K TOP_RUN=M,
-# and make runs/hpm_port-route.png PORT_RUN=O for the routed partition
+# make runs/hpm_port-route.png PORT_RUN=O for the routed partition
+# and make runs/hpm_top-route.png TOP_RUN=T for the routed top
 PORT_RUN ?=
 TOP_RUN ?=
 
@@ -188,6 +248,8 @@ runs/hpm_top-place.png: $(TOP_DIR)/hpm_top_place.png FORCE
 	$(call run_picture,$<,hpm_top,$(TOP_RUN),1400,placed)
 runs/hpm_port-route.png: $(PORT_DIR)/hpm_port_route.png FORCE
 	$(call run_picture,$<,hpm_port,$(PORT_RUN),1000,routed)
+runs/hpm_top-route.png: $(TOP_DIR)/hpm_top_route.png FORCE
+	$(call run_picture,$<,hpm_top,$(TOP_RUN),1400,routed)
 
 run-pictures: runs/hpm_port-place.png runs/hpm_top-place.png
 
@@ -198,7 +260,7 @@ check-floorplan: $(PORT_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --level hpm_port --def $(PORT_DIR)/3_place.def --kit $(LAYOUT_KIT)
 
 check-floorplan-top: $(TOP_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --level hpm_top --def $(TOP_DIR)/3_place.def --kit $(LAYOUT_KIT) --lef $(PORT_LEF)
+	python3 scripts/check_floorplan.py --level hpm_top --def $(TOP_DIR)/3_place.def --kit $(LAYOUT_KIT) --lef $(TOP_PORT_LEF)
 
 # The same check on a broken copy of the placed partition must fail: the D0 bank turned to R0,
 # one host pin moved to the north edge and the routing limit raised in a copy of the settings.
