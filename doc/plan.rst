@@ -853,47 +853,74 @@ partition has its clock tree.
 Clock
 -----
 
-``core_clk`` enters in the middle of the south edge. A trunk runs north to the
-spine channel, then east and west along its centre, and branches into each
+``core_clk`` enters in the middle of the south edge. The tree builder runs a
+trunk north into the spine channel and along it, and branches into each
 partition's clock pin and into the spine and east-region registers. SRAM clock
-pins hang on the register tree, not on a tree of their own.
+pins are inside the partitions and hang on each partition's register tree.
+``ring_clk`` has a small tree of its own in the east region.
 
-The farthest partition clock pins are those of ``u_port4`` and ``u_port7``:
-252 um along the channel from the pin and 238 um north (10.80 um to the south
-row, a 110.16 um row and the 116.64 um channel), about 490 um in all at the
-outline of run hpm_top-M. The first outline gave 430 um, and the first
-estimate 415 um. At about 0.55 ps per um of buffered upper metal it is about
-270 ps, inside the top's share.
+The top's tree is balanced against the leaves behind the partitions' clock
+pins, not against the pins. Each partition's timing view states its own
+insertion (``max_clock_tree_path``, about 205 ps at SS), and the builder adds
+it to the arrival at the pin. A partition's flops therefore see about the same
+clock as the top's flops next to them, and the top's registers are built to
+the full insertion. The SDC is read again once the tree stands, so that the
+port budgets count from the mean arrival over the built tree.
 
-.. list-table:: Clock insertion and skew
+Insertion and skew across the hierarchy come from our flat timing of both
+routed levels (``make flat-top``). It reads the top's netlist with the
+partition's netlist in all eight places, and the partition's SPEF into each
+copy, in one session per corner. Spread is the latest late arrival less the
+earliest early one over every flop and SRAM clock pin of both levels, 92,604
+pins in run hpm_top-T. We give it with and without the 5% derates. The
+derated figure counts the derates at both ends of the tree and takes no credit
+for the common path, so it is a bound, not the skew that any one path sees.
+
+.. list-table:: Clock insertion and skew at SS, run hpm_top-T
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 25 35
 
    * - Item
      - Budget
+     - Result
    * - Top pin to partition clock pin
      - 300 ps
+     - 258 to 280 ps (late derate)
    * - Partition clock pin to leaf
      - 250 ps
-   * - Insertion
-     - 300 + 250 = 550 ps, 578 ps with the 5% late derate on top
+     - 178 to 238 ps (partition's final report)
+   * - Insertion, latest clock pin
+     - 550 ps, 578 ps with the 5% late derate
+     - 469 ps, 493 ps with the late derate
    * - The specification's insertion limit
      - 600 ps
+     -
    * - Skew inside a partition
      - 50 ps
+     - 59.9 ps with derates (partition's final report)
    * - Top registers against partition leaves
      - 50 ps
-   * - Skew across the hierarchy
+     - mean late arrivals 478 and 465 ps
+   * - Spread across the hierarchy, without and with derates
      - 100 ps, the specification's limit
+     - 66.6 ps and 110.2 ps
+   * - Spread of the top's own registers, without and with derates
+     -
+     - 49.7 ps and 93.8 ps
 
-The top registers are balanced to the partitions' leaves, so the top's own
-tree is built to the same insertion. The table is a budget only, because no
-clock tree has been built at either level (runs hpm_port-K and hpm_top-M end
-at placement). The sign-off run of the top counts only the top's own
-registers, so insertion and skew across the hierarchy will come from a flat
-timing run of our own, which reads both levels' routed netlists and
-parasitics. That script is still to be written, and it will run after the
-first clock tree of each level.
+At FF the latest pin is at 306 ps and the spread is 42.0 ps without derates.
+Most of the spread lies inside the partitions, whose leaves alone spread by
+66.6 ps at SS without derates over the eight copies, while the top's tree
+reaches the eight clock pins within 22 ps of each other. The sign-off run of
+the top counts only the top's own registers.
+
+Hold drives the top's cell count. About 4,800 scan shift paths go straight
+from one flop's output to the next one's scan input, and meet hold at the fast
+corner by 5 to 15 ps once the tree stands. Repairing every end to a 15 ps
+margin took 5,200 buffers and the top over its cell ceiling (run hpm_top-O).
+The top therefore repairs only the ends under 5 ps after the tree and under
+10 ps on global routes, and after routing it mends the ends that extraction
+left under 5 ps (run hpm_top-T, 2,543 hold buffers in all).
 
 Power
 -----
@@ -903,18 +930,77 @@ straps. The M6 straps alternate VSS and VDD at half their 5.4 um pitch, with
 a VSS strap on each centre line, so the grid maps onto itself in every
 mirrored copy. The top's M8 straps have the same pitch, and the row pitch is a
 whole number of it, so every copy's M6 straps lie under the top's M8 straps.
-The top's grid has its main straps on M8 and M9 (M9 at a 21.6 um pitch) and
-lighter ones on M5 to M7. Where an M7 strap crosses a partition's M6 strap
-under an M8 strap of the same net, stacked vias join the three, so every
-partition is fed from M8. The kit gives M8 and M9 no resistance, so the flow
-sets one for each, and the IR figures of the top rest on those values.
+Where an M7 strap crosses a partition's M6 strap under an M8 strap of the same
+net, stacked vias join the three, so every partition is fed from M8. The top's
+own M6 straps keep 1.08 um from each partition, because an M6 strap
+ending closer than the wide-metal spacing to a partition's M6 obstruction is a
+routing violation (run hpm_top-P).
 
-The supply is fed on the top's M9 straps. We plan on a checkerboard of VDD and
-VSS bumps at 43.2 um, twice the M9 pitch, in both directions. Each bump's feed
-point is on the nearest M9 strap of its net, at most 10.8 um away, and the
-die holds about 50 points per net. The feed points for the IR analysis of the
-top are planned from this pattern. Chip integration must confirm the bump
-pitch.
+.. list-table:: Top supply straps
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Layer
+     - Width
+     - Pitch
+     - Notes
+   * - M8
+     - 1.2 um
+     - 5.4 um
+     - Over the partitions' M6 straps
+   * - M9
+     - 1.6 um
+     - 21.6 um
+     - Vertical, VSS straps at x = 6.48 + 21.6 k um, VDD 10.8 um east of each
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - Joins M6 to M8, and the partitions' M6 pins
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - Light straps in the channels and the east region
+
+The kit gives M8 and M9 no resistance. The flow sets 8.4e-3 and 8.9e-3 kOhm
+per um at their least width, which is about 0.4 Ohm per square on M9, and the
+IR figures of the top rest on those values. Vias between M6 and M8 stand at a
+cut pitch of 0.078 um and those between M8 and M9 at 0.114 um, as the kit's
+spacing rules need.
+
+The supply is fed from bumps on the top's M9 straps. They sit on a square grid
+of 43.2 um, twice the M9 pitch, and alternate VDD and VSS like a checkerboard,
+so each bump's four nearest neighbours are on the other rail. The bump in the
+south-west corner is VDD. Each column lies halfway between a VSS strap and a
+VDD strap, so a bump's pad covers one strap of either rail 5.4 um from its
+centre, and the bump feeds only its own rail's strap.
+
+.. list-table:: Bump pattern
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Pitch, both directions
+     - 43.2 um
+   * - Pad
+     - 16 um square
+   * - Array on the 743.36 x 359.10 um die
+     - 17 columns from x = 22.68 um, 8 rows from y = 28.35 um
+   * - Rail
+     - VDD where column plus row is even, counted from 0 at the south-west
+       corner, VSS where it is odd
+   * - Bumps
+     - 68 VDD and 68 VSS
+   * - Feed points
+     - Five a bump on its rail's strap under the pad, 3.2 um apart (-6.4 to
+       +6.4 um from the pad centre), 340 a rail
+
+The points stand for the pad's vias down to M9. One point a bump would
+overstate the drop, because M9 is thin and current would crowd into a single
+node. ``make final-top`` writes them for sign-off's IR check
+(``build/hpm_top/power_sources.toml``) from the routed database, and it stops
+if a bump has no strap of its rail under its pad. Chip integration must
+confirm the bump pitch and pad.
 
 The static IR drop limit of 3% is shared between the levels, because the
 partition's drop adds to the top's. A partition takes 1.0% and the top grid
@@ -945,9 +1031,14 @@ partition's drop adds to the top's. A partition takes 1.0% and the top grid
      -
      - 10.9 mW, 87.2 mW for the block
 
-The cell power will come from the workload testbench run on the final
-netlist. No IR figure exists yet. Both levels need a routed database first,
-and the sign-off run of each level will give them.
+The partition's sign-off run gave 45.33 mW and 0.57% of drop (run
+hpm_port-signoff-1). For the top we have only an estimate so far, from the
+router's own grid analysis at TT on run hpm_top-T. With each partition drawing
+those 45.33 mW at its supply pins and the top's cells at the tool's default
+activity (384 mW in all), the bump feed points above gave 1.18% of drop on VDD
+and 1.21% on VSS. The sign-off run of the top will give the figure on the
+workload's power. The empty core beside the partitions is filled with decaps,
+which add no current in that analysis.
 
 Cells and layers
 ----------------

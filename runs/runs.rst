@@ -46,10 +46,21 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_port", "N", "2026-12-20", "01:18, 33,239 cells", "detailed route, stopped at 2 violations", "+23.6", "0", "+13.1", "0", "2", "41,476", "58.3%", "155.95 x 110.16"
    "hpm_port", "O", "2026-12-20", "as N, gap between the bank rows", "final, GDS, views, sign-off timing and layout", "+19.9", "0", "+12.2", "0", "0", "41,697", "58.4%", "155.95 x 110.16"
    "hpm_top", "N", "2026-12-20", "as K, partition views of the bank-row gap", "placement", "+29.9", "0", "+40.4", "0", "n/a", "40,464", "54.2%", "741.64 x 359.10"
+   "hpm_top", "O", "2026-12-20", "top 04:16, partition 04:15", "tree, stopped at the cell ceiling", "+28.7", "0", "+14.8", "n/a", "n/a", "44,861", "54%", "743.36 x 359.10"
+   "hpm_top", "P", "2026-12-20", "as O", "detailed route, stopped at 21 violations", "+52.2", "0", "+10.0", "0", "21", "43,007", "54%", "743.36 x 359.10"
+   "hpm_top", "Q", "2026-12-20", "as O", "final, GDS, flat timing", "+80.7", "0", "+3.6", "0", "0", "41,394", "54%", "743.36 x 359.10"
+   "hpm_top", "R", "2026-12-20", "as O, decaps before routing", "final, GDS, flat timing", "+80.2", "0", "+3.6", "0", "0", "41,394", "54%", "743.36 x 359.10"
+   "hpm_top", "S", "2026-12-20", "top 04:49, partition 05:05", "final, GDS, flat timing", "+45.3", "0", "+1.5", "0", "0", "42,347", "54%", "743.36 x 359.10"
+   "hpm_top", "T", "2026-12-20", "as S, hold repair on extracted wires", "final, GDS, flat timing, feed points", "+45.3", "0", "+5.9", "0", "0", "42,360", "54%", "743.36 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
-``hpm_port-route.png``, from its final DEF. ``excerpts/`` holds the worst path of
+``hpm_port-route.png``, and the routed top of run T in ``hpm_top-route.png``, each from its final DEF.
+
+From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
+both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both
+routed levels is in each run's record. Cells count each partition as one and include the taps, without
+fillers and decaps. ``excerpts/`` holds the worst path of
 each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the

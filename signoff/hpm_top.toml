@@ -1,5 +1,5 @@
 # hpm_top sign-off: the implementation's files on top of the specification's limits
-include = "signoff/hpm_top.limits.toml"
+include = ["signoff/hpm_top.limits.toml", "signoff/hpm_top.bumps.toml"]
 design = "designs/hpm_top.json"
 
 [files]
@@ -62,9 +62,9 @@ load_ff = 10
 # The partition, hardened once and placed eight times
 [[macro]]
 name = "hpm_port"
-lef = "build/hpm_port/hpm_port.lef"
+lef = "build/hpm_port/routed/hpm_port.lef"
 gds = "build/hpm_port/final.gds"
-lib = { slow = "build/hpm_port/hpm_port_SS.lib", typical = "build/hpm_port/hpm_port_TT.lib", fast = "build/hpm_port/hpm_port_FF.lib" }
+lib = { slow = "build/hpm_port/routed/hpm_port_SS.lib", typical = "build/hpm_port/routed/hpm_port_TT.lib", fast = "build/hpm_port/routed/hpm_port_FF.lib" }
 
 # SRAMs inside the partition
 [[macro]]

@@ -1,5 +1,7 @@
 # Slow and fast corners in one session, for the stages behind placement
 
+# A hardened block's views come from BLOCK_LIB_SS and BLOCK_LIB_FF, where
+# a level has them.
 proc read_corner_libraries {} {
   define_corners slow fast
   foreach {scene corner} {slow SS fast FF} {
@@ -8,6 +10,9 @@ proc read_corner_libraries {} {
     }
     foreach master $::sram_masters {
       read_liberty -corner $scene $::lib_dir/$master.lib
+    }
+    if {[info exists ::env(BLOCK_LIB_$corner)] && $::env(BLOCK_LIB_$corner) ne ""} {
+      read_liberty -corner $scene $::env(BLOCK_LIB_$corner)
     }
   }
 }

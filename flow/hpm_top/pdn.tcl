@@ -57,7 +57,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name partitions -macro -cells {^hpm_port$} -voltage_domains Core -halo {0 0 0 0}
+# The halo keeps the top's M6 straps clear of the partitions' M6 obstruction.
+# Without it pdngen ends a strap at the first M7 strap outside the partition,
+# which can lie 52 nm from its edge, under the M6 spacing rule for wide metal.
+set partition_halo $macro_row_halo
+define_pdn_grid -name partitions -macro -cells {^hpm_port$} -voltage_domains Core \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
