@@ -154,6 +154,12 @@ package hpm_ref_model;
     return completion_status != 3'd0 || byte_count <= 4 * length_of(w);
   endfunction
 
+  // A dropped host completion with payload stays in the stream, so that the QM can drop its payload.
+  // One without payload leaves the stream.
+  function automatic word_t dropped_completion(word_t received, int port);
+    return qm_word(received[127:0], KIND_COMPLETION, port, 8'd0, 2'd0, STATUS_UNMATCHED, 1, 0);
+  endfunction
+
   // Error headers of the tracker: completion-shaped, the rest zero
   function automatic header_t tracker_error_header(bit [15:0] routing_id, bit [7:0] qm_tag);
     header_t header = '0;

@@ -50,8 +50,9 @@ package hpm_bench_env_pkg;
     int          release_steps = 0;
     bit          ring_blind = 1;
     bit          ring_quiet = 0;
-    bit          ring_release_step = 0;
-    realtime     core_assert_time = 0.0;
+    int          ring_release_steps = 0;
+    int          core_side_release = 0;
+    int          ring_ready_check = 3;
     int          reset_release_edge = 0;
     bit          qm_in_ready_due = 0;
     int          qm_in_ready_edge = 0;
@@ -91,7 +92,13 @@ package hpm_bench_env_pkg;
 
     // directed cases
     word_t        saved_read;
+    word_t        second_read;
     int           case_base;
+    int           case_mark;
+    int           case_count[2];
+    bit           outcome_new;
+    realtime      access_time;
+    realtime      reset_fall_time;
     int           collision_delay [PORTS];
     bit           collision_last [PORTS];
     bit           collision_sent [PORTS];
@@ -160,7 +167,7 @@ package hpm_bench_env_pkg;
           qm_out_ready = 1'b1;
           return;
         end
-        // outputs stay 0 up to the third edge after the release, while real words wait for ready
+        // outputs stay 0 up to the fifth edge after the release, while real words wait for ready
         release_steps--;
         if (release_steps == 0) begin
           core_quiet = 0;
@@ -272,19 +279,22 @@ package hpm_bench_env_pkg;
         ring_rsp_ready = 1'b0;
         return;
       end
+      // outputs stay 0 up to the fifth ring edge after the release
       if (ring_quiet) begin
         if (ring_req_ready !== 1'b0 || ring_rsp_valid !== 1'b0)
           bench_log::fail("ring ready or response not 0 in ring reset");
         ring_req_valid = 1'b0;
         ring_rsp_ready = 1'b1;
-        if (!ring_release_step)
+        if (ring_release_steps == 0)
+          return;
+        ring_release_steps--;
+        if (ring_release_steps > 0)
           return;
         ring_quiet = 0;
-        ring_release_step = 0;
       end
-      if (!known1(ring_req_ready) || !known1(ring_rsp_valid) || (ring_rsp_valid && $isunknown({ring_rsp_error, ring_rsp_rdata})))
+      if (!known1(ring_req_ready) || !known1(ring_rsp_valid) || $isunknown({ring_rsp_error, ring_rsp_rdata}))
         bench_log::fail("ring output unknown");
-      if (!core_reset_pin && $realtime - core_assert_time > 2 * RING_PERIOD && ring_req_ready !== 1'b0)
+      if ((!core_reset_pin || cycle < core_side_release) && ring_cycle >= ring_ready_check && ring_req_ready !== 1'b0)
         bench_log::fail("ring_req_ready high in a core reset");
       ring.step(ring_req_ready === 1'b1, ring_rsp_valid === 1'b1, ring_rsp_rdata, ring_rsp_error, ring_edge_cycle());
       ring_req_valid = ring.req_valid;
@@ -364,66 +374,75 @@ package hpm_bench_env_pkg;
     // Resets: the bench module drives the pins from core_reset_pin and ring_reset_pin
 
     function void set_pins(bit core_value, bit ring_value);
+      if ((core_reset_pin && !core_value) || (ring_reset_pin && !ring_value))
+        reset_fall_time = $realtime;
       core_reset_pin = core_value;
       ring_reset_pin = ring_value;
       -> pins;
     endfunction
 
-    task core_reset(int cycles);
+    // The internal core reset falls at the second edge after the pin. The ring side registers it
+    // in two more ring edges, and ring_req_ready falls at the third. The specification allows the
+    // fourth, for a metastable first sample, and the check holds the simulated design to the third.
+    task core_reset(int cycles, realtime offset = -1.0);
       wait_core(1);
-      #(core_period / 4);
+      #((offset > 0.0) ? offset : core_period / 4);
       set_pins(0, ring_reset_pin);
-      core_assert_time = $realtime;
       core_blind = 1;
       qm_in_ready_due = 0;
+      ring_ready_check = 32'h7FFF_FFFF;
       sb.core_reset_begin();
       qm.restart();
       for (int h = 0; h < HOSTS; h++)
         hosts[h].reset();
       ring.core_reset();
+      wait_core(2);
+      ring_ready_check = ring_cycle + 3;
       wait_core(3);
       core_quiet = 1;
       core_blind = 0;
       wait_core(cycles);
       #(core_period / 4);
       set_pins(1, ring_reset_pin);
-      release_steps = 3;
+      release_steps = 5;
+      core_side_release = cycle + 5;
       reset_release_edge = cycle + 1;
       sb.core_reset_end(cycle + 1);
     endtask
 
-    task ring_reset(int cycles);
+    // The internal ring reset falls at the second ring edge after the pin, and the ring side's
+    // registers follow at the third, one edge ahead of the specification's bound as above
+    task ring_reset(int cycles, realtime offset = 1.0);
       wait_ring(1);
-      #1.0;
+      #(offset);
       set_pins(core_reset_pin, 0);
       ring_blind = 1;
       ring.ring_reset();
-      wait_ring(1);
-      wait_ring(1);
+      wait_ring(3);
       ring_quiet = 1;
       ring_blind = 0;
       wait_ring(cycles);
       #1.0;
       set_pins(core_reset_pin, 1);
-      ring_release_step = 1;
+      ring_release_steps = 5;
     endtask
 
     task power_on_reset();
-      wait_core(4);
+      wait_core(5);
       core_blind = 0;
       core_quiet = 1;
-      wait_ring(1);
-      wait_ring(1);
+      wait_ring(3);
       ring_blind = 0;
       ring_quiet = 1;
       wait_ring(1);
       #1.0;
       set_pins(0, 1);
-      ring_release_step = 1;
+      ring_release_steps = 5;
       wait_core(8);
       #(core_period / 4);
       set_pins(1, 1);
-      release_steps = 3;
+      release_steps = 5;
+      core_side_release = cycle + 5;
       reset_release_edge = cycle + 1;
       sb.core_reset_end(cycle + 1);
     endtask
@@ -866,6 +885,8 @@ package hpm_bench_env_pkg;
                sb.own_headers_seen[STATUS_TIMEOUT], sb.own_headers_seen[STATUS_FLR_DISCARD]);
       $display("NOTE completions that met the end of their read: %0d delivered, %0d dropped",
                sb.races_delivered, sb.races_dropped);
+      $display("NOTE dropped completions: %0d sure, %0d of all reached the QM with the discard flag",
+               sb.drops_seen, sb.discards_seen);
     endtask
 
     // Sustained mixed traffic on every port and both QM directions
@@ -1135,16 +1156,17 @@ package hpm_bench_env_pkg;
       qm.port_mask = 8'hFF;
       wait_core(600);
 
-      bench_log::note("every port: a VF FLR, then each PF in turn, the fences read back and cleared");
+      // Host headers to the VFs meet each PF FLR write, so some leave FENCED with the VF still decoded
+      bench_log::note("every port: a VF FLR, then each PF in turn under host traffic, the fences read back and cleared");
       drain(20000);
       for (int h = 0; h < HOSTS; h++)
         hosts[h].enabled = 1;
       flr_every_port(8'h41);
-      traffic(0, 100, 100);
-      wait_quiet(2000);
       fence_check_all(5);
       for (int pf = 0; pf < 4; pf++)
         flr_every_port(8'(pf << 6));
+      traffic(0, 100, 100);
+      wait_quiet(2000);
       ring_check(reg_address(0, UNIT_CLASSIFIER, 'h00));
       ring_check(reg_address(0, UNIT_CLASSIFIER, 'h40));
       ring_check(reg_address(3, UNIT_CLASSIFIER, 'h00));
@@ -1163,8 +1185,33 @@ package hpm_bench_env_pkg;
       ring_write(reg_address(-1, UNIT_CLASSIFIER, 'h40), pf_ctrl(1, 1, 3, 0));
       ring_sync();
       wait_core(300);
+      pf_flr_meets_vf_headers();
       finish_checks();
       print_statistics();
+    endtask
+
+    // A PF FLR sets the fences a cycle before VF Enable clears. Headers to PF 0's VFs stream across
+    // the FLR write, which moves by one core cycle a round, so that some meet that cycle.
+    task pf_flr_meets_vf_headers();
+      int port = 2;
+      int done_before = sb.flr[port].done_count;
+      int fenced_before = sb.fenced_vf_seen[port];
+      bench_log::note("port 2: headers to PF 0's VFs stream across a PF 0 FLR write");
+      for (int round = 0; round < 6; round++) begin
+        wait_ring(1);
+        void'(ring_post(1, reg_address(port, UNIT_FLR, 'h00), 32'h00));
+        wait_core(round);
+        for (int i = 0; i < 24; i++)
+          hosts[port].directed.push_back(host_memory(i % 2, PF0_VF_BAR0 + 64'(i % 6) * 64'h1000 + 64'(16 * i), 2));
+        wait_flr_done(port, done_before + round + 1);
+        ring_write(reg_address(port, UNIT_FLR, 'h04), 32'h00);
+        ring_write(reg_address(port, UNIT_CLASSIFIER, 'h00), pf_ctrl(1, 1, 6, 1));
+        ring_sync();
+        wait_quiet(2000);
+      end
+      bench_log::note($sformatf("%0d VF headers left FENCED", sb.fenced_vf_seen[port] - fenced_before));
+      if (sb.fenced_vf_seen[port] == fenced_before)
+        bench_log::fail("port 2: no VF header met the PF FLR write in the cycle before VF Enable cleared");
     endtask
 
     // With no other timeout waiting, the header follows the ending tick within 25 cycles, and that
@@ -1667,6 +1714,345 @@ package hpm_bench_env_pkg;
         hosts[port].answer_reads = 1;
     endtask
 
+    // Waits edge by edge, so that the edge of the read is known at once
+    task wait_read_edge(int port, int count);
+      int guard = 0;
+      while (hosts[port].reads_seen < count && guard < 2000) begin
+        wait_core(1);
+        guard++;
+      end
+      if (hosts[port].reads_seen < count)
+        bench_log::fail($sformatf("host %0d saw %0d reads, expected %0d", port, hosts[port].reads_seen, count));
+    endtask
+
+    function word_t completion_of(word_t read, int length, int byte_count);
+      return host_completion(read[63:48], int'(read[47:40]), length, byte_count);
+    endfunction
+
+    // tracker_forwarding.rst: split completions in successive cycles, then a last completion swept
+    // across its read's timeout with the tick phase held, at two phases eight cycles apart
+    task case_tracker_forwarding();
+      int port = 7;
+      bench_log::note("case tracker_forwarding");
+      hosts[port].answer_reads = 0;
+      case_base = hosts[port].reads_seen;
+      qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, 60), 32));
+      wait_read_edge(port, case_base + 1);
+      answer_last_read(port, 16, 128);
+      answer_last_read(port, 16, 64);
+      qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, 61), 64));
+      wait_read_edge(port, case_base + 2);
+      for (int part = 4; part >= 1; part--)
+        answer_last_read(port, 16, 64 * part);
+      wait_quiet(1000);
+
+      // The read leaves at each of the 16 phases of the tick in turn, and its last completion
+      // follows two cycles after it, so the completion stands in every stage from R1 to R3 when
+      // the timeout takes its slot in one round or another.
+      set_tracker(port, 16, 1, 1);
+      case_base = hosts[port].reads_seen;
+      case_mark = 0;
+      for (int phase = 0; phase < 16; phase++) begin
+        while (cycle % 16 != phase)
+          wait_core(1);
+        qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, 80 + phase), 1));
+        wait_read_edge(port, case_base + phase + 1);
+        while (cycle + 1 < hosts[port].last_read_edge + 2)
+          wait_core(1);
+        case_count[0] = sb.races_delivered;
+        answer_last_read(port, 1, 4);
+        wait_core(40);
+        if (sb.races_delivered > case_count[0])
+          case_mark |= 1 << phase;
+      end
+      bench_log::note($sformatf("case tracker_forwarding: completion ahead of the timeout at phases %016b (bit = phase)",
+                                16'(case_mark)));
+      if (case_mark == 0 || case_mark == 16'hFFFF)
+        bench_log::fail("case tracker_forwarding: the phases never crossed the timeout");
+      wait_quiet(1000);
+      hosts[port].answer_reads = 1;
+      set_tracker(port, 64, 15, 4);
+    endtask
+
+    // late_completions_four.rst: a timed-out read of 256 bytes answered late in four parts, then
+    // one answered in three whose quarantine ends on its QUARANTINE-th tick
+    task case_late_completions_four();
+      int port = 0;
+      bench_log::note("case late_completions_four");
+      table_write(port, UNIT_TABLE_U, 'h00, u_entry(1, 1, 1, 0, 16'h0100, 0, 4));
+      set_tracker(port, 16, 1, 15);
+      hosts[port].answer_reads = 0;
+      case_base = hosts[port].reads_seen;
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_2000, 64, 'h41));
+      wait_until_reads(port, case_base + 1);
+      saved_read = hosts[port].last_read;
+      wait_core(60);
+      hosts[port].directed.push_back(completion_of(saved_read, 16, 256));
+      wait_core(20);
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_3000, 16, 'h42));
+      wait_until_reads(port, case_base + 2);
+      second_read = hosts[port].last_read;
+      hosts[port].directed.push_back(completion_of(saved_read, 16, 192));
+      hosts[port].directed.push_back(completion_of(saved_read, 16, 128));
+      wait_core(20);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h10));
+      ring_sync();
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_4000, 16, 'h43));
+      wait_until_reads(port, case_base + 3);
+      if (second_read[47:40] == saved_read[47:40] || hosts[port].last_read[47:40] == saved_read[47:40])
+        bench_log::fail($sformatf("case late_completions_four: a new read took tag %0d in its quarantine", saved_read[47:40]));
+      hosts[port].directed.push_back(completion_of(saved_read, 16, 64));
+      wait_core(20);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h10));
+      ring_sync();
+      answer_last_read(port, 16, 64);
+      hosts[port].directed.push_back(completion_of(second_read, 16, 64));
+      wait_quiet(1000);
+
+      bench_log::note("case late_completions_four: three parts only, the quarantine ends on its tick");
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_5000, 64, 'h44));
+      wait_until_reads(port, case_base + 4);
+      saved_read = hosts[port].last_read;
+      wait_core(60);
+      for (int part = 4; part >= 2; part--)
+        hosts[port].directed.push_back(completion_of(saved_read, 16, 64 * part));
+      wait_quiet(400);
+      case_mark = qm.tag_returned[port];
+      while (qm.tag_returned[port] == case_mark && cycle < sb.own_header_edge[port] + 15 * 16 + 100)
+        wait_core(1);
+      bench_log::note($sformatf("case late_completions_four: TIMEOUT header at edge %0d, tag credit at edge %0d",
+                                sb.own_header_edge[port], cycle));
+      if (qm.tag_returned[port] == case_mark || cycle < sb.own_header_edge[port] + 14 * 16 - 25
+          || cycle > sb.own_header_edge[port] + 15 * 16 + 20)
+        bench_log::fail("case late_completions_four: the tag credit did not come back on the QUARANTINE-th tick");
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4000_6000, 16, 'h45));
+      wait_until_reads(port, case_base + 5);
+      answer_last_read(port, 16, 64);
+      wait_quiet(1000);
+      hosts[port].answer_reads = 1;
+      set_tracker(port, 64, 15, 4);
+    endtask
+
+    // dropped_payload.rst: dropped completions with payload stay in the stream with the discard flag
+    task case_dropped_payload();
+      int port = 4;
+      word_t bare;
+      bench_log::note("case dropped_payload");
+      case_count[0] = sb.discards_seen;
+      case_count[1] = sb.drops_seen;
+      table_write(port, UNIT_TABLE_U, 'h00, u_entry(1, 1, 1, 0, 16'h0100, 0, 4));
+      set_tracker(port, 16, 1, 15);
+      hosts[port].answer_reads = 0;
+      case_base = hosts[port].reads_seen;
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4100_0000, 16));
+      wait_until_reads(port, case_base + 1);
+      saved_read = hosts[port].last_read;
+      wait_core(60);
+      set_tracker(port, 16, 15, 15);
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4100_1000, 16));
+      wait_until_reads(port, case_base + 2);
+      hosts[port].directed.push_back(completion_of(saved_read, 16, 64));
+      answer_last_read(port, 16, 64);
+      wait_core(40);
+
+      hosts[port].directed.push_back(host_completion(16'h0100, tracker_entries + 6, 16, 64));
+      bare = host_completion(16'h0100, tracker_entries + 7, 0, 0);
+      bare[31:29] = 3'b000;
+      bare[47:45] = 3'b001;
+      hosts[port].directed.push_back(bare);
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4100_2000, 16));
+      wait_until_reads(port, case_base + 3);
+      hosts[port].directed.push_back(host_completion(16'hFFFF, int'(hosts[port].last_read[47:40]), 16, 64));
+      answer_last_read(port, 16, 64);
+      wait_quiet(1000);
+      ring_check(reg_address(port, UNIT_TRACKER, 'h0C));
+      ring_sync();
+      bench_log::note($sformatf("case dropped_payload: %0d dropped, %0d of them at the QM with the discard flag",
+                                sb.drops_seen - case_count[1], sb.discards_seen - case_count[0]));
+      if (sb.discards_seen - case_count[0] != 3 || sb.drops_seen - case_count[1] != 4)
+        bench_log::fail("case dropped_payload: expected 4 drops, 3 of them with payload");
+      hosts[port].answer_reads = 1;
+      set_tracker(port, 64, 15, 4);
+    endtask
+
+    function bit fifo_held(int port);
+      return qm.fifo_credits[port] == 0 && qm.directed.size() > 0 && qm.pending(port, 0) == 0;
+    endfunction
+
+    // core_reset_credits.rst: a core reset alone with port 0's input FIFO full and ten reads open
+    task case_core_reset_credits();
+      int port = 0;
+      int guard = 0;
+      bench_log::note("case core_reset_credits");
+      hosts[port].answer_reads = 0;
+      case_base = hosts[port].reads_seen;
+      for (int i = 0; i < 10; i++)
+        qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4200_0000 + 64'(i) * 64'h1000, 4));
+      wait_until_reads(port, case_base + 10);
+      hosts[port].tx_mode = 2;
+      for (int i = 0; i < 24; i++)
+        qm.directed.push_back(qm_memory(port, 'h00, 1, 64'h0000_0000_4300_0000 + 64'(i) * 64'h40, 2));
+      case_mark = 0;
+      while (case_mark < 16 && guard < 400) begin
+        wait_core(1);
+        case_mark = fifo_held(port) ? case_mark + 1 : 0;
+        guard++;
+      end
+      if (!fifo_held(port))
+        bench_log::fail("case core_reset_credits: port 0's input FIFO never filled");
+      bench_log::note($sformatf("case core_reset_credits: FIFO full with %0d writes waiting at the QM, %0d reads open",
+                                qm.directed.size(), qm.reads_out[port]));
+      core_reset(12);
+      hosts[port].tx_mode = 0;
+      hosts[port].answer_reads = 1;
+
+      // one FIFO credit a word, over eight ports
+      wait_core(8 * FIFO_SLOTS + 40);
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_returned[p] != FIFO_SLOTS || qm.tag_returned[p] != 0)
+          bench_log::fail($sformatf("case core_reset_credits: port %0d returned %0d FIFO and %0d tag credits soon after the reset",
+                                    p, qm.fifo_returned[p], qm.tag_returned[p]));
+      guard = 0;
+      while (qm.tag_returned[port] == 0 && guard < 600) begin
+        wait_core(1);
+        guard++;
+      end
+      qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4400_0000, 4));
+      bench_log::note($sformatf("case core_reset_credits: released at edge %0d, first tag credit at edge %0d",
+                                reset_release_edge, qm.first_tag_credit[port]));
+      if (qm.first_tag_credit[port] < reset_release_edge + 4 * 64 - 8
+          || qm.first_tag_credit[port] > reset_release_edge + 4 * 64 + RESET_SLACK)
+        bench_log::fail("case core_reset_credits: first tag credit outside the fourth tick after the reset");
+      wait_until_reads(port, case_base + 11);
+      wait_credits();
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_returned[p] != FIFO_SLOTS + int'(p == port) || qm.tag_returned[p] != tracker_entries + int'(p == port))
+          bench_log::fail($sformatf("case core_reset_credits: port %0d returned %0d FIFO and %0d tag credits after the reset",
+                                    p, qm.fifo_returned[p], qm.tag_returned[p]));
+      wait_quiet(1000);
+    endtask
+
+    // reset_table_write.rst: resets that fall inside a cycle while a D table write is on its way
+    localparam int CASE_ENTRY = 'h20;
+
+    function bit [63:0] case_pattern(int trial);
+      return {32'hC0DE_0000 | 32'(trial), 32'h0000_A5A0 | (32'(trial) << 16) | 32'(trial % 2)};
+    endfunction
+
+    task case_neighbours(int port);
+      ring_check(reg_address(port, UNIT_TABLE_D, 8 * (CASE_ENTRY - 1) + 4));
+      ring_check(reg_address(port, UNIT_TABLE_D, 8 * (CASE_ENTRY + 1)));
+      ring_check(reg_address(port, UNIT_TABLE_U, 8 * CASE_ENTRY));
+      ring_check(reg_address(port, UNIT_TABLE_U, 8 * CASE_ENTRY + 4));
+      ring_check(reg_address(port, UNIT_WINDOW, 8 * CASE_ENTRY + 4));
+    endtask
+
+    // One trial: the entry holds case_pattern(trial), the write brings case_pattern(trial + 1), and
+    // the reset pin falls at offset after the edge that follows the given number of whole cycles
+    // (ring cycles for a ring reset) after the ring took the high half
+    task table_write_trial(int port, int trial, bit ring_side, int cycles, realtime offset);
+      ring_request write_high;
+      ring_request read_low;
+      ring_request read_high;
+      bit [63:0] old_value = case_pattern(trial);
+      bit [63:0] new_value = case_pattern(trial + 1);
+      bit [63:0] seen;
+      ring_write(reg_address(port, UNIT_TABLE_D, 8 * CASE_ENTRY), new_value[31:0]);
+      ring_sync();
+      write_high = ring_post(1, reg_address(port, UNIT_TABLE_D, 8 * CASE_ENTRY + 4), new_value[63:32]);
+      while (!write_high.accepted)
+        wait_core(1);
+      access_time = $realtime;
+      if (ring_side) begin
+        wait_ring(cycles);
+        ring_reset(4, offset);
+      end else begin
+        wait_core(cycles);
+        core_reset(8, offset);
+      end
+      ring_wait(write_high);
+      read_low = ring_post(0, reg_address(port, UNIT_TABLE_D, 8 * CASE_ENTRY), 0);
+      read_high = ring_post(0, reg_address(port, UNIT_TABLE_D, 8 * CASE_ENTRY + 4), 0);
+      case_neighbours(port);
+      ring_sync();
+      seen = {read_high.rdata, read_low.rdata};
+      outcome_new = seen == new_value;
+      bench_log::note($sformatf("case reset_table_write: %s reset pin fell at %0.3f ns, %0.3f ns after the ring took the write: %s entry",
+                                ring_side ? "ring" : "core", reset_fall_time, reset_fall_time - access_time,
+                                outcome_new ? "new" : "old"));
+      if (read_low.error || read_high.error || (seen != old_value && seen != new_value))
+        bench_log::fail($sformatf("case reset_table_write: %s reset %0d cycles and %0.3f ns after the write: entry reads %016h, was %016h, written %016h",
+                                  ring_side ? "ring" : "core", cycles, offset, seen, old_value, new_value));
+      table_write(port, UNIT_TABLE_D, CASE_ENTRY, case_pattern(trial + 1));
+      ring_sync();
+    endtask
+
+    task case_reset_table_write();
+      int port = 5;
+      int trial = 0;
+      bench_log::note("case reset_table_write");
+      table_write(port, UNIT_TABLE_D, CASE_ENTRY - 1, 64'h1111_2222_3333_4444);
+      table_write(port, UNIT_TABLE_D, CASE_ENTRY + 1, 64'h5555_6666_7777_8888);
+      table_write(port, UNIT_TABLE_U, CASE_ENTRY, 64'h9999_AAAA_BBBB_CCCC);
+      table_write(port, UNIT_WINDOW, CASE_ENTRY, 64'hDDDD_EEEE_FFFF_0000);
+      table_write(port, UNIT_TABLE_D, CASE_ENTRY, case_pattern(0));
+      ring_sync();
+      for (int k = 0; k < 4; k++) begin
+        table_write_trial(port, trial, 0, 5 * k, (0.11 + 0.15 * k) * core_period);
+        trial++;
+      end
+      for (int k = 0; k < 3; k++) begin
+        table_write_trial(port, trial, 1, k, (0.13 + 0.31 * k) * RING_PERIOD);
+        trial++;
+      end
+      wait_credits();
+    endtask
+
+    // reset_register_write.rst: a register write that a core reset interrupts is answered with an
+    // error, and the register holds its reset value afterwards
+    task test_reset_access();
+      ring_request interrupted;
+      configure_standard();
+      standard_qm_functions();
+      wait_credits();
+      hosts_directed_only();
+      bench_log::note("core resets during TICK writes and an FLR write on port 6");
+      for (int k = 0; k < 4; k++) begin
+        interrupted = ring_post(1, k < 3 ? reg_address(6, UNIT_TRACKER, 'h00) : reg_address(6, UNIT_FLR, 'h00),
+                                k < 3 ? 32'h0000_1234 + 32'(k) : 32'h0000_0041);
+        while (!interrupted.accepted)
+          wait_core(1);
+        access_time = $realtime;
+        wait_core(5 * (k % 3) + 5);
+        core_reset(8, (0.26 + 0.15 * (k % 3)) * core_period);
+        ring_wait(interrupted);
+        bench_log::note($sformatf("core reset pin fell %0.3f ns after the ring took the %s write",
+                                  reset_fall_time - access_time, k < 3 ? "TICK" : "FLR"));
+        ring_check(reg_address(6, UNIT_TRACKER, 'h00));
+        ring_check(reg_address(6, UNIT_FLR, 'h48));
+        ring_sync();
+        wait_core(200);
+      end
+      finish_checks();
+      print_statistics();
+    endtask
+
+    // A ring reset while a response waits for ring_rsp_ready
+    task case_ring_reset_response();
+      ring_request held;
+      bench_log::note("case ring reset with a response waiting");
+      ring.rsp_ready_percent = 0;
+      held = ring_post(0, reg_address(5, UNIT_TRACKER, 'h00), 0);
+      while (!held.accepted)
+        wait_ring(1);
+      while (ring_rsp_valid !== 1'b1)
+        wait_ring(1);
+      ring_reset(4, 0.4 * RING_PERIOD);
+      ring.rsp_ready_percent = 100;
+      ring_check(reg_address(5, UNIT_TRACKER, 'h04));
+      ring_sync();
+    endtask
+
     task test_cases();
       configure_standard();
       standard_qm_functions();
@@ -1677,6 +2063,12 @@ package hpm_bench_env_pkg;
       case_own_header_order();
       case_rejected_read_credit();
       case_tracker_collision();
+      case_tracker_forwarding();
+      case_late_completions_four();
+      case_dropped_payload();
+      case_core_reset_credits();
+      case_reset_table_write();
+      case_ring_reset_response();
       finish_checks();
       print_statistics();
     endtask
@@ -1694,6 +2086,7 @@ package hpm_bench_env_pkg;
         "resets": test_resets();
         "registers": test_registers();
         "cases": test_cases();
+        "reset_access": test_reset_access();
         default: bench_log::fail($sformatf("no run named %s", test_name));
       endcase
     endtask

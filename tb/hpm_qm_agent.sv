@@ -34,6 +34,9 @@ package hpm_qm_agent_pkg;
 
     int          fifo_credits[PORTS];
     int          tag_credits[PORTS];
+    int          fifo_returned[PORTS];
+    int          tag_returned[PORTS];
+    int          first_tag_credit[PORTS];
     credit_arrival arrivals[$];
     bit          tag_in_use[PORTS][256];
     int          next_tag[PORTS];
@@ -55,6 +58,9 @@ package hpm_qm_agent_pkg;
       for (int p = 0; p < PORTS; p++) begin
         fifo_credits[p] = 0;
         tag_credits[p] = 0;
+        fifo_returned[p] = 0;
+        tag_returned[p] = 0;
+        first_tag_credit[p] = -1;
         reads_out[p] = 0;
         host_answers[p].delete();
         for (int t = 0; t < 256; t++)
@@ -293,6 +299,7 @@ package hpm_qm_agent_pkg;
         a.port = int'(w[SB_FIFO_PORT +: 3]);
         a.tag = 0;
         arrivals.push_back(a);
+        fifo_returned[a.port]++;
         if (fifo_credits[a.port] + pending(a.port, 0) > FIFO_SLOTS)
           bench_log::fail($sformatf("port %0d returned more FIFO credits than the QM spent", a.port));
       end
@@ -302,6 +309,9 @@ package hpm_qm_agent_pkg;
         a.port = int'(w[SB_TAG_PORT +: 3]);
         a.tag = 1;
         arrivals.push_back(a);
+        tag_returned[a.port]++;
+        if (first_tag_credit[a.port] < 0)
+          first_tag_credit[a.port] = now;
         if (tag_credits[a.port] + pending(a.port, 1) > tracker_entries)
           bench_log::fail($sformatf("port %0d returned more tag credits than it has entries", a.port));
         sb.check_tag_credits(a.port, tag_credits[a.port] + pending(a.port, 1), now);

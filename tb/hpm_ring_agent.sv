@@ -103,8 +103,10 @@ package hpm_ring_agent_pkg;
 
     // A core reset: the outstanding access must end with an error
     function void core_reset();
-      if (outstanding())
+      if (outstanding()) begin
         current.reset_hit = 1;
+        sb.reset_cut(current.prediction);
+      end
     endfunction
 
     // A ring reset: the outstanding access is never answered

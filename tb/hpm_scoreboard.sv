@@ -30,11 +30,14 @@ package hpm_scoreboard_pkg;
     int           quarantine_high;
   endclass
 
-  // A host word on its way to qm_out, or a completion that may be dropped
+  // A host word on its way to qm_out, or a completion that may be dropped. A dropped completion
+  // with payload still reaches qm_out, in its discard form.
   class down_item;
     int         rx_edge;
     word_t      received;
     word_t      options[$];
+    bit         discard_known;
+    word_t      discard_form;
     bit         droppable;
     int         function_index = -1;
     bit         is_completion;
@@ -79,6 +82,7 @@ package hpm_scoreboard_pkg;
   class scoreboard;
     port_config   cfg[PORTS];
     port_config   next_cfg[PORTS];
+    port_config   between_cfg[PORTS];
     down_item     down[PORTS][$];
     up_item       up[PORTS][$];
     tracker_entry entries[PORTS][MAX_ENTRIES];
@@ -93,11 +97,16 @@ package hpm_scoreboard_pkg;
     int           own_headers_seen[8] = '{default: 0};
     int           races_delivered = 0;
     int           races_dropped = 0;
+    int           drops_seen = 0;
+    int           fenced_vf_seen[PORTS] = '{default: 0};
+    int           own_header_edge[PORTS] = '{default: 0};
+    int           discards_seen = 0;
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
         cfg[p] = new();
         next_cfg[p] = null;
+        between_cfg[p] = null;
         flr[p] = new();
         for (int k = 0; k < MAX_ENTRIES; k++)
           entries[p][k] = new();
@@ -117,6 +126,7 @@ package hpm_scoreboard_pkg;
         detached[p].delete();
         cfg[p].reset_core();
         next_cfg[p] = null;
+        between_cfg[p] = null;
         flr[p].active = 0;
         dropped[p] = 0;
         for (int k = 0; k < MAX_ENTRIES; k++) begin
@@ -177,6 +187,19 @@ package hpm_scoreboard_pkg;
       request_options(p, item, cfg[p]);
       if (next_cfg[p] != null)
         request_options(p, item, next_cfg[p]);
+      if (between_cfg[p] != null)
+        request_options(p, item, between_cfg[p]);
+      down[p].push_back(item);
+    endfunction
+
+    // A completion that the tracker surely drops
+    function void drop_completion(int p, down_item item);
+      dropped[p]++;
+      drops_seen++;
+      if (!has_payload(item.received))
+        return;
+      item.discard_known = 1;
+      item.discard_form = dropped_completion(item.received, p);
       down[p].push_back(item);
     endfunction
 
@@ -188,24 +211,24 @@ package hpm_scoreboard_pkg;
       read_record r;
       word_t header;
       if (tag >= tracker_entries) begin
-        dropped[p]++;
+        drop_completion(p, item);
         return;
       end
       e = entries[p][tag];
       if (e.state == ENTRY_FREE) begin
-        dropped[p]++;
+        drop_completion(p, item);
         return;
       end
       // a last completion ends the quarantine whatever its requester ID, an earlier part leaves it
       if (e.state == ENTRY_QUARANTINE) begin
-        dropped[p]++;
+        drop_completion(p, item);
         if (completion_is_last(w))
           e.state = ENTRY_FREE;
         return;
       end
       r = e.read;
       if (rid != r.rid) begin
-        dropped[p]++;
+        drop_completion(p, item);
         return;
       end
       item.is_completion = 1;
@@ -216,9 +239,14 @@ package hpm_scoreboard_pkg;
       header[79:72] = r.qm_tag;
       item.options.push_back(qm_word(header[127:0], KIND_COMPLETION, p, r.function_index, 2'd0, STATUS_OK, 0, item.last));
       if (may_end_now(p, r, item.rx_edge)) begin
-        item.droppable = 1;
         item.racing = 1;
         r.racing_items++;
+        if (has_payload(w)) begin
+          item.discard_known = 1;
+          item.discard_form = dropped_completion(w, p);
+        end else begin
+          item.droppable = 1;
+        end
       end else if (item.last) begin
         r.open = 0;
         e.state = ENTRY_FREE;
@@ -269,22 +297,48 @@ package hpm_scoreboard_pkg;
         end
     endfunction
 
+    function string expected_text(down_item item);
+      if (item.options.size() > 0)
+        return hex(item.options[0]);
+      if (item.discard_known)
+        return {hex(item.discard_form), " (dropped, with payload)"};
+      return "nothing";
+    endfunction
+
+    function bit down_matches(down_item item, word_t masked);
+      if (item.discard_known && item.discard_form == masked)
+        return 1;
+      foreach (item.options[i])
+        if (item.options[i] == masked)
+          return 1;
+      return 0;
+    endfunction
+
     function void down_observed(int p, word_t w, int first_seen, int now);
       word_t masked = w & ~CREDIT_MASK;
       while (down[p].size() > 0) begin
         down_item item = down[p][0];
         bit matched = 0;
+        bit discarded = 0;
         foreach (item.options[i])
           if (item.options[i] == masked)
             matched = 1;
+        if (!matched && item.discard_known && item.discard_form == masked) begin
+          matched = 1;
+          discarded = 1;
+        end
         if (matched) begin
           void'(down[p].pop_front());
-          resolve_down(p, item, 1, now);
+          if (discarded)
+            discards_seen++;
+          resolve_down(p, item, !discarded, now);
           if (first_seen - item.rx_edge > max_latency)
             max_latency = first_seen - item.rx_edge;
           latency_samples++;
           words_checked++;
           status_seen[status_of(w)]++;
+          if (status_of(w) == STATUS_FENCED && function_of(w)[5:0] != 6'd0)
+            fenced_vf_seen[p]++;
           return;
         end
         if (item.droppable) begin
@@ -293,7 +347,7 @@ package hpm_scoreboard_pkg;
           continue;
         end
         bench_log::fail($sformatf("port %0d qm_out word %s, expected %s (host word %s from edge %0d)",
-                                  p, hex(masked), hex(item.options[0]), hex(item.received), item.rx_edge));
+                                  p, hex(masked), expected_text(item), hex(item.received), item.rx_edge));
         resync_down(p, masked);
         return;
       end
@@ -303,13 +357,12 @@ package hpm_scoreboard_pkg;
     // After a mismatch: if a later pending word matches, the ones before it count as lost
     function void resync_down(int p, word_t masked);
       for (int i = 1; i < down[p].size(); i++)
-        for (int j = 0; j < down[p][i].options.size(); j++)
-          if (down[p][i].options[j] == masked) begin
-            bench_log::note($sformatf("port %0d qm_out resumes at the host word of edge %0d", p, down[p][i].rx_edge));
-            for (int k = 0; k <= i; k++)
-              void'(down[p].pop_front());
-            return;
-          end
+        if (down_matches(down[p][i], masked)) begin
+          bench_log::note($sformatf("port %0d qm_out resumes at the host word of edge %0d", p, down[p][i].rx_edge));
+          for (int k = 0; k <= i; k++)
+            void'(down[p].pop_front());
+          return;
+        end
     endfunction
 
     // Upstream
@@ -717,6 +770,7 @@ package hpm_scoreboard_pkg;
           down_observed(p, w, first_seen, now);
         KIND_ERROR: begin
           own_headers_seen[status_of(w)]++;
+          own_header_edge[p] = first_seen;
           if (status_of(w) == STATUS_TIMEOUT || status_of(w) == STATUS_FLR_DISCARD)
             tracker_end(p, w, first_seen, now);
           else
@@ -733,8 +787,11 @@ package hpm_scoreboard_pkg;
 
     function void widen(int p);
       for (int i = 0; i < down[p].size(); i++)
-        if (!down[p][i].is_completion)
+        if (!down[p][i].is_completion && !down[p][i].discard_known) begin
           request_options(p, down[p][i], next_cfg[p]);
+          if (between_cfg[p] != null)
+            request_options(p, down[p][i], between_cfg[p]);
+        end
       for (int i = 0; i < up[p].size(); i++)
         if (!up[p][i].processed) begin
           up_options(p, up[p][i], next_cfg[p]);
@@ -825,12 +882,16 @@ package hpm_scoreboard_pkg;
         end
         next_cfg[p] = cfg[p].copy();
         case (d.kind)
+          // A PF FLR sets the fences a cycle before it clears VF Enable, so a VF header that meets
+          // the write may also see the fences set with its VF still decoded.
           REG_FLR: begin
             for (int f = 0; f < FUNCTIONS; f++)
               if (covers(wdata[7:0], 8'(f)))
                 next_cfg[p].fence[f] = 1;
-            if (wdata[5:0] == 6'd0)
+            if (wdata[5:0] == 6'd0) begin
+              between_cfg[p] = next_cfg[p].copy();
               next_cfg[p].vf_enable[wdata[7:6]] = 0;
+            end
           end
           REG_FENCE_CLEAR: begin
             for (int f = 0; f < FUNCTIONS; f++)
@@ -864,6 +925,7 @@ package hpm_scoreboard_pkg;
             dropped[p] = 0;
         end
         next_cfg[p] = null;
+        between_cfg[p] = null;
       end
     endfunction
 
@@ -886,6 +948,29 @@ package hpm_scoreboard_pkg;
           bench_log::fail("bench: a ring reset cut off a register write whose effect the bench cannot follow");
         end
         next_cfg[p] = null;
+        between_cfg[p] = null;
+      end
+    endfunction
+
+    // A table or remap write that a core reset interrupted may or may not have taken effect. Other
+    // registers return to their reset values either way.
+    function void reset_cut(ring_expect r);
+      decoded_t d = decode(r.address);
+      if (!r.write || r.address[RING_TOP])
+        return;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!r.ports[p])
+          continue;
+        if (d.kind == REG_TABLE && d.high) begin
+          if (d.unit == UNIT_TABLE_D)
+            cfg[p].d_known[d.index] = 0;
+          else if (d.unit == UNIT_TABLE_U)
+            cfg[p].u_known[d.index] = 0;
+          else
+            cfg[p].window_known[d.index] = 0;
+        end else if (d.kind == REG_REMAP) begin
+          cfg[p].remap_known[d.index] = 0;
+        end
       end
     endfunction
 
@@ -895,7 +980,7 @@ package hpm_scoreboard_pkg;
       int count = 0;
       for (int p = 0; p < PORTS; p++) begin
         for (int i = 0; i < down[p].size(); i++)
-          if (down[p][i].options.size() > 0 && !down[p][i].droppable)
+          if ((down[p][i].options.size() > 0 || down[p][i].discard_known) && !down[p][i].droppable)
             count++;
         count += up[p].size();
       end

@@ -8,8 +8,8 @@ module hpm_tb;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   realtime core_high = 0.472;
   realtime core_low = 0.471;
   bit clocks_on = 0;
@@ -188,6 +188,13 @@ module hpm_tb;
     end
   end
 
+  // By the third ring edge every register of both domains is in reset
+  initial begin
+    wait (clocks_on);
+    repeat (3) @(posedge ring_clk);
+    $asserton;
+  end
+
   // Watchdog
   initial begin
     int limit_ns;
@@ -231,6 +238,16 @@ module hpm_tb;
     if ($value$plusargs("trace_port=%d", trace_port))
       env.sb.trace[trace_port] = 1;
     $display("NOTE test %s, seed %0d, core clock %0.3f ns", test_name, seed_value, period);
+
+    // Both resets fall before the first clock edge. The synchronizers' plain stages and the
+    // partitions' reset registers have no reset of their own, so from an unknown start the
+    // internal resets stay high for the first edges. The RTL's assertions are therefore held off
+    // until the resets have reached every register.
+    $assertoff;
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.1;
     clocks_on = 1;
 
     env.power_on_reset();
