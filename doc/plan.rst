@@ -517,7 +517,8 @@ Sizes
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The outline follows from the cell area of the 24-entry netlist (00:26) and
+The outline is fixed at RTL freeze (``PORT_CORE_SIZE`` in the layout rules)
+from the cell area of the frozen netlist (commit ef8637a, 34,221 cells) and
 the 54% target, at the first plan's aspect ratio of 92/130. Every flop is
 counted at the size of its scan twin, because the scan swap comes right after
 the floorplan.
@@ -529,27 +530,25 @@ the floorplan.
    * - Item
      - Value
    * - Cells, flops at scan size
-     - 6,204 um2
+     - 6,221 um2
    * - Macros
      - 2,849 um2
    * - Total
-     - 9,053 um2
+     - 9,070 um2
    * - Core at 54% utilization
-     - 9,053 / 0.54 = 16,765 um2
-   * - Core at the aspect ratio
-     - 153.91 x 108.92 um
+     - 9,070 / 0.54 = 16,796 um2
    * - Core snapped to 8 sites and 8 rows
-     - 153.79 x 108.00 um = 16,609 um2, 54.5%
+     - 154.224 x 108.00 um = 16,656 um2, 54.5%
    * - Die, with a 1.08 um margin
-     - 155.95 x 110.16 um
+     - 156.384 x 110.16 um
 
 The first plan took 24,000 cells of 0.15 um2 (3,600 um2) and an outline of
 130 x 92 um. The 32-entry netlist of 23:26 gave 6,581 um2 of cells and a core
-of 157.25 x 110.16 um (run hpm_port-J), and the 24-entry netlist brought that
-down to the figures above. After placement, with taps, port buffers and setup
-repair, the partition is at 56.5% (run hpm_port-K). The outline follows the
-cell area until ``PORT_CORE_SIZE`` fixes it at RTL freeze, and the top's sizes
-follow from the partition's LEF.
+of 157.25 x 110.16 um (run hpm_port-J), and the 24-entry netlist of 00:26
+brought that down to 153.79 x 108.00 um. The frozen netlist adds the discard
+form of dropped completions. After the tree, repair and routing the
+partition holds 58.1% of its core (partition sign-off run 2), and the top's
+outline follows from the partition's LEF.
 
 Hold buffers on the macro inputs may add about 1,000 cells, because the
 macros ask 50 ps of hold at every corner. They are not in the counts yet,
@@ -654,13 +653,13 @@ Top outline
    * - Item
      - Value
    * - Width: four partitions and three channels
-     - 4 x 155.95 + 3 x 11.88 = 659.44 um
+     - 4 x 156.384 + 3 x 11.88 = 661.18 um
    * - Width: east region
      - 80 um
    * - Width: margins
      - 2 x 1.08 um
    * - Width, snapped to sites
-     - 741.64 um
+     - 743.364 um
    * - Height: south strip and margin, to the south row
      - 10.80 um
    * - Height: row pitch, 110.16 + 116 rounded up to 5.40 um
@@ -674,8 +673,9 @@ Top outline
    * - Spine channel
      - 226.80 - 110.16 = 116.64 um
 
-The top is 741.64 x 359.10 um (runs hpm_top-K to hpm_top-M), about 2:1. The
-first plan had 636 x 320 um around a 130 x 92 um partition, and the 32-entry
+The top is 743.364 x 359.10 um around the frozen partition (runs hpm_top-S
+and hpm_top-T), about 2:1; the 24-entry partition of 00:26 gave 741.64 x
+359.10 um (runs hpm_top-K to hpm_top-N). The first plan had 636 x 320 um around a 130 x 92 um partition, and the 32-entry
 partition gave 755.46 x 366.66 um (run hpm_top-J). The floorplan script
 derives the outline from the partition's LEF. It rounds the row pitch up to a
 whole number of 5.4 um supply pitches, so that both rows meet the same M8
