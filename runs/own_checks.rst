@@ -284,6 +284,133 @@ limit raised to M7) and fails unless each is caught. CI has run it since the run
      - Not seen to fail. None of the planted faults reaches them, and no real placement has broken them.
      -
 
+Flat timing and routed layout
+-----------------------------
+
+``make flat-timing`` times the top with the partition's netlist linked under ``u_port0`` to ``u_port7``
+(``scripts/flat_timing.py`` and ``scripts/flat_timing.tcl``, in sta). ``make check-layout`` holds the routed DEF of
+each level to the partition's frozen outline, channels, SLVT share and routing layers (``scripts/check_layout.py``). Their twins
+run the same scripts on small generated designs, one clean case that must pass and one case for each planted
+fault, and fail unless every fault is caught by its own rule: ``make flat-timing-fail``
+(``tests/checks/flat_cases.py``) and ``make check-layout-fail`` (``tests/checks/layout_cases.py``). Both twins
+passed at 05:26 and 05:28, and again together at 06:07 (``make checks-fail``). Their logs are ``check.log`` in
+each case folder under ``build/chk/flat_cases`` and ``build/chk/layout_cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 34 12
+
+   * - Check
+     - What it holds
+     - Target or script
+     - Bad input and what it printed
+     - Evidence
+   * - Flat slack
+     - Setup and hold slack are not negative at SS and FF, in the ``func`` and ``scan`` modes.
+     - ``make flat-timing``
+     - A chain of 120 inverters between two partition flops (case ``slack``) gave ``FAIL func SS setup: WNS
+       -1877.9 ps, TNS -15022.9 ps``. It also failed for real in the run started at 04:51, on the placed top
+       without a tree (``build/hpm_top/3_place.v`` of 02:01) and the routed partition of 04:15, with ``FAIL func
+       SS setup: WNS -469.5 ps``.
+     - log ``build/chk/flat_cases/slack/check.log``
+   * - Clock insertion
+     - The late clock arrival at every flop and SRAM clock pin of ``core_clk`` is at most 600 ps.
+     - ``make flat-timing``
+     - A chain of 30 buffers ahead of the top's clock root (case ``insertion``) gave ``FAIL func SS insertion:
+       1086.8 ps late arrival at input_flop/CLK, limit 600``. The placed top failed for real with 1422.7 ps.
+     - log ``build/chk/flat_cases/insertion/check.log``
+   * - Clock skew
+     - The arrivals at those pins, midway between early and late, spread by at most 100 ps.
+     - ``make flat-timing``
+     - A top flop behind 12 extra buffers (case ``skew``) gave ``FAIL func SS skew: 348.2 ps between
+       u_port0/first/CLK and toggle_flop/CLK``. The placed top failed for real with 522.6 ps.
+     - log ``build/chk/flat_cases/skew/check.log``
+   * - Parasitics
+     - At most 10 drivers with loads are unannotated or partly annotated, and a top SPEF is given.
+     - ``make flat-timing``
+     - Two partition nets left out of its SPEF (case ``unannotated``) gave ``FAIL func SS annotation: 16
+       unannotated and 0 partly annotated drivers with loads, limit 10``. The placed top, which has no SPEF yet,
+       failed for real with 28,160 and 5,411.
+     - log ``build/chk/flat_cases/unannotated/check.log``
+   * - Linked copies
+     - Every copy is linked to the partition's netlist and holds cells.
+     - ``make flat-timing``
+     - ``u_port5`` made an instance of a misspelled module (case ``unlinked``) gave ``FAIL func SS linked
+       copies: 7 of 8 copies linked to chk_port, first unlinked u_port5 (chk_prt)``.
+     - log ``build/chk/flat_cases/unlinked/check.log``
+   * - Inputs
+     - Every netlist, SPEF and SDC is there.
+     - ``make flat-timing``
+     - The slow-corner partition SPEF removed (case ``missing``) gave ``FAIL inputs: 6 of 7 files found, missing
+       port_SS.spef``. It failed for real at 05:29 on the default inputs, since no sign-off run has written
+       ``build/signoff/hpm_top`` or ``build/signoff/hpm_port`` yet.
+     - log ``build/chk/flat_cases/missing/check.log``
+   * - Session log
+     - sta prints nothing but the expected black-box warnings for fill and tap cells.
+     - ``make flat-timing``
+     - An SDC line that prints text (case ``unparsed``) gave ``FAIL func SS log: 1 unparsed lines, first: clock
+       tree built``.
+     - log ``build/chk/flat_cases/unparsed/check.log``
+   * - Other flat rules
+     - sta exits 0 within the time-out, the summary is complete and parsed, no cell master other than fill and
+       taps lacks a view, the derates are set, the clock gate condition is found in each sequential Liberty,
+       and the SRAM clock pins number seven for each copy.
+     - ``make flat-timing``
+     - Not seen to fail on a planted input. The session and summary rules failed for real during development,
+       on a Tcl error in the script.
+     - note only
+   * - Partition outline
+     - The routed partition's core is the outline frozen at RTL freeze (``PORT_CORE_SIZE``, 154.224 x 108 um)
+       within 0.005 um. The utilization after routing is printed as a figure: the specification's 54% is a
+       starting figure, held at the floorplan by ``check_floorplan.py``.
+     - ``make check-layout-port``
+     - A DEF whose core is one site wider than the outline given (case ``outline``) gave ``FAIL outline: core
+       16.254 x 5.400 um, frozen 16.200 x 5.400`` (06:20). The first version of the rule held the routed
+       utilization to 54 +- 3%, which reads the starting figure as a final one; it failed on the routed partition
+       (58.1% at 05:25, 58.6% at 06:07) and was replaced. The routed partition of 05:05 passes: ``FIGURE
+       utilization: 58.6%``.
+     - log ``build/chk/layout_cases/port/outline/check.log``
+   * - Channels
+     - Each plain channel between neighbouring partitions is 11.88 +- 0.05 um, and the spine channel 116.64 +-
+       0.05 um.
+     - ``make check-layout-top``
+     - ``u_port1`` moved 2 um east (case ``channel``) gave ``FAIL channel u_port0 u_port1: 13.880 um``, and the
+       north row moved 1 um up (case ``spine``) gave ``FAIL spine channel: 117.640 um``. The routed top of 04:47
+       failed at 05:25 with 12.29 to 12.34 um when the check read the placed partition abstract, which is 0.432 um
+       narrower than the routed one that the top was placed with.
+     - logs ``build/chk/layout_cases/top/channel/check.log`` and ``spine/check.log``
+   * - SLVT share
+     - SLVT cells are at most 28% of the standard cells of a level, by count and by area.
+     - ``make check-layout``
+     - 70 of 150 flops turned SLVT (case ``slvt``) gave ``FAIL SLVT share by count: 80 of 198 standard cells,
+       40.4%``, and 20 large SLVT buffers at the top (case ``slvt_area``) gave ``FAIL SLVT share by area: 6.4 of
+       13.7 um2, 46.8%`` while the count stayed under the limit.
+     - logs ``build/chk/layout_cases/port/slvt/check.log`` and ``top/slvt_area/check.log``
+   * - Routing layers
+     - Partition signals and supply on M1 to M6, top signals on M1 to M7, and top supply up to M9 with straps on
+       M8 and M9.
+     - ``make check-layout``
+     - A partition net on M7 gave ``FAIL signal layers: signals on M2 M3 M4 M5 M6 M7, limit M6``, a partition
+       strap on M8 gave ``FAIL supply layers: supply on M1 M5 M6 M8, limit M6``, a top net on M8 gave ``FAIL
+       signal layers: ... limit M7``, and a top grid without M8 and M9 gave ``FAIL top supply on M8 and M9``.
+     - logs ``check.log`` of the port cases ``signal_m7`` and ``supply_m8`` and the top cases ``signal_m8`` and
+       ``no_m9``
+   * - DEF read and inputs
+     - Every statement of the DEF is read, and every file is there.
+     - ``make check-layout``
+     - A routing word that DEF does not have (case ``unparsed``) gave ``FAIL DEF read: 218 components, 1
+       unparsed statements, first line 269: net d_out: unread word WIDEN``, and no DEF (case ``missing``) gave
+       ``FAIL inputs: [Errno 2] No such file or directory``. The DEF reader also stopped for real on the
+       ``TAPER`` routing word and on ``+ REGION`` components of the real DEFs, both now read.
+     - logs ``build/chk/layout_cases/port/unparsed/check.log`` and ``missing/check.log``
+   * - Verdict of both twins
+     - The clean case passes, and every other case fails on its own rule.
+     - ``tests/checks/run_cases.sh``
+     - The ``slvt`` case set to expect another rule gave ``FAIL, case slvt failed, but not on 'wrong rule'``. The
+       flat twin's clean case also failed for real once, on hold, before the generated top flops got a clock
+       buffer of their own.
+     - note only
+
 Run records and the GDS merge
 -----------------------------
 
