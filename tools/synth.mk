@@ -149,11 +149,11 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_OUT)/times.txt; exit $$status
 endef
 
-.PHONY: ci-tools ci-bench-port ci-bench-top ci-place-port ci-eqcheck-port ci-early-port ci-check-port ci-top
+.PHONY: ci-tools ci-bench-port ci-bench-top ci-place-port ci-eqcheck-port ci-early-port ci-check-port ci-own-port ci-checks-fail ci-top
 
 # The programs come with the machine, and a missing one fails CI at once.
 ci-tools:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIGNOFF) verilator openroad python3 rsync; do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(SIGNOFF) verilator openroad sta python3 rsync; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
 
@@ -176,6 +176,14 @@ ci-early-port: ci-place-port
 ci-check-port: ci-place-port
 	$(call timed,check-floorplan,$(MAKE) --no-print-directory check-floorplan check-floorplan-fail)
 
+# Scan shift and four-state runs of the placed partition, whose chains are stitched at placement, and
+# the planted-fault twins of the own checks
+ci-own-port: ci-place-port
+	$(call timed,sim-port,$(MAKE) --no-print-directory sim-scan-port sim-xcheck-port sim-scan-fail sim-xcheck-fail SIM_PORT_NETLIST=$(BUILD)/hpm_port/3_place.v)
+
+ci-checks-fail:
+	$(call timed,checks-fail,$(MAKE) --no-print-directory checks-fail)
+
 ci-top:
 	$(call timed,kit-test,$(MAKE) --no-print-directory kit-test)
 	$(call timed,synth-top,$(MAKE) --no-print-directory synth-top)
@@ -187,6 +195,6 @@ ci:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-tools kit && \
 	  $(MAKE) --no-print-directory -j 6 -k --output-sync=target \
-	    ci-bench-port ci-bench-top ci-eqcheck-port ci-early-port ci-check-port ci-top; status=$$?; \
+	    ci-bench-port ci-bench-top ci-eqcheck-port ci-early-port ci-check-port ci-own-port ci-checks-fail ci-top; status=$$?; \
 	  echo "ci $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_OUT)/times.txt; \
 	  cat $(CI_OUT)/times.txt; exit $$status
