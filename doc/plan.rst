@@ -872,11 +872,11 @@ routed levels (``make flat-top``). It reads the top's netlist with the
 partition's netlist in all eight places, and the partition's SPEF into each
 copy, in one session per corner. Spread is the latest late arrival less the
 earliest early one over every flop and SRAM clock pin of both levels, 92,604
-pins in run hpm_top-T. We give it with and without the 5% derates. The
+pins in run hpm_top-U. We give it with and without the 5% derates. The
 derated figure counts the derates at both ends of the tree and takes no credit
 for the common path, so it is a bound, not the skew that any one path sees.
 
-.. list-table:: Clock insertion and skew at SS, run hpm_top-T
+.. list-table:: Clock insertion and skew at SS, run hpm_top-U
    :header-rows: 1
    :widths: 40 25 35
 
@@ -885,13 +885,13 @@ for the common path, so it is a bound, not the skew that any one path sees.
      - Result
    * - Top pin to partition clock pin
      - 300 ps
-     - 258 to 280 ps (late derate)
+     - 253 to 257 ps (late derate)
    * - Partition clock pin to leaf
      - 250 ps
      - 178 to 238 ps (partition's final report)
    * - Insertion, latest clock pin
      - 550 ps, 578 ps with the 5% late derate
-     - 469 ps, 493 ps with the late derate
+     - 449 ps, 471 ps with the late derate
    * - The specification's insertion limit
      - 600 ps
      -
@@ -900,19 +900,21 @@ for the common path, so it is a bound, not the skew that any one path sees.
      - 59.9 ps with derates (partition's final report)
    * - Top registers against partition leaves
      - 50 ps
-     - mean late arrivals 478 and 465 ps
+     - mean late arrivals 456 and 453 ps
    * - Spread across the hierarchy, without and with derates
      - 100 ps, the specification's limit
-     - 66.6 ps and 110.2 ps
+     - 60.3 ps and 102.2 ps
    * - Spread of the top's own registers, without and with derates
      -
-     - 49.7 ps and 93.8 ps
+     - 57.6 ps and 99.4 ps
 
-At FF the latest pin is at 306 ps and the spread is 42.0 ps without derates.
-Most of the spread lies inside the partitions, whose leaves alone spread by
-66.6 ps at SS without derates over the eight copies, while the top's tree
-reaches the eight clock pins within 22 ps of each other. The sign-off run of
-the top counts only the top's own registers.
+At FF the latest pin is at 291 ps and the spread is 39.7 ps without derates.
+The top's tree reaches the eight clock pins within 5 ps of each other, and the
+partitions' leaves alone spread by 51.8 ps at SS without derates (94.1 ps with
+them). The earliest pin of all is the first stage of the ring controller's view
+of the ring reset, 8 ps ahead of the earliest partition leaf. Sign-off's clocks
+check, which counts only the top's own registers, passed on run hpm_top-T with
+a mean arrival of 443 ps at SS, 37 ps of skew and 48 ps of clock slew at TT.
 
 Hold drives the top's cell count. About 4,800 scan shift paths go straight
 from one flop's output to the next one's scan input, and meet hold at the fast
@@ -920,7 +922,7 @@ corner by 5 to 15 ps once the tree stands. Repairing every end to a 15 ps
 margin took 5,200 buffers and the top over its cell ceiling (run hpm_top-O).
 The top therefore repairs only the ends under 5 ps after the tree and under
 10 ps on global routes, and after routing it mends the ends that extraction
-left under 5 ps (run hpm_top-T, 2,543 hold buffers in all).
+left under 5 ps (run hpm_top-U, 1,485 hold buffers in all).
 
 Power
 -----
@@ -1033,9 +1035,9 @@ partition's drop adds to the top's. A partition takes 1.0% and the top grid
 
 The partition's sign-off run gave 45.33 mW and 0.57% of drop (run
 hpm_port-signoff-1). For the top we have only an estimate so far, from the
-router's own grid analysis at TT on run hpm_top-T. With each partition drawing
+router's own grid analysis at TT on run hpm_top-U. With each partition drawing
 those 45.33 mW at its supply pins and the top's cells at the tool's default
-activity (384 mW in all), the bump feed points above gave 1.18% of drop on VDD
+activity (387 mW in all), the bump feed points above gave 1.18% of drop on VDD
 and 1.21% on VSS. The sign-off run of the top will give the figure on the
 workload's power. The empty core beside the partitions is filled with decaps,
 which add no current in that analysis.

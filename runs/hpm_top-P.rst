@@ -1,5 +1,5 @@
 hpm_top-P: lower hold margin, first routing of the top
-=====================================================
+======================================================
 
 Run O as it was, with a hold margin of 5 ps at the tree and at global routing in place of 15 ps. The tree
 stage inserted 916 hold buffers, but the repair on global routes inserted 2,457 more (2,203 in its last pass),

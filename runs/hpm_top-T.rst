@@ -5,7 +5,8 @@ Run S with one more step after detailed routing. The SDC is read again on extrac
 budgets count from the mean arrival that sign-off sees, and one round of hold repair with the router's own
 rerouting and extraction mends the ends under 5 ps. The router then checks the routed result once more. That
 round lives in ``tools/layout_hooks_top.tcl``, beside the option that keeps hold repair to the ends under its
-margin. This is the committed flow, and ``make final-top`` gave these figures in ``build/hpm_top``.
+margin. This is the committed flow, and ``make final-top`` gave these figures in ``build/hpm_top``, which run U
+later replaced with the same flow on a new netlist.
 
 A first try let that round pad every end near the margin. It inserted 1,792 buffers in ten minutes, took the
 top over its cell ceiling and cut the slow setup slack to +6.1 ps, so it was dropped. Kept to the ends under the
@@ -89,6 +90,35 @@ partition's view in ``build/pnr4/ir``, not a flow step and not sign-off.
 Stage times on 8 threads, with other jobs on the machine: floorplan 7 s, grid 3 s, placement 57 s, tree 53 s,
 routing 100 s, final 14 s, GDS 39 s, flat timing 35 s and 31 s.
 
-Not run: sign-off of the top. The spread with derates, 110.2 ps at SS, is over the specification's 100 ps. It
-counts the 5% derates at both ends of a 470 ps tree with no credit for the common path, and the spread without
-derates is 66.6 ps. The cell count leaves 732 cells under the ceiling of 32,000.
+Sign-off's slack and clocks checks ran on a copy of ``signoff/hpm_top.toml`` that names the routed partition
+views and the feed points (``signoff run build/pnr4/hpm_top_check.toml --only slack,clocks``, into
+``build/pnr4/signoff_top``, 39 minutes). Both passed, with the partition timed by its views. The clocks check
+counts only the top's own registers::
+
+    PASS  slack        42 of 42 items passed, 546 s
+            note: timed by the project's Liberty views as given, not flat: hpm_port
+    PASS  clocks       16 of 16 items passed, 2367 s
+    clock_latency_ns=0.443 clock_skew_ns=0.037 port_skew_ns=0.022 clock_slew_ps=48.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func SS
+     - +39.5 ps
+     - +22.9 ps
+   * - func TT
+     - +184.6 ps
+     - +11.5 ps
+   * - func FF
+     - +266.1 ps
+     - +3.0 ps (the shift path above, 2.9 ps under the flow's reading)
+   * - scan SS, TT, FF
+     - +206.2, +431.8, +556.7 ps
+     - +22.9, +11.5, +3.0 ps
+
+Not run: the rest of sign-off of the top. The spread with derates, 110.2 ps at SS, is over the specification's
+100 ps. It counts the 5% derates at both ends of a 470 ps tree with no credit for the common path, and the
+spread without derates is 66.6 ps. The cell count leaves 732 cells under the ceiling of 32,000.

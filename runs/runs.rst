@@ -52,10 +52,11 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "R", "2026-12-20", "as O, decaps before routing", "final, GDS, flat timing", "+80.2", "0", "+3.6", "0", "0", "41,394", "54%", "743.36 x 359.10"
    "hpm_top", "S", "2026-12-20", "top 04:49, partition 05:05", "final, GDS, flat timing", "+45.3", "0", "+1.5", "0", "0", "42,347", "54%", "743.36 x 359.10"
    "hpm_top", "T", "2026-12-20", "as S, hold repair on extracted wires", "final, GDS, flat timing, feed points", "+45.3", "0", "+5.9", "0", "0", "42,360", "54%", "743.36 x 359.10"
+   "hpm_top", "U", "2026-12-20", "top 06:12 (frozen RTL), partition 05:05", "final, GDS, flat timing, feed points", "+86.8", "0", "+5.1", "0", "0", "41,085", "54%", "743.36 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
-``hpm_port-route.png``, and the routed top of run T in ``hpm_top-route.png``, each from its final DEF.
+``hpm_port-route.png``, and the routed top of run U in ``hpm_top-route.png``, each from its final DEF.
 
 From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
 both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both
