@@ -173,9 +173,10 @@ registers' synchronous resets directly. In ``func`` both are 0.
 Each chain holds at most 1,600 flops. Only the sixteen reset synchronizer
 flops at the top are off the chains. In the latest placements a partition
 chain holds 1,302 or 1,303 flops (run hpm_port-K), a top ``core_clk`` chain
-1,312 or 1,313, and the ``ring_clk`` chain 98 (run hpm_top-M). The final
-lengths come from the routed netlist. No scan shift simulation has been run
-yet.
+1,313 or 1,314, and the ``ring_clk`` chain 98 (run hpm_top-U). The final
+lengths come from the routed netlist, and ``make sim-scan-top`` shifts a
+pattern through all 72 chains of the routed top with the partition netlist in
+its eight places.
 
 Power
 -----

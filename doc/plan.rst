@@ -348,7 +348,7 @@ floorplan and stitched by location after the first global placement.
    * - 64 to 70
      - top
      - ``core_clk``
-     - 1,312 to 1,313 (run hpm_top-M)
+     - 1,313 to 1,314 (run hpm_top-U)
    * - 71
      - top
      - ``ring_clk``
@@ -1142,7 +1142,7 @@ give the figure. The bench figures come from the sign-off bench check of
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each
-     - Partition 1,302 to 1,303, top 1,312 to 1,313 and 98
+     - Partition 1,302 to 1,303, top 1,313 to 1,314 and 98
      - ``make check-floorplan`` (run hpm_port-K) and ``make
        check-floorplan-top`` (run hpm_top-M). No scan shift simulation yet.
 
