@@ -150,8 +150,9 @@ Scan
 
 In the ``scan`` mode ``test_mode`` and ``scan_en`` are held at 1 and both
 clocks run at 10 ns (100 MHz shift). ``test_mode`` forces the clock gates
-open and bypasses the reset synchronizers, so the reset pins then drive the
-registers' synchronous resets directly. In ``func`` both are 0.
+open and holds the internal resets inactive, so the reset pins reach only the
+synchronizers' first two stages and the shift is never disturbed by a reset.
+In ``func`` both are 0.
 
 .. list-table::
    :header-rows: 1

@@ -32,8 +32,8 @@ Clocks, resets and modes
      - Ring reset, active low, asynchronous assertion at the pin, released
        inside on ``ring_clk``.
    * - ``test_mode``
-     - Held at 1 in the ``scan`` mode, 0 in ``func``. Bypasses the reset
-       synchronizers and opens every clock gate.
+     - Held at 1 in the ``scan`` mode, 0 in ``func``. Holds the internal
+       resets inactive and opens every clock gate.
    * - ``scan_en``
      - Scan shift enable. 0 in ``func``.
    * - ``scan_in[71:0]``, ``scan_out[71:0]``

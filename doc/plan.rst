@@ -83,7 +83,7 @@ index from the hop count of the register ring, so no pin is tied). The top
        ring through the partitions.
    * - Reset synchronizers
      - ``hpm_reset_sync``
-     - One per clock domain, bypassed by ``test_mode``.
+     - One per clock domain, held inactive by ``test_mode``.
 
 Function numbering and VF BAR apertures follow the PCI-SIG seminar "PCIe I/O
 Virtualization", sections "Endpoint Impact" and "SR-IOV 1.1:
@@ -322,7 +322,7 @@ domain alone does at the ports is in the interface specification, section
 
 In the ``scan`` mode ``test_mode`` and ``scan_en`` are held at 1, both
 clocks run at 10 ns, the clock gates are forced open through their test input
-and the reset synchronizers are bypassed.
+and the internal resets are held inactive.
 
 Scan
 ~~~~

@@ -1,4 +1,4 @@
-// Reset synchronizer, bypassed in scan
+// Reset synchronizer, held inactive in scan
 //
 // Two stages with an asynchronous clear catch a reset pulse however short and
 // hold it until two edges of clk after it ends. Two plain stages behind them
@@ -35,6 +35,8 @@ module hpm_reset_sync (
     fourth_stage_n <= third_stage_n;
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : fourth_stage_n;
+  // In scan the internal reset is held inactive rather than taken from the pin,
+  // so that the pin reaches nothing but the first two stages in any mode.
+  assign reset_out_n = fourth_stage_n || test_mode;
 
 endmodule

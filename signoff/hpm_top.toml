@@ -89,7 +89,8 @@ reason = "flops become scan flops after the floorplan and are stitched after glo
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_ctrl.u_ring_side.request_sequence"]
-reason = "request toggle, flipped once for each accepted ring request and held until it is answered"
+gated_by = ["u_ring_ctrl.u_core_side.restart"]
+reason = "request toggle, flipped once for each accepted ring request and held until it is answered; the core side's restart state holds its synchronizer clear after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,6 +112,20 @@ scheme = "synchroniser"
 from = ["u_ring_ctrl.u_core_reset_seen.fourth_stage_n"]
 reason = "the ring side's view of the core reset, echoed back so that the core side restarts the handshake only after the ring side has cleared its toggle"
 
+# Scan inputs and tied outputs of the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "the partitions' chain inputs: in this mode scan_en holds every scan flop on its functional input, so nothing on scan_in is stored, and the scan mode times the shift"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.host_tx_data"]
+to = ["host*_tx_data"]
+reason = "sideband bits of the host word that the specification fixes at 0, tied off inside the partition, whose view gives them a constant and no arc"
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -128,4 +143,4 @@ reason = "each side of the ring controller sees the other side's registered rese
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "u_core_reset_sync.fourth_stage_n", "u_ring_reset_sync.fourth_stage_n"]
 modes = ["scan"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+reason = "test_mode holds the internal resets inactive, and the tester holds both reset pins steady while it shifts"
