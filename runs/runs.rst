@@ -46,6 +46,8 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_port", "N", "2026-12-20", "01:18, 33,239 cells", "detailed route, stopped at 2 violations", "+23.6", "0", "+13.1", "0", "2", "41,476", "58.3%", "155.95 x 110.16"
    "hpm_port", "O", "2026-12-20", "as N, gap between the bank rows", "final, GDS, views, sign-off timing and layout", "+19.9", "0", "+12.2", "0", "0", "41,697", "58.4%", "155.95 x 110.16"
    "hpm_top", "N", "2026-12-20", "as K, partition views of the bank-row gap", "placement", "+29.9", "0", "+40.4", "0", "n/a", "40,464", "54.2%", "741.64 x 359.10"
+   "hpm_port", "P", "2026-12-20", "04:33 (frozen RTL), discard form of dropped completions", "final, GDS, views, sign-off of layout and timing", "+35.9", "0", "+6.0", "0", "0", "40,026", "58.1%", "156.38 x 110.16"
+   "hpm_port", "Q", "2026-12-20", "as P, core fixed at 154.224 x 108, hold margin 20 ps", "final, GDS, views, whole sign-off (PASS)", "+27.7", "0", "+13.2", "0", "0", "41,306", "58.6%", "156.38 x 110.16"
    "hpm_top", "O", "2026-12-20", "top 04:16, partition 04:15", "tree, stopped at the cell ceiling", "+28.7", "0", "+14.8", "n/a", "n/a", "44,861", "54%", "743.36 x 359.10"
    "hpm_top", "P", "2026-12-20", "as O", "detailed route, stopped at 21 violations", "+52.2", "0", "+10.0", "0", "21", "43,007", "54%", "743.36 x 359.10"
    "hpm_top", "Q", "2026-12-20", "as O", "final, GDS, flat timing", "+80.7", "0", "+3.6", "0", "0", "41,394", "54%", "743.36 x 359.10"
@@ -66,5 +68,5 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
-``hpm_port-signoff-1.rst`` records the first whole sign-off run of the partition.
+``hpm_port-signoff-1.rst`` and ``hpm_port-signoff-2.rst`` record the whole sign-off runs of the partition.
 ``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.
