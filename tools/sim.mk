@@ -10,8 +10,9 @@ BENCH_RUNS ?= workload one_port latency host_stall random_stall flr_vf flr_pf ti
 # The cell models come last: their timescale directive would otherwise apply to the files after them.
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL := rtl/hpm_pkg.sv $(filter-out rtl/hpm_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard model/macros/*.sv))
+# reset_edges.sv binds a checker into the design, which the sign-off bench may not do, so only these builds take it
 BENCH_TB := model/hpm_ref_model.sv tb/hpm_bench_pkg.sv tb/hpm_scoreboard.sv tb/hpm_host_agent.sv \
-            tb/hpm_qm_agent.sv tb/hpm_ring_agent.sv tb/hpm_bench_env.sv tb/hpm_tb.sv
+            tb/hpm_qm_agent.sv tb/hpm_ring_agent.sv tb/hpm_bench_env.sv tb/hpm_tb.sv tests/cases/reset_edges.sv
 
 VERILATOR ?= verilator
 VERILATOR_BIN := $(SIM_BUILD)/verilator/Vhpm_tb
