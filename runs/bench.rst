@@ -12,8 +12,8 @@ Round of 20 December, after ef8637a and e373759
 Commit ef8637a changed two rules of the specification. A dropped host completion with payload now reaches the
 QM in its place (COMPLETION, header as received, function 0, UNMATCHED, discard set, ``final`` clear), and each
 reset synchronizer has four stages, so every ready and valid output on ``core_clk`` is 0 from the fifth rising
-edge after ``core_rst_n`` falls until at least the fifth after it rises. Five runs failed on it (timeout,
-flr_pf, resets, cases, and random_stall, flr_vf and registers through the new discard form).
+edge after ``core_rst_n`` falls until at least the fifth after it rises. Seven runs failed on it: timeout,
+flr_pf, resets and cases, and through the new discard form also random_stall, flr_vf and registers.
 
 The model gained ``dropped_completion``. The scoreboard puts the discard form of every dropped completion with
 payload into the port's stream, in order, and gives a completion that races the end of its read both forms.
@@ -30,15 +30,20 @@ clear), and flr_pf runs its PF FLRs under host traffic, with a directed step tha
 header leave FENCED (12 in the last run). From an all-ones start the internal resets stay high for the first
 edges whatever the pins do, because the synchronizers' plain stages and each partition's reset register have
 no reset. Both pins now fall before the first edge, and the bench holds the RTL's assertions off until the
-third ring edge. All eleven sign-off runs then passed from all ones and from three random starts (Verilator
-with ``--x-initial unique``, 44 of 44). The gate-level check itself was not run in this round.
+third ring edge. All twelve runs then passed from all ones and from three random starts (Verilator with
+``--x-initial unique``, 48 of 48). The gate-level check itself was not run in this round.
 
 Six review scenarios were added, each described in tests/cases: tracker_forwarding, late_completions_four,
 dropped_payload, core_reset_credits and reset_table_write in the cases run, and reset_register_write as the new
 run ``reset_access``. That run failed on the RTL before e373759: a TICK write that a core reset interrupted read
 back as written after the reset, and an interrupted FLR write sent two FLR_DONE headers. It passes since.
 
-Each new or changed check was seen to fail once on a bad input (build/tb3/trial_*):
+``make bench`` and ``make bench-sim`` also compile tests/cases/reset_edges.sv, which binds a checker into
+every reset synchronizer and each partition's reset register: with ``test_mode`` 0, their outputs may change
+only in the time step of a rising edge of their clock. It holds on the current RTL in every run. The sign-off
+command's bench does not take it, because it reaches into the design.
+
+Each new or changed check was seen to fail once on a bad input (build/tb3/trial_* and build/tb3/edges_old):
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +69,9 @@ Each new or changed check was seen to fail once on a bad input (build/tb3/trial_
    * - ``ring_req_ready`` in a core reset
      - checked from the internal reset's edge
      - ``ring_req_ready high in a core reset``, cases, cycle 25729
+   * - reset edges (reset_edges.sv)
+     - the two-stage synchronizer of before ef8637a
+     - ``reset changed to 0 at 11566.802 ns, last rising edge of its clock at 11566.566 ns``, resets
 
 Results
 ~~~~~~~
@@ -71,7 +79,7 @@ Results
 Mutant and coverage figures come from ``signoff run signoff/hpm_top.toml -j 4 --only
 lock,design,bench,coverage,mutants --out build/tb3/top_mut``, started at 05:58 and ended at 06:29, and
 ``signoff run signoff/hpm_port.toml -j 4 --only lock,design,bench,coverage,mutants --out build/tb3/port_mut``,
-started at 06:34 and ended at PORT_END, both on 20 December on commit c476516 (the bench) with e373759 (the RTL).
+started at 06:34 and ended at 06:44, both on 20 December on commit c476516 (the bench) with e373759 (the RTL).
 Both ended SIGNOFF PARTIAL with every check run passing. Earlier figures are run 2 below.
 
 .. list-table::
@@ -85,12 +93,12 @@ Both ended SIGNOFF PARTIAL with every check run passing. Earlier figures are run
    * - hpm_port
      - all
      - 30 of 30
-     - PORT_ALL
+     - 30 of 30
      - 26
    * - hpm_port
      - control
      - 17 of 20
-     - PORT_CONTROL
+     - 18 of 20
      - 14
    * - hpm_top
      - all
@@ -111,8 +119,8 @@ Both ended SIGNOFF PARTIAL with every check run passing. Earlier figures are run
      - Branches
      - Bar
    * - hpm_port
-     - PORT_LINES
-     - PORT_BRANCHES
+     - 99.6%
+     - 98.7%
      - 90%, 90%
    * - hpm_top
      - 99.7%
@@ -120,7 +128,12 @@ Both ended SIGNOFF PARTIAL with every check run passing. Earlier figures are run
      - 90%, 90%
 
 The top's all draw stays exactly at its bar, with 23 caught and 3 hung. Top 99 (control) is now caught by the
-cases run. PORT_NOTE Top 16 was redrawn on the four-stage synchronizer and survives as before (see below).
+cases run, and port 109 (control), a listed miss of run 2, by flr_pf, whose PF FLRs now run under host
+traffic. The survivors are those of run 2 less these two: port 99 and 101 (control), top 3, 7, 8 and 16 (all)
+and top 111 (control), with the reasons given below. Top 16 sits in the first stage of what is now a
+four-stage synchronizer. The second stage still clears at once, so the ring side only sees the end of the core
+reset one ring edge earlier, and no rule of the specification bounds that edge. The sign-off command's own
+build ran the twelve runs in 20.4 s (partition) and 23.1 s (top).
 
 Bench time:
 
@@ -135,17 +148,12 @@ Bench time:
    * - ``make bench`` (Verilator 5.046, BENCH_THREADS=4)
      - 12
      - all BENCH PASS
-     - 38.7 s
+     - 39.4 s
      - 214 us
    * - ``make bench-sim``
      - 12
      - all BENCH PASS
-     - 47.3 s
-     -
-   * - sign-off bench (its own Verilator build)
-     - 12
-     - all passed
-     - 23.1 s (``rtl_simulation_s``, top)
+     - 44.0 s
      -
 
 The totals were taken with other sign-off runs loading the machine, and vary by a few seconds. The cases run
