@@ -82,15 +82,21 @@ require_clean_route $drc_report
 # extraction, on shift and port paths that global routing left at its margin.
 # The SDC is read again on extracted wires first, so that the port budgets
 # count from the mean arrival that sign-off will see. The round of repair,
-# rerouting and checking comes from the hook file.
+# rerouting and checking comes from the hook file. The round repairs only
+# endpoints that miss, so it is given 6 ps more hold uncertainty than the
+# SDC's 8 ps. Sign-off times each corner alone, and at the fast corner its
+# mean-arrival reference pin lies later than this two-corner session's, so
+# it read the qm_in port paths up to 5 ps worse (one missed by 0.5 ps, run U).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set routed_hold_margin 5
+set_clock_uncertainty -hold 14 [get_clocks {core_clk ring_clk}]
 set drc_report $reports_dir/5_route_repair_drc.rpt
 unset_case_analysis [get_ports scan_en]
 repair_extracted_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $drc_report
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 require_clean_route $drc_report
 report_corner_summary 5_route_repair
 
