@@ -70,28 +70,44 @@ The test command, which CI runs from `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels,
-the partition's flow through placement (which stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), the equivalence check of the placed partition against the
-RTL, the early sign-off run of each level and the floorplan and scan check.
+at both levels, the partition's flow through placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the equivalence check of the placed partition against
+the RTL, the early sign-off run of each level, the floorplan and scan check,
+the scan shift and four-state runs of the placed partition, and the
+planted-fault twins of the own checks.
+
+The whole sign-off is
+
+    make signoff
+
+which builds both levels from a clean checkout to GDS, runs `signoff run` whole
+on `signoff/hpm_port.toml` and then on `signoff/hpm_top.toml`, and then the
+project's own checks on their outputs: flat timing across the hierarchy, the
+routed layout checks, the scan shift and four-state runs on the final
+netlists, and the planted-fault twins. It takes about three hours on 15 cores.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make kit`, `make kit-test` | the build's copy of the ASAP7 platform without the withdrawn `fakeram_256x128`, and the test that synthesis refuses that shape |
-| `make bench` | the testbench runs in Verilator |
+| `make bench`, `make bench-sim` | the testbench runs in Verilator and in the four-state simulator |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not in CI) |
 | `make synth-port`, `make synth-top` | synthesis of each level |
-| `make place-port`, `make views-port`, `make place-top` | floorplan, power grid, scan swap and placement of each level, and the partition's LEF and Liberty views |
-| `make cts-port`, `make route-port`, `make final-port` | the partition's clock tree, routing, final database, DEF, GDS and routed views |
-| `make check-floorplan`, `make check-floorplan-top` | the own floorplan and scan check |
+| `make place-port`, `make cts-port`, `make route-port`, `make final-port` | the partition's floorplan, grid, scan, placement, clock tree, routing, final database, GDS and routed views |
+| `make place-top`, `make cts-top`, `make route-top`, `make final-top` | the same for the top, against the routed partition views, with the merged GDS and the bump feed points |
+| `make flat-timing` | flat timing of both levels from their sign-off outputs, in both modes at SS and FF |
+| `make check-layout` | the partition's frozen outline, plain channels, SLVT share and routing layers of the routed levels |
+| `make sim-checks` | scan shift through every chain and the four-state run after reset, at both levels |
+| `make checks-fail` | the planted-fault twins of flat timing and the layout checks |
+| `make check-floorplan`, `make check-floorplan-top` | the own floorplan and scan check of the placed levels |
 
-Required tools: the `signoff` command (the project's sign-off), Verilator, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Python 3,
-and the synthesis, layout, simulation and equivalence tools listed with their
-versions in `tools/README.rst`, which also says which tool runs each step.
-`build/` holds every generated file and may be a link to a cache folder.
+Required tools: the `signoff` command (the project's sign-off), Verilator,
+OpenSTA (`sta`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`,
+OpenROAD, Python 3 with the KLayout module (`$PYTHON_EXE`), and the synthesis,
+layout, simulation and equivalence tools listed with their versions in
+`tools/README.rst`, which also says which tool runs each step. `build/` holds
+every generated file and may be a link to a cache folder.
 
 ## Layout
 
@@ -99,12 +115,12 @@ versions in `tools/README.rst`, which also says which tool runs each step.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model, the SRAM behavioural models and the Murphi models |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, and the scan shift and four-state benches (`tb/scan`, `tb/xcheck`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts |
-| `scripts/` | the kit copy, cell counts, the floorplan check and report helpers |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and final scripts of each level |
+| `scripts/` | the kit copy, cell counts, the floorplan, layout and flat timing checks, chain tracing and report helpers |
 | `tools/` | everything that names a particular tool |
-| `designs/`, `signoff/` | design files and sign-off configuration, with the locked limits |
+| `designs/`, `signoff/` | design files and sign-off configuration, with the locked limits and the top's bump feed points |
 | `doc/` | specification, plan, review and integration notes |
-| `runs/` | the runs table, run records, layout pictures and report excerpts |
-| `tests/cases/` | test scenarios written for the project |
+| `runs/` | the runs table, run and sign-off records, the recorded sign-off figures, layout pictures and report excerpts |
+| `tests/cases/`, `tests/checks/` | test scenarios written for the project, and the planted-fault inputs of the own checks |
