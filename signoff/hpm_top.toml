@@ -141,6 +141,6 @@ reason = "each side of the ring controller sees the other side's registered rese
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "u_core_reset_sync.fourth_stage_n", "u_ring_reset_sync.fourth_stage_n"]
+from = ["core_rst_n", "ring_rst_n"]
 modes = ["scan"]
 reason = "test_mode holds the internal resets inactive, and the tester holds both reset pins steady while it shifts"
