@@ -224,11 +224,48 @@ floorplan check's planted faults were each caught.
    * - bench, coverage and mutants, top
      - 1,300 s
 
+Run of 06:53
+------------
+
+``.ci/run`` on a fresh clone of commit e26839f (the frozen partition, the top's flow to GDS, the own checks
+and their CI lines), with an empty HOME and a plain ``build/`` folder, exited 0 in 1,333 s. Two whole sign-off
+runs, a top layout run and the bench's mutant runs shared the machine for most of it. Every check ended PASS
+at both levels. The new lines passed: the scan shift and four-state runs of the placed partition with their
+planted faults, and the planted-fault twins of flat timing and the layout checks, whose faults were each
+caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - kit-test, synth-top, synth-port
+     - 4 s, 6 s, 16 s
+   * - place-port
+     - 31 s
+   * - floorplan check and its planted-fault twin
+     - 4 s
+   * - equivalence of the placed partition
+     - 21 s
+   * - scan shift and four-state runs of the placed partition, with their twins
+     - 15 s
+   * - twins of flat timing and the layout checks
+     - 106 s
+   * - early-top, early-port
+     - 201 s, 436 s
+   * - bench, coverage and mutants, partition
+     - 568 s
+   * - bench, coverage and mutants, top
+     - 1,326 s
+
+The top's mutant check sets the length, at 22 minutes against the 20-minute aim.
+
 Not covered
 -----------
 
-CI runs coverage and mutants beside the bench checks (commit f1249a5). The partition has gained its
-clock-tree, routing and final stages, which CI does not run. CI does
+CI runs coverage and mutants beside the bench checks (commit f1249a5). CI does not run the clock-tree,
+routing and final stages of either level, the whole sign-off runs or flat timing, which ``make signoff``
+runs. CI does
 not run the top's placement, ``make check-floorplan-top``, the equivalence of the synthesized netlist, the
 protocol models or ``make bench``. CI passes while the bench fails, as long as ``signoff/pending`` lists the
 bench rows. The bench file lists in ``designs/*.json`` are copied by hand from ``BENCH_TB`` in
