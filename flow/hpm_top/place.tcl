@@ -21,6 +21,14 @@ estimate_parasitics -placement
 buffer_ports
 buffer_remaining_inputs {core_clk ring_clk} $port_buffer_cell
 repair_design -case_ports
+
+# Nets behind test_mode and scan_en are constant in this mode, so repair
+# leaves them alone, but sign-off still holds their slew: with the internal
+# resets ORed with test_mode, an inverter of it drove a wire across the spine
+# at 0.68 ns (run X). They are repaired once more with both ports freed.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # Setup repair
