@@ -24,4 +24,4 @@ raised bar and inserted 413 hold buffers, and rerouting stayed clean. Started at
      - 0, 0
      - 0, 0
 
-The whole sign-off run of the top reads this layout (``hpm_top-signoff-1.rst``).
+Its whole sign-off run is recorded in ``hpm_top-Y.rst``.

@@ -57,7 +57,8 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "U", "2026-12-20", "top 06:12 (frozen RTL), partition 05:05", "final, GDS, flat timing, feed points", "+86.8", "0", "+5.1", "0", "0", "41,085", "54%", "743.36 x 359.10"
    "hpm_top", "V", "2026-12-20", "top 06:38, resets held inactive in scan", "final, GDS, flat timing, feed points", "+83.9", "0", "+4.2", "0", "0", "not kept", "54%", "743.36 x 359.10"
    "hpm_top", "W", "2026-12-20", "as V, margin 10 ps on extracted wires", "final, GDS, flat timing, feed points", "+83.9", "0", "+4.3", "0", "0", "not kept", "54%", "743.36 x 359.10"
-   "hpm_top", "X", "2026-12-20", "as V, 14 ps hold uncertainty on extracted wires", "final, GDS, flat timing, feed points, whole sign-off", "+84.5", "0", "+10.9", "0", "0", "see record", "54%", "743.36 x 359.10"
+   "hpm_top", "X", "2026-12-20", "as V, 14 ps hold uncertainty on extracted wires", "final, GDS, flat timing, feed points, sign-off stopped at slew", "+84.5", "0", "+10.9", "0", "0", "not kept", "54%", "743.36 x 359.10"
+   "hpm_top", "Y", "2026-12-20", "as X, test_mode nets repaired", "final, GDS, flat timing, feed points, whole sign-off", "+67.9", "0", "+10.3", "0", "0", "see record", "54%", "743.36 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
