@@ -1071,10 +1071,9 @@ has so far been run on the synthesized netlists only.
 Targets
 -------
 
-The table gives each target, the result so far and the run that gave it.
-Where nothing has been measured yet, the last column names the run that will
-give the figure. The bench figures come from the sign-off bench check of
-``hpm_top`` on 20 December, in which all eleven testbench runs passed.
+The table gives each target, the result on the frozen RTL and the run that
+gave it. The bench figures come from the sign-off bench checks of 20
+December, in which all twelve testbench runs passed.
 
 .. list-table::
    :header-rows: 1
@@ -1082,15 +1081,20 @@ give the figure. The bench figures come from the sign-off bench check of
 
    * - Target
      - Value
-     - Result so far
+     - Result
      - Run
-   * - Setup and hold, both levels
-     - 943 ps at SS, hold also at FF
-     - Met at placement with ideal clocks: partition +33.4 ps setup and
-       +10.7 ps hold, top +61.5 ps and +44.2 ps. Not yet routed, and FF not
-       timed.
-     - Layout runs hpm_port-K and hpm_top-M. The sign-off run of each level
-       after routing will give the final figure.
+   * - Setup and hold, partition
+     - 943 ps at SS, hold also at FF, both modes
+     - Setup +36.9 ps, hold +9.8 ps
+     - Partition sign-off run 2
+   * - Setup and hold, top against the partition views
+     - As above
+     - Met in both modes at every corner (see the top's sign-off record)
+     - Top sign-off run 1
+   * - Flat timing across the hierarchy
+     - As above
+     - Setup +42.4 ps at SS, hold +7.6 ps at FF, in both modes
+     - ``make flat-timing`` on both sign-off runs
    * - Lookup-to-issue latency
      - 10 cycles or fewer, uncontended
      - 8 cycles
@@ -1105,42 +1109,42 @@ give the figure. The bench figures come from the sign-off bench check of
      - ``+test=one_port``
    * - Partition cells
      - about 24,000 planned, the specification's ceiling 48,000
-     - 33,318 at synthesis, 38,444 placed
-     - Synthesis of 00:26, run hpm_port-K
+     - 34,214 at synthesis, 41,306 placed after routing
+     - Partition sign-off run 2
    * - Top cells
      - 16,000 first estimate, the specification's ceiling 32,000
-     - 18,253 at synthesis, 40,047 placed, of which 11,084 tap cells
-     - Synthesis of 00:20, run hpm_top-M
+     - 18,331 at synthesis, about 30,000 after routing without taps and
+       partitions
+     - Synthesis of 06:38, run hpm_top-Y
    * - Partition utilization
-     - 54%, fixed at RTL freeze
-     - 54.5% at the floorplan, 56.5% placed
-     - Run hpm_port-K
+     - 54%, outline fixed at RTL freeze
+     - Core 154.224 x 108 um, 54.5% at the floorplan, 58.6% after routing
+     - Run hpm_port-Q, ``make check-layout``
    * - Plain channels
      - 12 um or less
-     - 11.86 to 11.90 um
-     - ``make check-floorplan-top``, run hpm_top-M
+     - 11.856 to 11.904 um
+     - ``make check-layout`` on run hpm_top-Y
    * - Clock insertion
      - 600 ps or less
-     - Not measured, no clock tree yet
-     - Flat timing run after the first clock tree of both levels (script
-       not yet written)
+     - 516.6 ps latest late arrival at SS
+     - ``make flat-timing``
    * - Skew
      - 100 ps or less across the hierarchy
-     - Not measured, no clock tree yet
-     - As for insertion
+     - 45.1 ps at SS, midway between early and late arrivals (47.2 ps for
+       the late arrivals alone, 111.0 ps for the latest late against the
+       earliest early, which counts both 5% derates as skew)
+     - ``make flat-timing``
    * - SLVT share
      - 28% or less at each level
-     - None at synthesis, none in the placed top
-     - Synthesis, run hpm_top-M. The partition's placed share is not
-       recorded.
+     - 0% at both levels
+     - ``make check-layout``
    * - Routing layers
      - Partition M1 to M6, top M1 to M7, power M8 and M9
-     - Set in the flow and seen by the floorplan check. Nothing routed yet.
-     - ``make check-floorplan-top`` (run hpm_top-M), then the sign-off
-       routing check
+     - As specified
+     - ``make check-layout``, sign-off routing check
    * - Static IR drop
      - 1.0% in a partition, 2.0% in the top grid
-     - Not run
+     - Partition 0.57%; top 3.64% on VDD and 3.03% on VSS, a miss
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each
@@ -1165,13 +1169,14 @@ Risks
      - The pin is in the middle of the south edge, the trunk runs on wide
        upper metal with large buffers, and the first clock tree is built
        early.
-     - Flat insertion and skew after the first clock tree of both levels.
-       Not built yet.
+     - Flat timing of both sign-off runs: 516.6 ps latest arrival at SS,
+       45.1 ps skew (``make flat-timing``).
    * - Top timing rests on a partition view without a clock tree. The view's
        clock pin shows the unbuffered clock net (3.6 pF).
      - New views are written once the partition has its tree, and the top is
        placed again on them.
-     - The top's first run on views with a clock tree. Not run yet.
+     - Runs hpm_top-O to hpm_top-Y read the routed partition's views, and
+       flat timing of both routed levels agrees with them.
    * - Bank mux pin crowding. Four macros face one channel, and their read
        data and the mux must fit one cycle.
      - Mirrored left column, muxes in the 14.04 um channel, R3 right after
@@ -1183,7 +1188,8 @@ Risks
        in it, because holding it east overflowed (runs hpm_top-B and
        hpm_top-F).
      - Global-route estimate of run hpm_top-M without overflow (tightest
-       gcell 120%). Detailed routing not run yet.
+       gcell 120%), and detailed routing without violations from run
+       hpm_top-Q on.
    * - Protocol hazards. Tag reuse, late completions, FLR drain, credits and
        the reset of one domain meet in the tracker and the credit loops.
      - Murphi models of the messages and of the tracker pipeline, with each
@@ -1201,18 +1207,20 @@ Risks
        flops).
    * - Partition area. The complete RTL needs 16,765 um2 at 54%, against
        the 11,960 um2 of the first outline.
-     - The outline follows the cell area until RTL freeze, and the top's
-       sizes follow from the partition's LEF.
-     - Run hpm_port-K at 56.5% placed. The SRAM hold buffers are not in yet.
+     - The outline followed the cell area until RTL freeze, and is now
+       fixed at a core of 154.224 x 108 um; the top's sizes follow from the
+       partition's LEF.
+     - Run hpm_port-Q at 58.6% after routing, hold buffers included.
    * - Reset reach. The partition reset has 613 ps from the east region to
        pins about 610 to 670 um away.
      - The partition registers its reset pin first, so only the top's wire
        has to fit the 613 ps.
-     - Run hpm_top-M met at placement. Flat timing after routing not run
-       yet.
+     - Run hpm_top-M met at placement, and flat timing of both sign-off
+       runs meets setup with +42.4 ps at SS.
    * - Top size. The top's synthesis gave 18,253 cells against its 16,000
        estimate, and the placed top of run hpm_top-M holds 28,963 cells
        besides its 11,084 tap cells, against the ceiling of 32,000.
      - The FIFO, spine and skid registers stay behind clock gates. The
        clock tree and hold repair must fit in about 3,000 cells.
-     - Cell count at each top run
+     - Cell count at each top run: about 30,000 without taps and
+       partitions in run hpm_top-Y, after 1,188 and 390 hold buffers.
