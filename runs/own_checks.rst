@@ -296,6 +296,48 @@ fault, and fail unless every fault is caught by its own rule: ``make flat-timing
 passed at 05:26 and 05:28, and again together at 06:07 (``make checks-fail``). Their logs are ``check.log`` in
 each case folder under ``build/chk/flat_cases`` and ``build/chk/layout_cases``.
 
+On the sign-off outputs of both levels (partition run 2 of 06:03, top run of 07:44 on layout run hpm_top-Y),
+``make flat-timing`` (08:00, 1,854 s) passed every rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Insertion
+     - Skew (midway)
+     - Unannotated drivers
+   * - func SS
+     - +42.4 ps
+     - +27.5 ps
+     - 516.6 ps
+     - 45.1 ps
+     - 0
+   * - func FF
+     - +278.1 ps
+     - +7.6 ps
+     - 312.6 ps
+     - 28.9 ps
+     - 0
+   * - scan SS
+     - +586.7 ps
+     - +27.5 ps
+     - 516.6 ps
+     - 45.1 ps
+     - 0
+   * - scan FF
+     - +779.2 ps
+     - +7.6 ps
+     - 312.6 ps
+     - 28.9 ps
+     - 0
+
+At SS the late arrivals alone spread 47.2 ps, and the latest late arrival against the earliest early one, which
+counts both 5% derates as skew, is 111.0 ps. The check judges the midway figure. ``make check-layout`` on the
+final DEFs of runs hpm_port-Q and hpm_top-Y passed every rule, and ``make sim-checks`` on their final netlists
+passed every check and twin (07:10).
+
 .. list-table::
    :header-rows: 1
    :widths: 16 24 14 34 12
