@@ -260,6 +260,16 @@ caught.
 
 The top's mutant check sets the length, at 22 minutes against the 20-minute aim.
 
+Run of 08:39
+------------
+
+``.ci/run`` on a fresh clone of commit 233f842 (the top's flow of run hpm_top-Y, the crossing list and the
+pending rows of the top's misses), in the same way, exited 0 in 1,597 s while the top's whole sign-off run
+was in its DRC check beside it. Every step passed: kit-test 2 s, synth-top 11 s, synth-port 18 s, place-port
+48 s, the equivalence of the placed partition 36 s, the floorplan check 8 s, the partition's netlist checks
+25 s, the own checks' twins 184 s, early-top 307 s, early-port 666 s, the partition's bench, coverage and
+mutants 838 s and the top's 1,588 s.
+
 Not covered
 -----------
 
