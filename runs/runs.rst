@@ -61,8 +61,8 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "Y", "2026-12-20", "as X, test_mode nets repaired", "final, GDS, flat timing, feed points, whole sign-off", "+67.9", "0", "+10.3", "0", "0", "see record", "54%", "743.36 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
-``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run O is in
-``hpm_port-route.png``, and the routed top of run U in ``hpm_top-route.png``, each from its final DEF.
+``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run Q is in
+``hpm_port-route.png``, and the routed top of run Y in ``hpm_top-route.png``, each from its final DEF.
 
 From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
 both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both
@@ -72,5 +72,6 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
-``hpm_port-signoff-1.rst`` and ``hpm_port-signoff-2.rst`` record the whole sign-off runs of the partition.
+``hpm_port-signoff-1.rst`` and ``hpm_port-signoff-2.rst`` record the whole sign-off runs of the partition, and
+``hpm_top-signoff-1.rst`` the top's.
 ``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.

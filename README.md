@@ -14,54 +14,68 @@ SRAM macros) is hardened once and placed eight times as `u_port0` to `u_port7`
 under the top `hpm_top`, which holds the 8:1 arbiter, the completion return,
 the spine stages and the register-ring controller.
 
-![Top level after placement, run N](runs/hpm_top-place.png)
+![Top level after routing, run Y](runs/hpm_top-route.png)
 
 ## Status
 
-The figures below hold for commit `cedc864` (RTL, flow and bench; no input of the layout runs changed after them) and name the run that gave
-each (`runs/runs.rst` holds every layout run). Both levels are placed, and the
-partition also has a clock tree, a clean route, a GDS and routed views. The
-top has no clock tree or route yet. The partition's first whole sign-off run
-passed every check but the gate-level simulation, the netlist structure
-(since listed) and the record of figures. The design is **not signed off**:
-`signoff/pending` lists every sign-off item that does not pass, with its
-reason.
+The figures below hold for commit `COMMIT_HERE` and name the run that gave each
+(`runs/runs.rst` holds every layout run, `runs/signoff.csv` the recorded
+sign-off figures). Both levels are laid out to GDS on the frozen RTL. The
+partition's whole sign-off run 2 ended **SIGNOFF PASS**. The top's whole run
+passed 27 checks and missed two, the slew limit on the nets behind `test_mode` and the top grid's IR drop (`runs/hpm_top-signoff-1.rst`). The design is **not signed off** as a whole: `signoff/pending`
+lists every sign-off item that does not pass, with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner, at placement | 943 ps, setup uncertainty 28 ps, 5% derates | partition +49.7 ps, top +29.9 ps worst slack (ideal clocks) | layout runs `hpm_port` O, `hpm_top` N |
-| Partition after routing | setup and hold met in both modes at every corner | setup +29.3 ps, hold +13.0 ps, no router or DRC violation | partition sign-off run 1 (`runs/hpm_port-signoff-1.rst`) |
+| Setup and hold, partition | 943 ps at SS, hold at FF, both modes, 5% derates | setup +36.9 ps, hold +9.8 ps | partition sign-off run 2 (`runs/hpm_port-signoff-2.rst`) |
+| Setup and hold, top against the partition views | as above | setup +67.9 ps, hold +7.9 ps; no router or DRC violation | top sign-off run 1 (`runs/hpm_top-signoff-1.rst`) |
+| Flat timing across the hierarchy | as above | setup +42.4 ps at SS, hold +7.6 ps at FF, both modes, every net annotated | `make flat-timing` on both sign-off runs |
+| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | 516.6 ps latest clock pin at SS; skew 45.1 ps midway between early and late arrivals (111.0 ps if both 5% derates count as skew) | `make flat-timing` |
+| Clock insertion inside a partition | 250 ps of the 600 ps | 203 ps mean arrival at SS, skew 22 ps | partition sign-off run 2 |
 | Lookup latency, host input register to QM output register | 10 cycles or fewer | 8 cycles | bench `+test=latency` |
 | QM side throughput, each direction | 1000 headers per kcycle | 1000 out, 1000 in | bench `+test=workload` |
 | One port alone, each direction | 1000 headers per kcycle | 1000 rx, 1000 tx | bench `+test=one_port` |
-| Partition size | about 24,000 cells, ceiling 48,000 | 33,239 cells at synthesis with 24 tracker entries, 39,454 placed after routing | synthesis of 01:18, layout run O |
-| Top size | about 16,000 cells, ceiling 32,000 | 18,253 cells at synthesis | synthesis of 00:20 |
-| Partition utilization | 54% | 54.5% at floorplan, 58.4% after routing, die 155.95 x 110.16 um | layout run O |
-| Plain channels between partitions | 12 um or less | 11.86 to 11.90 um, top die 741.64 x 359.10 um | layout run N |
-| SLVT share at each level | 28% or less | 0% at both levels (RVT and LVT) | synthesis |
-| Scan chains | eight per partition, at most 1,600 flops each | 1,302 to 1,303 flops per partition chain, 1,312 to 1,313 and 98 at the top | layout runs O and N, own check |
-| Clock insertion inside a partition | 250 ps of the 600 ps | 198 ps mean arrival at SS, skew 30 ps | partition sign-off run 1 |
-| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | not measured, no top clock tree yet | |
-| Routing layers | partition M1-M6, top M1-M7, power M8-M9 | partition routed on M1-M6; top settings checked by the own check | layout run O, own check |
-| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%, top not run | partition sign-off run 1 |
+| Partition size | about 24,000 cells, ceiling 48,000 | 34,214 at synthesis, 41,306 placed after routing | partition sign-off run 2 |
+| Top size | about 16,000 cells, ceiling 32,000 | 18,323 at synthesis, 30,310 placed after routing | top sign-off run 1 |
+| Partition outline (fixed at RTL freeze) | 54% starting utilization | core 154.224 x 108 um (54.5% at the floorplan, 58.6% after routing), die 156.384 x 110.16 um | run hpm_port-Q, `make check-layout` |
+| Top outline and plain channels | channels 12 um or less | die 743.364 x 359.10 um, channels 11.856 to 11.904 um, spine 116.64 um | run hpm_top-Y, `make check-layout` |
+| SLVT share at each level | 28% or less | 0% at both levels | `make check-layout` on both final DEFs |
+| Routing layers | partition M1-M6, top M1-M7, power M8-M9 | as specified | `make check-layout`, sign-off routing check |
+| Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition, 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` on both final netlists |
+| Unknown control outputs after reset | none | none at either level | `make sim-checks` (four-state run) |
+| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%, top 3.64% on VDD and 3.03% on VSS, a miss | sign-off runs |
+| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 26 of 30 and 19 of 20 | sign-off runs of both levels |
 
-Closed: the specification (`doc/interface.rst`), the plan and its review
-(`doc/plan.rst`, `doc/design_review.rst`), the protocol models (`make model`),
-the RTL at full size, the self-checking testbench with its reference model
-(eleven runs passing in about 34 s, coverage 99.6% of lines and 98.5% of
-branches, mutants caught at or above both bars at both levels: 26 of 30 and
-18 of 20 at the top, 30 of 30 and 17 of 20 at the partition), constraints by level
-and mode, synthesis, equivalence of the placed partition with its RTL, and
-placement of both levels within the timing target.
+Closed: the specification (`doc/interface.rst`), the plan and both reviews
+(`doc/plan.rst`, `doc/design_review.rst`, rows B1 to B5 from the second
+review), the protocol models (`make model`), the RTL, now frozen (commit
+ef8637a for the partition; the top's reset and ring-controller changes
+followed from sign-off and bench findings, see `doc/design_review.rst`), the
+testbench with its reference model (twelve runs, in both simulators), the
+flow of both levels to GDS with the hand-off views of the partition (LEF and
+one Liberty view per corner, each written in a session of its own from an SDC
+without `set_driving_cell`), and the own checks, each seen to fail on a
+planted fault (`runs/own_checks.rst`).
 
-Open: the gate-level simulation of the partition (the `flr_pf` run fails on
-the netlist while the RTL passes it, see `runs/hpm_port-signoff-1.rst`), the
-top's clock tree, routing, GDS and hand-off views, the whole sign-off run of
-the top, flat timing across the hierarchy, the scan shift and four-state
-simulations, and the recorded sign-off figures (`runs/signoff.csv`). CI took 22
-minutes on a clean clone (run of 03:20 in `runs/ci.rst`), a little over its
-20-minute aim, because the top's mutant check runs for about 20 minutes. The own checks that have not yet been seen to fail are listed in
-`runs/own_checks.rst`.
+Open:
+- The top's slew: 17 pins over 0.32 ns at SS (worst 0.42 ns) on the tree of
+  `test_mode`, which the func SDC holds constant so that the flow's repair
+  skips it. An ECO on the routed database is next (`signoff/pending`).
+- The top grid's static IR drop: 3.64% on VDD and 3.03% on VSS against 2.0%,
+  at the joins to the partitions, where the flow's own estimate said 1.2%
+  (`signoff/pending`).
+- The skew figure: the flat check judges the spread midway between early and
+  late arrivals (45.1 ps). Read as the latest late against the earliest early
+  arrival, with both derates counted, it is 111.0 ps.
+- The partition holds 34,214 cells against the first estimate of 24,000 and
+  the top 18,323 against 16,000, both under their ceilings.
+- Own checks and assertions not yet seen to fail on a planted input are listed
+  in `runs/own_checks.rst`; the bench's survivors and known weaknesses in
+  `runs/bench.rst`.
+
+CI took 22 minutes on a clean clone (run of 06:53 in `runs/ci.rst`), a
+little over its 20-minute aim, because the top's mutant check runs for about
+20 minutes.
 
 ## Building and testing
 
@@ -85,7 +99,7 @@ which builds both levels from a clean checkout to GDS, runs `signoff run` whole
 on `signoff/hpm_port.toml` and then on `signoff/hpm_top.toml`, and then the
 project's own checks on their outputs: flat timing across the hierarchy, the
 routed layout checks, the scan shift and four-state runs on the final
-netlists, and the planted-fault twins. It takes about three hours on 15 cores.
+netlists, and the planted-fault twins. It took about two and a half hours on 15 cores in its parts (the top's sign-off run alone 94 minutes).
 Other targets:
 
 | Target | What it does |
