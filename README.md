@@ -18,7 +18,7 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-The figures below hold for commit `COMMIT_HERE` and name the run that gave each
+The figures below hold for commit `4022a2a` (layout and sign-off inputs; later commits touch only documents and records) and name the run that gave each
 (`runs/runs.rst` holds every layout run, `runs/signoff.csv` the recorded
 sign-off figures). Both levels are laid out to GDS on the frozen RTL. The
 partition's whole sign-off run 2 ended **SIGNOFF PASS**. The top's whole run
