@@ -54,8 +54,9 @@ followed from sign-off and bench findings, see `doc/design_review.rst`), the
 testbench with its reference model (twelve runs, in both simulators), the
 flow of both levels to GDS with the hand-off views of the partition (LEF and
 one Liberty view per corner, each written in a session of its own from an SDC
-without `set_driving_cell`), and the own checks, each seen to fail on a
-planted fault (`runs/own_checks.rst`).
+without `set_driving_cell`), and the own checks with their planted-fault
+twins (`runs/own_checks.rst`, which also lists the rules not yet seen to
+fail).
 
 Open:
 - The top's slew: 17 pins over 0.32 ns at SS (worst 0.42 ns) on the tree of
