@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 24,000 cells; ceiling at twice that
+# first estimate 24,000 cells, ceiling at twice that; synthesis with the
+# tracker at 24 entries gives about 34,000, inside it
 cells = 48000
 
 [[timing.clock]]
@@ -29,3 +30,10 @@ top_supply_layer = "M6"
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_256x32 = 1.2
+
+# outline fixed at RTL freeze: die 156.384 x 110.16 um around a 154.224 x 108 um
+# core, which the frozen netlist fills to 54% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 17200
+max = 17230

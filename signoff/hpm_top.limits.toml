@@ -77,3 +77,9 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 10
+
+# outline at RTL freeze: die 743.364 x 359.10 um, two rows of four partitions
+# with the spine channel between them and the east region; it may shrink
+[[goal]]
+figure = "die_area_um2"
+max = 266950
