@@ -9,6 +9,7 @@ THREADS ?= 4
 
 all: place
 
+include flow/settings.mk
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/synth.mk
