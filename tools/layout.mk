@@ -2,16 +2,11 @@
 # A stage runs again when the content of one of its inputs changes: each stage
 # depends on a stamp of input hashes that is rewritten only when it differs.
 
-LAYOUT_THREADS := 8
-LAYOUT_CPUS := 0-7
 LAYOUT_KIT ?= $(BUILD)/platform/asap7
 PORT_NETLIST ?= $(BUILD)/syn/hpm_port/hpm_port.v
 TOP_NETLIST ?= $(BUILD)/syn/hpm_top/hpm_top.v
 PORT_SDC ?= constraints/hpm_port.func.sdc
 TOP_SDC ?= constraints/hpm_top.func.sdc
-PORT_UTILIZATION ?= 54
-# Outline fixed at RTL freeze, as "width height" of the core in um; empty sizes it from the cells.
-PORT_CORE_SIZE ?= 154.224 108
 
 PORT_DIR := $(BUILD)/hpm_port
 TOP_DIR ?= $(BUILD)/hpm_top
@@ -81,8 +76,6 @@ $(PORT_LEF): $(PORT_DIR)/hpm_port_SS.lib
 
 views-port: $(PORT_LEF) $(PORT_LIBS)
 
-# The tree builder trades skew for slack unless a bound is given.
-PORT_CTS_ARGS ?= -max_skew 25
 port_stage_common := $(LAYOUT_COMMON) flow/common/corners.tcl
 
 $(PORT_DIR)/stamps/cts: FORCE $(PORT_DIR)/3_place.odb
@@ -158,7 +151,6 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
 place-top: $(TOP_DIR)/3_place.odb
 place: place-port place-top
 
-TOP_CTS_ARGS ?= -max_skew 25
 $(TOP_DIR)/stamps/cts: FORCE $(TOP_DIR)/3_place.odb
 	$(call stamp,$(top_stage_common) flow/hpm_top/cts.tcl $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_PORT_VIEWS),$(TOP_CTS_ARGS))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
