@@ -16,13 +16,14 @@ include tools/tools.mk
 -include tools/layout.mk
 -include model/murphi/model.mk
 -include checks.mk
+-include tools/stops.mk
 
 # Whole sign-off from a clean checkout
 # Both levels are built to GDS, the sign-off command runs whole on each, and
 # the own checks follow on its outputs. Every step runs even after a failure,
 # and the target fails if any step did.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-port signoff-top flat-timing check-layout sim-checks checks-fail
+SIGNOFF_STEPS := signoff-port signoff-top flat-timing check-layout sim-checks checks-fail stops-fail
 
 .PHONY: signoff-port signoff-top $(SIGNOFF_STEPS)
 

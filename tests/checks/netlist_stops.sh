@@ -1,0 +1,47 @@
+#!/bin/bash
+# Planted netlists for the cell count and for the port removal of the placed equivalence job
+# Usage: netlist_stops.sh OUT   (PORT_REMOVAL is the command that takes ports off a netlist copy)
+set -u
+out=$(realpath -m "$1")
+here=$(cd "$(dirname "$0")" && pwd)
+project=$(cd "$here/../.." && pwd)
+read -r -a port_removal <<< "${PORT_REMOVAL:?PORT_REMOVAL must name the port removal command}"
+source "$here/expect.sh"
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# Cell count
+cat > "$out/other_module.v" <<'VERILOG'
+module chk_other (a, y);
+  input a;
+  output y;
+  INVx1_ASAP7_75t_R u_inverter (.A(a), .Y(y));
+endmodule
+VERILOG
+cat > "$out/empty_module.v" <<'VERILOG'
+module chk_empty (a, y);
+  input a;
+  output y;
+endmodule
+VERILOG
+expect counts_no_module "$out/counts_no_module.log" "cell_counts: no module chk_empty in $out/other_module.v" \
+  python3 "$project/scripts/cell_counts.py" --top chk_empty "$out/other_module.v"
+expect counts_no_instance "$out/counts_no_instance.log" "cell_counts: no instance found in chk_empty" \
+  python3 "$project/scripts/cell_counts.py" --top chk_empty "$out/empty_module.v"
+expect counts_no_file "$out/counts_no_file.log" "No such file or directory" \
+  python3 "$project/scripts/cell_counts.py" --top chk_empty "$out/missing.v"
+
+# Port removal: a port that the module has, but as an input
+cat > "$out/input_port.v" <<'VERILOG'
+module chk_port (a, scan_out, y);
+  input a;
+  input scan_out;
+  output y;
+  INVx1_ASAP7_75t_R u_inverter (.A(a), .Y(y));
+endmodule
+VERILOG
+expect removal_not_output "$out/removal_not_output.log" "no output declaration of scan_out" \
+  "${port_removal[@]}" --top chk_port --port scan_out "$out/input_port.v" "$out/input_port.copy.v"
+
+finish "netlist stops"
