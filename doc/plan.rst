@@ -359,9 +359,9 @@ The first synthesis of the partition, with the tracker not yet written, kept
 only 6,400 flops. The change to eight went through the design review (row A1
 of the review table). Eight chains hold 12,800 flops, against 10,419 in the
 24-entry partition and 11,004 at 32 entries. The count at 48 entries has not
-been measured. The top's 9,294 registers are listed by unit under "Top cell
-count" below. Without the 98 ``ring_clk`` registers and the 8 synchronizer
-flops, 9,188 are left for the seven ``core_clk`` chains. The floorplan and
+been measured. The top's 9,306 registers are listed by unit under "Top cell
+count" below. Without the 98 ``ring_clk`` registers and the 16 reset
+synchronizer flops, 9,192 are left for the seven ``core_clk`` chains. The floorplan and
 scan check (``make check-floorplan`` and ``make check-floorplan-top``) passed
 on both placements, and ``make sim-scan-port`` and ``make sim-scan-top``
 shift a pattern through every chain of the routed netlists (92,642 flops at
@@ -516,6 +516,375 @@ shows that failure on a small test design.
 Sizes
 -----
 
+Planned size
+~~~~~~~~~~~~
+
+The requirements put the block at about 208,000 placed cells, 24,000 in each
+partition and 16,000 at the top, with ceilings of 48,000 and 32,000. Both
+levels came out well above those estimates, so we restate the plan from the
+registers that the structure needs, which set the cell count closely.
+
+``scripts/unit_sizes.py`` elaborates the RTL and adds up the register bits
+that each unit declares, widths times depths, with parameters and generate
+loops resolved. It then reads the synthesized netlist, where every register
+keeps its RTL name, and counts every other cell with the unit whose
+registers, clock gates or macros it feeds. A cell that feeds several units is
+split evenly between them (about 2,000 cells in the partition and 540 at the
+top), and one that feeds only output ports or partition pins goes with the
+units that drive it. Macros have a column of their own and are included in
+the cells of these two tables, but not elsewhere. The two tables below are its output for the netlists of 10:03 on 20
+December, synthesized from the frozen RTL. They hold the same counts as the
+netlists of the sign-off runs (34,214 and 18,323 cells besides the macros and
+partitions). A unit used more than once is one row, and clock gates and SRAM
+wrappers are counted in the unit around them. The partition's table is
+printed by ``python3 scripts/unit_sizes.py --rst --design
+designs/hpm_port.json --netlist build/syn/hpm_port/hpm_port.v --work
+build/units``, and the top's by the same command for ``hpm_top`` with
+``--black-box build/syn/hpm_port/hpm_port.v``. The script needs Yosys with its
+SystemVerilog front end (``read_slang``).
+
+.. list-table:: hpm_port by RTL unit, written by scripts/unit_sizes.py
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Register bits in the RTL
+     - Registers after synthesis
+     - Clock gates
+     - Macros
+     - Other cells
+     - Cells
+     - Cells per register
+   * - ``hpm_sync_fifo``
+     - 3
+     - 3,472
+     - 3,472
+     - 0
+     - 0
+     - 6,140
+     - 9,612
+     - 2.77
+   * - ``hpm_classifier``
+     - 1
+     - 1,578
+     - 1,578
+     - 57
+     - 0
+     - 5,432
+     - 7,067
+     - 4.48
+   * - ``hpm_upstream``
+     - 1
+     - 1,527
+     - 1,527
+     - 0
+     - 0
+     - 2,950
+     - 4,477
+     - 2.93
+   * - ``hpm_downstream``
+     - 1
+     - 1,286
+     - 1,275
+     - 0
+     - 0
+     - 2,877
+     - 4,152
+     - 3.26
+   * - ``hpm_tag_tracker``
+     - 1
+     - 1,155
+     - 1,155
+     - 24
+     - 0
+     - 2,923
+     - 4,102
+     - 3.55
+   * - ``hpm_own_queue``
+     - 1
+     - 668
+     - 612
+     - 4
+     - 0
+     - 1,215
+     - 1,831
+     - 2.99
+   * - ``hpm_flr_engine``
+     - 1
+     - 311
+     - 311
+     - 4
+     - 0
+     - 1,052
+     - 1,367
+     - 4.40
+   * - ``hpm_ring_node``
+     - 1
+     - 261
+     - 261
+     - 0
+     - 0
+     - 632
+     - 893
+     - 3.42
+   * - ``hpm_function_table``
+     - 1
+     - 130
+     - 130
+     - 0
+     - 4
+     - 236
+     - 370
+     - 2.84
+   * - ``hpm_msix_remap``
+     - 1
+     - 33
+     - 33
+     - 0
+     - 2
+     - 115
+     - 150
+     - 4.55
+   * - ``hpm_window_check``
+     - 1
+     - 64
+     - 64
+     - 0
+     - 1
+     - 84
+     - 149
+     - 2.32
+   * - ``hpm_port``
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 50
+     - 51
+     - 51.00
+   * - Total
+     - 14
+     - 10,486
+     - 10,419
+     - 89
+     - 7
+     - 23,706
+     - 34,221
+     - 3.28
+
+The partition declares 10,486 register bits, and synthesis keeps 10,419. The
+67 that it drops are sideband bits that nothing reads (11 in ``r4_word`` and
+56 in the own-header queue's slots). The three FIFOs of eight words (the host
+queue of 8 x 149 bits and the upstream input FIFO and output queue of 8 x 139
+and 8 x 143) hold a third of the registers. The classifier's BAR, routing-ID and
+VF registers come next with 1,578, then the two pipelines with 2,802 and the
+24-entry tracker with 1,155.
+
+A register costs 3.28 cells at synthesis. Much of that is the register's own
+surroundings. The flops that synthesis may use have only an inverted output
+(``DFFHQx4`` is left out), and 5,842 inverters restore the polarity behind
+registers, while 8,174 cells drive a register's D pin, mostly enable and reset
+multiplexers (``AO32x1`` and ``AND2x2``). The classifier (4.48 cells a
+register), with its BAR and aperture compares, and the FLR engine (4.40) are
+the densest units, and the FIFOs (2.77) the lightest.
+
+Layout adds 7,092 cells to the partition, among them 3,464 hold buffers,
+1,744 repair buffers, 697 port buffers, 516 clock buffers and 649 inverters.
+The placed partition holds 41,306 cells besides its 2,236 tap cells and 7
+macros, 3.96 cells per register. The split is read from the final DEF of a
+rebuild at 10:04, which has the same count as run hpm_port-Q.
+
+.. list-table:: hpm_top by RTL unit, written by scripts/unit_sizes.py
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Register bits in the RTL
+     - Registers after synthesis
+     - Clock gates
+     - Macros
+     - Other cells
+     - Cells
+     - Cells per register
+   * - ``hpm_arbiter_fifo``
+     - 8
+     - 6,504
+     - 5,944
+     - 40
+     - 0
+     - 1,570
+     - 7,554
+     - 1.27
+   * - ``hpm_arbiter``
+     - 1
+     - 338
+     - 338
+     - 1
+     - 0
+     - 4,732
+     - 5,071
+     - 15.00
+   * - ``hpm_spine_stage``
+     - 16
+     - 2,600
+     - 2,488
+     - 16
+     - 0
+     - 1,507
+     - 4,011
+     - 1.61
+   * - ``hpm_arbiter_credits``
+     - 2
+     - 96
+     - 96
+     - 0
+     - 0
+     - 562
+     - 658
+     - 6.85
+   * - ``hpm_ring_ctrl_core_side``
+     - 1
+     - 160
+     - 160
+     - 0
+     - 0
+     - 361
+     - 521
+     - 3.25
+   * - ``hpm_ring_ctrl_ring_side``
+     - 1
+     - 94
+     - 94
+     - 0
+     - 0
+     - 188
+     - 282
+     - 3.00
+   * - ``hpm_completion_return``
+     - 1
+     - 198
+     - 162
+     - 0
+     - 0
+     - 2
+     - 164
+     - 1.01
+   * - ``hpm_reset_sync``
+     - 4
+     - 16
+     - 16
+     - 0
+     - 0
+     - 14
+     - 30
+     - 1.85
+   * - ``hpm_sync``
+     - 4
+     - 8
+     - 8
+     - 0
+     - 0
+     - 16
+     - 24
+     - 3.00
+   * - ``hpm_top``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8
+     - 8
+     - -
+   * - ``hpm_port``
+     - 8
+     -
+     -
+     -
+     -
+     -
+     - 8
+     - -
+   * - Total
+     - 47
+     - 10,014
+     - 9,306
+     - 57
+     - 0
+     - 8,960
+     - 18,331
+     - 1.97
+
+The top declares 10,014 register bits and keeps 9,306. The 708 that
+synthesis drops are the 14 sideband bits that the arbiter overwrites, in each
+FIFO entry (560) and each up spine stage (112), and the 36 bits of the
+completion return's QM credit model, which only an assertion reads. The
+arbiter's FIFOs hold 5,944 of the registers that remain and the spine stages
+2,488. A top register costs only 1.97 cells, because the FIFO entries and
+spine stages load through clock gates and need no enable multiplexer. The
+arbiter is the exception, since picking one of eight 146-bit FIFO heads and
+the skid register takes 4,732 cells behind 338 registers.
+
+Layout adds 11,987 cells to the top, nearly all buffers: 6,075 repair
+buffers on long wires, 2,719 port buffers, 2,246 hold buffers and 595 clock
+buffers (final DEF of a rebuild at 10:13, with the same count as run hpm_top-Y).
+The placed top holds 30,310 cells besides its 11,084 tap cells and the eight
+partitions, 3.26 cells per register.
+
+.. list-table:: Planned size, restated from the registers
+   :header-rows: 1
+   :widths: 22 12 13 14 14 14 11
+
+   * - Level
+     - Registers
+     - Cells per register, synthesis
+     - Cells at synthesis
+     - Placed cells
+     - Requirements
+     - Ceiling
+   * - Partition
+     - 10,419
+     - 3.28
+     - 34,214
+     - 41,306
+     - 24,000
+     - 48,000
+   * - Top
+     - 9,306
+     - 1.97
+     - 18,323
+     - 30,310
+     - 16,000
+     - 32,000
+   * - Block, eight partitions and the top
+     - 92,658
+     - 3.15
+     - 292,035
+     - 360,758
+     - about 208,000
+     -
+
+Cells are standard cells without taps and fillers. Placed cells are those of
+the sign-off runs (partition run 2 on layout run hpm_port-Q, top run 1 on
+layout run hpm_top-Y), and the rebuilt layouts of 10:04 and 10:13 hold the
+same counts. The 56 SRAM macros (seven in each
+partition: four ``fakeram7_128x64``, one ``fakeram_256x64`` and two
+``fakeram7_256x32``) are not counted as cells. Sign-off's own figure for all
+levels at synthesis is 291,617 (top sign-off run 1), 418 cells below the sum
+in the table, and we have not traced the difference.
+
+At the placed cost that the layouts show, 24,000 cells would hold about 6,100
+partition registers and 16,000 cells about 4,900 top registers, against the
+10,419 and 9,306 that the structure needs. The requirements' figure cannot be
+met by this structure without removing function, and neither level is padded
+or cut to approach it. The restated plan is therefore about 41,000 placed
+cells in each partition, 30,000 at the top and 361,000 for the block, 73%
+above the requirements' 208,000. The partition stays 6,694 cells under its
+ceiling and the top 1,690 under its own. The outlines were fixed at RTL
+freeze from the cell area of these netlists (below), so they already follow
+the restated size.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
@@ -549,13 +918,14 @@ The first plan took 24,000 cells of 0.15 um2 (3,600 um2) and an outline of
 of 157.25 x 110.16 um (run hpm_port-J), and the 24-entry netlist of 00:26
 brought that down to 153.79 x 108.00 um. The frozen netlist adds the discard
 form of dropped completions. After the tree, repair and routing the
-partition holds 58.1% of its core (partition sign-off run 2), and the top's
+partition holds 58.6% of its core (partition sign-off run 2), and the top's
 outline follows from the partition's LEF.
 
-Hold buffers on the macro inputs may add about 1,000 cells, because the
-macros ask 50 ps of hold at every corner. They are not in the counts yet,
-because hold repair has not been run (run hpm_port-K). A 2.16 um strip in
-front of each macro's pin edge is kept for them. For a 128x64 macro that is
+Hold buffers on the macro inputs were expected to add about 1,000 cells,
+because the macros ask 50 ps of hold at every corner. A 2.16 um strip in
+front of each macro's pin edge is kept for them. The routed partition holds
+3,464 hold buffers in all, on the macro inputs and elsewhere (see "Planned
+size"). For a 128x64 macro that is
 about 70 um2, against about 27 um2 for five ``BUFx2`` per input.
 
 Tracker size
@@ -566,10 +936,12 @@ and 24 to 48 entries are accepted. Each entry is a row of flops with its
 tag, routing ID, function and timer, and the tracker's forwarding copies grow
 with it, so the partition grows roughly in proportion. The first complete
 synthesis at 32 entries gave 35,535 cells, of which 11,004 flops, against the
-plan's 24,000. We set the entry count to 24, the end of the accepted range
-that comes nearest the planned size. Synthesis at 24 entries gave 33,318
-cells, of which 10,419 flops, 89 clock gates and 7 macros (netlist of 00:26).
-That is still 39% above the plan, but well inside the ceiling of 48,000.
+first estimate of 24,000. We set the entry count to 24, the end of the
+accepted range that comes nearest that estimate. Synthesis at 24 entries gave
+33,318 cells, of which 10,419 flops, 89 clock gates and 7 macros (netlist of
+00:26), still 39% above the estimate but well inside the ceiling of 48,000.
+The frozen RTL gives 34,214 cells with the same registers, which is the
+partition's size in the restated plan above.
 Outstanding reads per port equal the entry count. With 24 entries the host
 tags stay below 32, and 48 entries would need the Extended Tag Field Enable
 of every function.
@@ -577,14 +949,14 @@ of every function.
 Top cell count
 ~~~~~~~~~~~~~~
 
-The top's synthesis with the partitions as black boxes (netlist of 00:20)
-gave 18,253 cells: 9,294 registers, 57 clock gates, 8,886 logic cells, 8
-buffers and the 8 partitions. That is 2,253 cells (14%) above the first
-estimate of 16,000. The registers are what the structure gives, unit by unit.
-Synthesis removed 708 register bits that nothing reads, which are the 14
-sideband bits that the arbiter overwrites in every spine up stage and FIFO
-entry, and the QM credit model in the completion return, which feeds only an
-assertion.
+The top's synthesis of the frozen RTL with the partitions as black boxes
+(netlist of 10:03, the same counts as in top sign-off run 1) gave 18,323
+cells: 9,306 registers, 57 clock gates, 5,175 logic cells, 3,775 inverters, 8
+buffers and 2 tie cells, beside the 8 partitions. That is 2,323 cells (15%)
+above the first estimate of 16,000. The registers are what the structure
+gives, unit by unit, and the table below derives them from the RTL's widths
+and depths. Synthesis removed 708 register bits that nothing reads (see
+"Planned size").
 
 .. list-table:: Top registers by unit
    :header-rows: 1
@@ -619,31 +991,36 @@ assertion.
      - 162
      - ``qm_in`` data (160), valid, ``qm_in_ready``
    * - Ring controller, core side
-     - 160
-     - Access, answer, flit and handshake registers
+     - 164
+     - Access, answer, flit and handshake registers (160), two
+       synchronizers of two stages
    * - Ring controller, ring side
      - 98
-     - Request, response and handshake registers
+     - Request, response and handshake registers (94), two synchronizers
+       of two stages
    * - Reset synchronizers
-     - 8
-     - Two per instance: core, ring and the two cross views
+     - 16
+     - Four per instance: core, ring and the two cross views
    * - Total
-     - 9,294
+     - 9,306
      -
 
 The review put the top's structure at about 13,000 cells, 2,592 port buffers
 included (row 12). Synthesis has no port buffers and still counts more,
-because its 8,886 logic cells beside the registers are several times what
-that count allowed. The netlist that the layout runs hpm_top-K to hpm_top-M read
-(00:28) has 18,246 cells with the same registers. An earlier top with enable
+because its 8,960 cells beside the registers and clock gates are several
+times what that count allowed. The netlist of 00:20, before the reset and
+ring-controller changes of the frozen RTL, had 9,294 registers and 18,253
+cells, and the one that the layout runs hpm_top-K to hpm_top-M read (00:28)
+had 18,246. An earlier top with enable
 multiplexers in place of the clock gates took 31,750 cells, so the gates must
 stay.
 
 Placement adds port buffers, setup repair and tap cells. Run hpm_top-M
 placed 40,047 instances, counting each partition as one: 11,084 tap cells,
 10,690 port and repair buffers, and the netlist's own cells. Without the taps
-that is 28,963 against the ceiling of 32,000, which leaves about 3,000 cells
-for the clock tree and hold repair.
+that was 28,963 against the ceiling of 32,000. After the clock tree, hold
+repair and routing the top holds 30,310 cells without taps (top sign-off run
+1), 1,690 under the ceiling.
 
 Top outline
 ~~~~~~~~~~~
@@ -870,7 +1247,7 @@ the full insertion. The SDC is read again once the tree stands, so that the
 port budgets count from the mean arrival over the built tree.
 
 Insertion and skew across the hierarchy come from our flat timing of both
-routed levels (``make flat-top``). It reads the top's netlist with the
+routed levels (``make flat-timing``). It reads the top's netlist with the
 partition's netlist in all eight places, and the partition's SPEF into each
 copy, in one session per corner. Spread is the latest late arrival less the
 earliest early one over every flop and SRAM clock pin of both levels, 92,604
@@ -917,6 +1294,27 @@ them). The earliest pin of all is the first stage of the ring controller's view
 of the ring reset, 8 ps ahead of the earliest partition leaf. Sign-off's clocks
 check, which counts only the top's own registers, passed on run hpm_top-T with
 a mean arrival of 443 ps at SS, 37 ps of skew and 48 ps of clock slew at TT.
+
+The 100 ps skew limit is judged on the spread without derates, at SS, TT and
+FF in both modes, each corner timed in a session of its own. Skew is a
+property of the built tree at a given corner. The derates stand for on-chip
+variation, which every setup and hold check already charges to its own launch
+and capture paths, so counting them again as skew would charge the same
+variation twice. The derated figure is therefore printed beside the nominal
+one as a bound and is not judged. The 600 ps insertion limit is judged on the
+latest late arrival with the late derate. The check fails when any mode at
+any corner gives no figures. On the sign-off outputs timed at 12:32 on 20
+December (``runs/own_checks.rst``) the spread without derates was 65.1 ps at
+SS, 46.4 ps at TT and 39.7 ps at FF in both modes, with a derated bound of
+111.0 ps at SS, and the latest late arrival was 516.5 ps.
+
+Note that the spread without derates is not the spread of one set of
+arrivals. The kit's Liberty gives each input pin a capacitance range, and the
+timer takes early arrivals at its low end and late ones at its high end, so
+even without derates a pin's early and late arrivals differ by up to about
+5%. The spread is therefore wider than that of the points midway between
+early and late arrivals, which the check judged before (45.1 ps at SS on the
+sign-off runs).
 
 Hold drives the top's cell count. About 4,800 scan shift paths go straight
 from one flop's output to the next one's scan input, and meet hold at the fast
@@ -1108,14 +1506,22 @@ December, in which all twelve testbench runs passed.
      - 1000 on ``host_rx``, 1000 on ``host_tx``
      - ``+test=one_port``
    * - Partition cells
-     - about 24,000 planned, the specification's ceiling 48,000
+     - about 24,000 in the requirements, ceiling 48,000; about 41,000
+       placed in the restated plan
      - 34,214 at synthesis, 41,306 placed after routing
      - Partition sign-off run 2
    * - Top cells
-     - 16,000 first estimate, the specification's ceiling 32,000
-     - 18,331 at synthesis, about 30,000 after routing without taps and
+     - 16,000 in the requirements, ceiling 32,000; about 30,000 placed in
+       the restated plan
+     - 18,323 at synthesis, 30,310 placed after routing, without taps and
        partitions
-     - Synthesis of 06:38, run hpm_top-Y
+     - Top sign-off run 1
+   * - Block cells
+     - about 208,000 placed in the requirements; about 361,000 placed in
+       the restated plan
+     - 292,035 at synthesis, 360,758 placed after routing, and 56 SRAM
+       macros; 73% above the requirements
+     - Partition sign-off run 2 and top sign-off run 1
    * - Partition utilization
      - 54%, outline fixed at RTL freeze
      - Core 154.224 x 108 um, 54.5% at the floorplan, 58.6% after routing
@@ -1217,10 +1623,17 @@ Risks
        has to fit the 613 ps.
      - Run hpm_top-M met at placement, and flat timing of both sign-off
        runs meets setup with +42.4 ps at SS.
-   * - Top size. The top's synthesis gave 18,253 cells against its 16,000
-       estimate, and the placed top of run hpm_top-M holds 28,963 cells
-       besides its 11,084 tap cells, against the ceiling of 32,000.
+   * - Top size. The top's synthesis gives 18,323 cells against its 16,000
+       estimate, and the placed top holds 30,310 cells besides its 11,084
+       tap cells, against the ceiling of 32,000.
      - The FIFO, spine and skid registers stay behind clock gates. The
-       clock tree and hold repair must fit in about 3,000 cells.
-     - Cell count at each top run: about 30,000 without taps and
-       partitions in run hpm_top-Y, after 1,188 and 390 hold buffers.
+       clock tree and hold repair had to fit in about 3,000 cells.
+     - Cell count at each top run: 30,310 without taps and partitions in
+       top sign-off run 1 (layout run hpm_top-Y), 1,690 under the ceiling.
+   * - Block size. The structure needs 92,658 registers, and the block
+       comes to about 361,000 placed cells against the requirements' 208,000.
+     - The plan is restated from the registers ("Planned size"). Nothing is
+       padded or cut to move the count, and both levels stay under their
+       ceilings.
+     - Open against the requirements' figure; 360,758 placed cells in the
+       sign-off runs of both levels.

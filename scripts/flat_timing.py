@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import glob
 import gzip
+import math
 import os
 import re
 import subprocess
@@ -23,9 +24,10 @@ GATE_CONDITION = re.compile(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$')
 # Physical-only cells have no Liberty view and are linked as black boxes.
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 
-# Lines that sta may print on a good run
+# Lines that sta may print on a good run. Another timer's lines come from --log-patterns, and a group named
+# module picks out a master linked as a black box.
 EXPECTED_LOG = [
-    re.compile(r"^Warning 198: \S+ line \d+, module (\S+) not found\. Creating black box for \S+\.$"),
+    re.compile(r"^Warning 198: \S+ line \d+, module (?P<module>\S+) not found\. Creating black box for \S+\.$"),
 ]
 
 
@@ -39,10 +41,10 @@ class Verdict:
             self.failed.append(name)
 
 
-def liberty_copy(kit, corner, srams, folder):
+def liberty_copy(kit, corner, srams, folder, flavours):
     libraries = []
     os.makedirs(folder, exist_ok=True)
-    for flavour in THRESHOLD_FLAVOURS:
+    for flavour in flavours:
         for group, release in CELL_GROUPS:
             found = glob.glob(os.path.join(kit, "lib", "NLDM", f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{release}.lib*"))
             if len(found) != 1:
@@ -86,9 +88,9 @@ def run_session(args, mode, sdc, corner, libraries):
                        FLAT_SUMMARY=os.path.join(folder, "summary.tsv"),
                        FLAT_REPORTS=folder,
                        SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=CORNER_ROLES[corner])
-    command = [args.sta, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath(args.script)]
+    command = [args.timer, "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.abspath(args.script)]
     start = time.time()
-    with open(os.path.join(folder, "sta.log"), "w") as log:
+    with open(os.path.join(folder, "session.log"), "w") as log:
         try:
             code = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
@@ -109,7 +111,7 @@ def earlier_session(args, mode, corner):
         return folder, "not run", 0.0
 
 
-def parse_log(path):
+def parse_log(path, expected):
     unexpected = []
     black_boxes = set()
     with open(path) as log:
@@ -118,14 +120,14 @@ def parse_log(path):
             if not line.strip():
                 continue
             match = None
-            for pattern in EXPECTED_LOG:
+            for pattern in expected:
                 match = pattern.match(line)
                 if match:
                     break
             if not match:
                 unexpected.append(line)
-            else:
-                black_boxes.add(match.group(1))
+            elif "module" in match.groupdict():
+                black_boxes.add(match.group("module"))
     return unexpected, black_boxes
 
 
@@ -136,6 +138,7 @@ SUMMARY_LINES = {
     "derate": re.compile(r"^derate\tcells\t0\.95\t1\.05\tnets\t0\.95\t1\.05\tsrams\t0\.90\t1\.10\t(\d+)$"),
     "slack": re.compile(r"^slack\t(setup|hold)\t(-?[\d.]+(?:e[-+]?\d+)?)\t(-?[\d.]+(?:e[-+]?\d+)?)$"),
     "sinks": re.compile(r"^sinks\t(\d+)\t(\d+)\t(\d+)$"),
+    "arrivals": re.compile(r"^arrivals\t(\d+)$"),
     "done": re.compile(r"^done$"),
 }
 
@@ -185,13 +188,19 @@ def parse_annotation(folder):
 
 
 def parse_arrivals(path):
+    """Clock pin, early and late arrival with the derates, and both again without them."""
     arrivals = []
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
             try:
-                arrivals.append((fields[0], float(fields[1]), float(fields[2])))
-            except (IndexError, ValueError):
+                if len(fields) != 5:
+                    raise ValueError
+                values = [float(field) for field in fields[1:]]
+                if not all(math.isfinite(value) for value in values):
+                    raise ValueError
+                arrivals.append((fields[0], *values))
+            except ValueError:
                 raise ValueError(f"{path} line {number} unparsed: {line.strip()[:120]}")
     return arrivals
 
@@ -199,8 +208,8 @@ def parse_arrivals(path):
 def judge(verdict, args, mode, corner, folder, code, seconds):
     name = f"{mode} {corner}"
     figures = {}
-    verdict.check(f"{name} session", code == 0, f"sta exit {code} after {seconds:.0f} s, log {folder}/sta.log")
-    unexpected, boxed = parse_log(os.path.join(folder, "sta.log"))
+    verdict.check(f"{name} session", code == 0, f"timer exit {code} after {seconds:.0f} s, log {folder}/session.log")
+    unexpected, boxed = parse_log(os.path.join(folder, "session.log"), args.expected_log)
     verdict.check(f"{name} log", not unexpected,
                   f"{len(unexpected)} unparsed lines" + (f", first: {unexpected[0][:160]}" if unexpected else ""))
     summary_path = os.path.join(folder, "summary.tsv")
@@ -251,8 +260,8 @@ def judge(verdict, args, mode, corner, folder, code, seconds):
         else:
             verdict.check(f"{name} {side}", False, "no slack in the summary")
 
-    if not found["sinks"]:
-        verdict.check(f"{name} clock", False, "no clock sinks in the summary")
+    if not found["sinks"] or not found["arrivals"]:
+        verdict.check(f"{name} clock", False, "no clock sinks or arrivals in the summary")
         return figures
     flops, srams, sram_pins = (int(n) for n in found["sinks"][0])
     try:
@@ -261,25 +270,27 @@ def judge(verdict, args, mode, corner, folder, code, seconds):
         verdict.check(f"{name} clock", False, str(error))
         return figures
     verdict.check(f"{name} clock sinks", flops > 0 and srams == sram_pins == args.srams_per_copy * len(args.instances)
-                  and len(arrivals) == flops + sram_pins,
+                  and len(arrivals) == flops + sram_pins == int(found["arrivals"][0][0]),
                   f"{flops} flops and {sram_pins} clock pins on {srams} SRAMs of {args.clock}, "
-                  f"{args.srams_per_copy * len(args.instances)} SRAMs expected")
+                  f"{args.srams_per_copy * len(args.instances)} SRAMs expected, {len(arrivals)} arrivals")
     if not arrivals:
         return figures
+
     latest = max(arrivals, key=lambda sink: sink[2])
-    middle = sorted(arrivals, key=lambda sink: (sink[1] + sink[2]) / 2)
-    earliest_pin, latest_pin = middle[0], middle[-1]
-    skew = (latest_pin[1] + latest_pin[2]) / 2 - (earliest_pin[1] + earliest_pin[2]) / 2
     figures["insertion"] = latest[2]
-    figures["skew"] = skew
+    figures["nominal insertion"] = max(sink[4] for sink in arrivals)
     verdict.check(f"{name} insertion", latest[2] <= args.insertion_limit,
-                  f"{latest[2]:.1f} ps late arrival at {latest[0]}, limit {args.insertion_limit:.0f}")
-    late_spread = latest[2] - min(sink[2] for sink in arrivals)
-    with_derates = latest[2] - min(sink[1] for sink in arrivals)
-    verdict.check(f"{name} skew", skew <= args.skew_limit,
-                  f"{skew:.1f} ps between {earliest_pin[0]} and {latest_pin[0]} (midway between early and late), "
-                  f"limit {args.skew_limit:.0f}; late arrivals alone spread {late_spread:.1f} ps, and the latest late "
-                  f"against the earliest early arrival is {with_derates:.1f} ps")
+                  f"{latest[2]:.1f} ps late arrival with the derate at {latest[0]}, limit {args.insertion_limit:.0f}; "
+                  f"{figures['nominal insertion']:.1f} ps without it")
+
+    earliest_pin = min(arrivals, key=lambda sink: sink[3])
+    latest_pin = max(arrivals, key=lambda sink: sink[4])
+    figures["skew"] = latest_pin[4] - earliest_pin[3]
+    figures["bound"] = latest[2] - min(sink[1] for sink in arrivals)
+    verdict.check(f"{name} skew", figures["skew"] <= args.skew_limit,
+                  f"{figures['skew']:.1f} ps between {earliest_pin[0]} and {latest_pin[0]} without derates, "
+                  f"limit {args.skew_limit:.0f}; with both derates the latest late against the earliest early "
+                  f"arrival is {figures['bound']:.1f} ps, a bound that is not judged")
     return figures
 
 
@@ -292,16 +303,21 @@ def main():
     parser.add_argument("--top-spef", default="", help="CORNER stands for the corner's name; empty for none, which fails")
     parser.add_argument("--port-spef", required=True, help="CORNER stands for the corner's name")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--required-corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--required-modes", nargs="+", default=["func", "scan"])
     parser.add_argument("--instances", nargs="+", default=[f"u_port{n}" for n in range(8)])
     parser.add_argument("--srams", nargs="+", default=["fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"])
     parser.add_argument("--srams-per-copy", type=int, default=7)
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--flavours", nargs="+", default=list(THRESHOLD_FLAVOURS), choices=THRESHOLD_FLAVOURS,
+                        help="threshold flavours whose Liberty is read")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--insertion-limit", type=float, default=600.0)
     parser.add_argument("--skew-limit", type=float, default=100.0)
     parser.add_argument("--unannotated-limit", type=int, default=10)
-    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--timer", default="sta", help="program that runs the Tcl, with sta's command line")
+    parser.add_argument("--log-patterns", help="file of further expected log lines, one regular expression a line")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -310,31 +326,50 @@ def main():
     args = parser.parse_args()
 
     verdict = Verdict()
+    args.expected_log = list(EXPECTED_LOG)
+    if args.log_patterns:
+        try:
+            with open(args.log_patterns) as patterns:
+                args.expected_log += [re.compile(line.rstrip("\n")) for line in patterns
+                                      if line.strip() and not line.startswith("#")]
+        except (OSError, re.error) as error:
+            verdict.check("log patterns", False, f"{args.log_patterns}: {error}")
     modes = []
     for entry in args.sdc:
         mode, _, path = entry.partition("=")
         modes.append((mode, path))
-    inputs = [args.top_netlist, args.port_netlist] + [path for _mode, path in modes]
-    for corner in args.corners:
-        inputs.append(args.port_spef.replace("CORNER", corner))
-        if args.top_spef:
-            inputs.append(args.top_spef.replace("CORNER", corner))
+    repeated = sorted({mode for mode, _path in modes if [name for name, _p in modes].count(mode) > 1})
+    verdict.check("modes", not repeated and all(mode for mode, _path in modes),
+                  f"{len(modes)} given" + (f", {' '.join(repeated)} more than once" if repeated else ""))
+
+    # Inputs
+    # A session whose files are missing is not run, and its mode and corner then lack their figures.
+    shared = [args.top_netlist, args.port_netlist]
+    needs = {}
+    for mode, sdc in modes:
+        for corner in args.corners:
+            files = shared + [sdc, args.port_spef.replace("CORNER", corner)]
+            if args.top_spef:
+                files.append(args.top_spef.replace("CORNER", corner))
+            needs[(mode, corner)] = [path for path in files if not os.path.isfile(path)]
+    inputs = sorted({path for mode, sdc in modes for path in shared + [sdc]}
+                    | {spef.replace("CORNER", corner) for spef in (args.port_spef, args.top_spef) if spef
+                       for corner in args.corners})
     missing = [path for path in inputs if not os.path.isfile(path)]
     verdict.check("inputs", not missing, f"{len(inputs) - len(missing)} of {len(inputs)} files found"
                   + (f", missing {' '.join(missing)}" if missing else ""))
     verdict.check("top parasitics", bool(args.top_spef), "given" if args.top_spef else "none given, top nets are unannotated")
-    if missing:
-        print(f"flat timing: {len(verdict.failed)} failed")
-        return 1
-    try:
-        libraries = {corner: liberty_copy(args.kit, corner, args.srams, os.path.join(args.out, "liberty", corner))
-                     for corner in args.corners}
-    except (OSError, ValueError) as error:
-        verdict.check("liberty", False, str(error))
-        print(f"flat timing: {len(verdict.failed)} failed")
-        return 1
 
-    sessions = [(mode, sdc, corner) for mode, sdc in modes for corner in args.corners]
+    libraries = {}
+    for corner in args.corners:
+        try:
+            libraries[corner] = liberty_copy(args.kit, corner, args.srams, os.path.join(args.out, "liberty", corner),
+                                             args.flavours)
+        except (OSError, ValueError) as error:
+            verdict.check(f"liberty {corner}", False, str(error))
+
+    sessions = [(mode, sdc, corner) for mode, sdc in modes for corner in args.corners
+                if not needs[(mode, corner)] and corner in libraries]
     if args.judge_only:
         results = [earlier_session(args, mode, corner) for mode, _sdc, corner in sessions]
     else:
@@ -342,13 +377,31 @@ def main():
             runs = [pool.submit(run_session, args, mode, sdc, corner, libraries[corner]) for mode, sdc, corner in sessions]
             results = [run.result() for run in runs]
 
-    table = []
+    table = {}
     for (mode, _sdc, corner), (folder, code, seconds) in zip(sessions, results):
-        figures = judge(verdict, args, mode, corner, folder, code, seconds)
-        table.append((mode, corner, figures, seconds))
-    print("mode corner setup_wns_ps hold_wns_ps insertion_ps skew_ps unannotated seconds")
-    for mode, corner, figures, seconds in table:
-        values = [f"{figures[key]:.1f}" if key in figures else "-" for key in ("setup", "hold", "insertion", "skew")]
+        table[(mode, corner)] = (judge(verdict, args, mode, corner, folder, code, seconds), seconds)
+
+    # Every mode at every corner must have given all its figures.
+    keys = ("setup", "hold", "insertion", "nominal insertion", "skew", "bound")
+    lacking = []
+    for mode in dict.fromkeys(args.required_modes + [mode for mode, _sdc in modes]):
+        for corner in dict.fromkeys(args.required_corners + args.corners):
+            figures = table.get((mode, corner), ({}, 0))[0]
+            absent = [key for key in keys if key not in figures]
+            if (mode, corner) not in table:
+                reason = "not given" if (mode, corner) not in needs else (
+                    f"not run, missing {needs[(mode, corner)][0]}" if needs[(mode, corner)] else "not run, no Liberty")
+                lacking.append(f"{mode} {corner} ({reason})")
+            elif absent:
+                lacking.append(f"{mode} {corner} (no {', '.join(absent)})")
+    verdict.check("figures", not lacking,
+                  f"{len(lacking)} modes and corners without their figures: {'; '.join(lacking)}" if lacking else
+                  f"every mode at every corner gave its figures ({len(table)} sessions)")
+
+    print("mode corner setup_wns_ps hold_wns_ps insertion_ps nominal_insertion_ps skew_ps derated_bound_ps "
+          "unannotated seconds")
+    for (mode, corner), (figures, seconds) in table.items():
+        values = [f"{figures[key]:.1f}" if key in figures else "-" for key in keys]
         print(mode, corner, *values, figures.get("unannotated", "-"), f"{seconds:.0f}")
     print(f"flat timing: {len(verdict.failed)} failed" if verdict.failed else "flat timing: all checks passed")
     return 1 if verdict.failed else 0

@@ -130,17 +130,36 @@ set sram_pins {}
 foreach instance $srams {
   lappend sram_pins {*}[get_pins -quiet -of_objects $instance -filter "is_clock"]
 }
+# The SRAMs' clock pins are among the registers' too, and are counted once, as SRAM pins.
+set macro_pins [dict create]
+foreach pin $sram_pins {
+  dict set macro_pins [get_full_name $pin] 1
+}
+set flops [lmap pin $flops {
+  if {[dict exists $macro_pins [get_full_name $pin]]} continue
+  set pin
+}]
 emit sinks [llength $flops] [llength $srams] [llength $sram_pins]
 
-set channel [open $reports/arrivals.tsv w]
-foreach pin [concat $flops $sram_pins] {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  puts $channel [join [list [get_full_name $pin] $early $late] \t]
+set sinks [concat $flops $sram_pins]
+set derated {}
+foreach pin $sinks {
+  lappend derated [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
 }
-close $channel
-
 report_clock_skew -setup -digits 2 > $reports/clock_skew.rpt
 report_clock_latency -digits 2 > $reports/clock_latency.rpt
+
+# Nominal arrivals
+# The skew limit is judged on the arrivals without derates. With them, the latest late against the earliest
+# early arrival counts both derates as skew and takes no credit for the common path, so it is kept as a bound.
+unset_timing_derate
+set channel [open $reports/arrivals.tsv w]
+foreach pin $sinks {early late} $derated {
+  set nominal_early [get_property $pin arrival_min_rise]
+  set nominal_late [get_property $pin arrival_max_rise]
+  puts $channel [join [list [get_full_name $pin] $early $late $nominal_early $nominal_late] \t]
+}
+close $channel
+emit arrivals [llength $sinks]
 emit done
 close $summary

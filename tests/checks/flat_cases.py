@@ -9,17 +9,25 @@ PINS = {"A": "I", "Y": "O", "CLK": "I", "D": "I", "QN": "O"}
 PARTITION_PINS = {"core_clk": "I", "din": "I", "dout": "O"}
 COPIES = [f"u_port{n}" for n in range(8)]
 
-# Each case and the rule that must fail on it, none for the clean case
+# Each case and the rule that must fail on it, none for a case that must pass
 CASES = {
     "clean": None,
     "slack": "setup",
     "insertion": "insertion",
     "skew": "skew",
+    "skew_slow": "skew",
+    "derated_bound": None,
     "unannotated": "annotation",
     "unlinked": "linked copies",
     "missing": "inputs",
+    "missing_corner": "figures",
+    "missing_mode": "figures",
     "unparsed": "log",
 }
+
+# Buffers ahead of the whole tree, and on the branch of one late top flop
+CLOCK_DEPTH = {"insertion": 30, "derated_bound": 8}
+SKEW_DEPTH = {"skew": 12, "skew_slow": 4, "derated_bound": 2}
 
 
 def partition(chain):
@@ -33,7 +41,7 @@ def partition(chain):
 
 
 def top(case, partition_name):
-    clock_depth = 30 if case == "insertion" else 0
+    clock_depth = CLOCK_DEPTH.get(case, 0)
     cells = [("clock_root", "BUFx4_ASAP7_75t_R", {"A": "core_clk", "Y": "clock_tap0"})]
     for stage in range(clock_depth):
         cells.append((f"clock_delay{stage}", "BUFx2_ASAP7_75t_R", {"A": f"clock_tap{stage}", "Y": f"clock_tap{stage + 1}"}))
@@ -49,10 +57,9 @@ def top(case, partition_name):
 
     # A toggling flop on a late branch of the tree, so that only the skew is off
     late = "top_clock"
-    if case == "skew":
-        for stage in range(12):
-            cells.append((f"skew_delay{stage}", "BUFx2_ASAP7_75t_R", {"A": late, "Y": f"skew_tap{stage}"}))
-            late = f"skew_tap{stage}"
+    for stage in range(SKEW_DEPTH.get(case, 0)):
+        cells.append((f"skew_delay{stage}", "BUFx2_ASAP7_75t_R", {"A": late, "Y": f"skew_tap{stage}"}))
+        late = f"skew_tap{stage}"
     cells.append(("toggle_flop", "DFFHQNx1_ASAP7_75t_R", {"CLK": late, "D": "toggle", "QN": "toggle"}))
     return cells
 
@@ -98,13 +105,13 @@ def spef(name, cells, skipped=()):
     return "\n".join(lines) + "\n"
 
 
-SDC = """create_clock -name core_clk -period 943 [get_ports core_clk]
+SDC = """create_clock -name core_clk -period PERIOD [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_input_delay -clock core_clk 250 [get_ports din]
-set_output_delay -clock core_clk 250 [get_ports dout]
+set_input_delay -clock core_clk -reference_pin [get_pins input_flop/CLK] 250 [get_ports din]
+set_output_delay -clock core_clk -reference_pin [get_pins output_flop/CLK] 250 [get_ports dout]
 """
 
 
@@ -121,21 +128,27 @@ def main():
         files = {
             "port.v": verilog("chk_port", port_cells),
             "top.v": verilog("chk_top", top_cells),
-            "port_SS.spef": spef("chk_port", port_cells, skipped),
-            "port_FF.spef": spef("chk_port", port_cells, skipped),
-            "top_SS.spef": spef("chk_top", top_cells),
-            "top_FF.spef": spef("chk_top", top_cells),
-            "func.sdc": SDC + ('puts "clock tree built"\n' if case == "unparsed" else ""),
+            "func.sdc": SDC.replace("PERIOD", "943") + ('puts "clock tree built"\n' if case == "unparsed" else ""),
+            "scan.sdc": SDC.replace("PERIOD", "10000"),
         }
-        # The missing case loses its slow-corner partition parasitics.
+        for corner in ("SS", "TT", "FF"):
+            files[f"port_{corner}.spef"] = spef("chk_port", port_cells, skipped)
+            files[f"top_{corner}.spef"] = spef("chk_top", top_cells)
+
+        # The missing case loses its slow-corner partition parasitics, the missing_corner case has its typical
+        # ones cut off in the middle of a net, and the missing_mode case has no scan constraints.
         if case == "missing":
             del files["port_SS.spef"]
+        if case == "missing_corner":
+            text = files["port_TT.spef"]
+            files["port_TT.spef"] = text[:text.index("*CAP", len(text) // 2)] + "*CAP\n1 u_port\n"
+        if case == "missing_mode":
+            del files["scan.sdc"]
+        for name in os.listdir(folder):
+            os.remove(os.path.join(folder, name))
         for name, text in files.items():
             with open(os.path.join(folder, name), "w") as target:
                 target.write(text)
-        stale = os.path.join(folder, "port_SS.spef")
-        if case == "missing" and os.path.exists(stale):
-            os.remove(stale)
         with open(os.path.join(folder, "expected"), "w") as target:
             target.write((CASES[case] or "") + "\n")
 
