@@ -19,25 +19,34 @@ include tools/tools.mk
 -include tools/stops.mk
 
 # Whole sign-off from a clean checkout
-# Both levels are built to GDS, the sign-off command runs whole on each, and
-# the own checks follow on its outputs. Every step runs even after a failure,
-# and the target fails if any step did.
+# The partition's sign-off runs beside the top's layout, the top's sign-off
+# beside the own checks that read no sign-off output, and flat timing last,
+# on the sign-off outputs of both levels. Each level's run is recorded in
+# runs/signoff.csv. Every step runs even after a failure, and the target
+# fails if any step did.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_STEPS := signoff-port signoff-top flat-timing check-layout sim-checks checks-fail stops-fail
+SIGNOFF_RECORD ?= --record
+SIGNOFF_OWN_CHECKS := ir-top check-layout sim-checks checks-fail stops-fail
 
-.PHONY: signoff-port signoff-top $(SIGNOFF_STEPS)
+.PHONY: signoff-port signoff-top
 
 signoff-port: final-port
-	$(SIGNOFF) run signoff/hpm_port.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hpm_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/hpm_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/hpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 signoff:
+	@mkdir -p $(BUILD)/logs
 	@status=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory -k -j 2 signoff-port final-top || { status=1; failed="$$failed signoff-port/final-top"; }; \
+	$(MAKE) --no-print-directory signoff-top > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	done; \
+	wait $$top || { status=1; failed="$$failed signoff-top"; }; \
+	cat $(BUILD)/logs/signoff-top.log; \
+	$(MAKE) --no-print-directory flat-timing || { status=1; failed="$$failed flat-timing"; }; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; fi; \
 	exit $$status
 

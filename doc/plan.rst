@@ -1347,34 +1347,48 @@ routing violation (run hpm_top-P).
      - Pitch
      - Notes
    * - M8
-     - 1.2 um
+     - 1.6 um
      - 5.4 um
      - Over the partitions' M6 straps
    * - M9
      - 1.6 um
-     - 21.6 um
-     - Vertical, VSS straps at x = 6.48 + 21.6 k um, VDD 10.8 um east of each
+     - 10.8 um
+     - Vertical, a strap of each rail every 10.8 um, VSS and VDD 5.4 um apart
    * - M7
      - 0.544 um
-     - 10.8 um
-     - Joins M6 to M8, and the partitions' M6 pins
+     - 9.348 um
+     - Pairs, VDD 0.6 um west and VSS 0.6 um east of each partition's
+       centre line; joins M6 to M8 and the partitions' M6 pins
    * - M5, M6
      - 0.12 um, 0.288 um
      - 5.4 um
      - Light straps in the channels and the east region
 
-The kit gives M8 and M9 no resistance. The flow sets 8.4e-3 and 8.9e-3 kOhm
-per um at their least width, which is about 0.4 Ohm per square on M9, and the
-IR figures of the top rest on those values. Vias between M6 and M8 stand at a
-cut pitch of 0.078 um and those between M8 and M9 at 0.114 um, as the kit's
-spacing rules need.
+The kit's technology LEF gives its layers no resistance. Sign-off takes 0.401
+Ohm a square on M7 to M9, 0.38 on M6, 8.2 Ohm a cut on V6 and V7 and 6.3 on
+V8, and the flow's own estimate (``make ir-top``) sets the same values. Vias
+between M6 and M8 stand at a cut pitch of 0.078 um and those between M8 and
+M9 at 0.114 um, as the kit's spacing rules need.
+
+Sign-off's grid analysis draws each partition's current from one point on each
+of its twenty M6 pins of a rail, where the pin crosses the partition's vertical
+centre line. A pin is 0.288 um wide, so every micron of M6 between that point
+and the nearest M7 join costs 1.3 Ohm, and each pin carries about 3.2 mA. With
+the M7 straps at 10.8 um, that point lay 5.3 um from the joins on either side,
+and the stretch of M6 took about 11 mV of the 25.4 mV that run hpm_top-Y
+read. The M7 straps therefore come in pairs that straddle the centre line, at
+a pitch of 168.264 / 18 = 9.348 um, a divisor of the partitions' column pitch,
+so that all eight partitions see the same pattern. ``flow/hpm_top/pdn.tcl``
+stops if a pair lies more than 0.1 um from where it should. M8 is widened to
+1.6 um and M9 doubled to a strap of each rail every 10.8 um, because M8
+spreads the bump current across the die and M9 carries it along.
 
 The supply is fed from bumps on the top's M9 straps. They sit on a square grid
-of 43.2 um, twice the M9 pitch, and alternate VDD and VSS like a checkerboard,
-so each bump's four nearest neighbours are on the other rail. The bump in the
-south-west corner is VDD. Each column lies halfway between a VSS strap and a
-VDD strap, so a bump's pad covers one strap of either rail 5.4 um from its
-centre, and the bump feeds only its own rail's strap.
+of 43.2 um, four times the M9 pitch, and alternate VDD and VSS like a
+checkerboard, so each bump's four nearest neighbours are on the other rail.
+The bump in the south-west corner is VDD. Each column lies halfway between a
+VSS strap and a VDD strap, so a bump's pad covers one strap of either rail
+2.7 um from its centre, and the bump feeds only its own rail's strap.
 
 .. list-table:: Bump pattern
    :header-rows: 1

@@ -161,6 +161,9 @@ def layer_index(layer):
 
 
 def check_utilization(report, design, lef):
+    if not design.rows:
+        report.check("inputs", False, "the DEF holds no rows")
+        return
     core = [min(r[0] for r in design.rows), min(r[1] for r in design.rows),
             max(r[2] for r in design.rows), max(r[3] for r in design.rows)]
     used = sum(area_of(box_of(design, lef, name)) for name in design.components)
@@ -259,7 +262,10 @@ def clock_source(design, lef, net, depth=0):
     for inst, pin in design.nets[net]:
         if inst == "PIN":
             return pin
-        master = design.components[inst][0]
+        component = design.components.get(inst)
+        if component is None:
+            return None
+        master = component[0]
         if lef.pin_direction.get((master, pin)) == "OUTPUT":
             driver = (inst, master)
     if driver is None:
@@ -367,7 +373,7 @@ def check_layers(report, design, level, settings, limits):
 def check_top(report, design, lef):
     partitions = {name: box_of(design, lef, name) for name, (master, *_r) in design.components.items() if master == "hpm_port"}
     report.check("partitions", sorted(partitions) == [f"u_port{i}" for i in range(8)], f"found {sorted(partitions)}")
-    if len(partitions) != 8:
+    if sorted(partitions) != [f"u_port{i}" for i in range(8)]:
         return
     for index in range(8):
         orient = design.components[f"u_port{index}"][3]

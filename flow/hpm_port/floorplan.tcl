@@ -24,6 +24,9 @@ foreach inst [$block getInsts] {
   set scan_name [scan_master_for [$master getName]]
   if {$scan_name ne ""} {
     set master [$db findMaster $scan_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 41 "no scan master $scan_name in the libraries for [$inst getName]"
+    }
   }
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {

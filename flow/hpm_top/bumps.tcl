@@ -29,7 +29,7 @@ set straps [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
 # Bump array
 # Bumps sit on a square grid, centred on the die, and alternate VDD and VSS
 # like a checkerboard. Each column lies halfway between a VSS and a VDD
-# strap, so a pad covers one strap of either rail, 5.4 um from its centre.
+# strap, so a pad covers one strap of either rail, 2.7 um from its centre.
 set bump_pitch 43.2
 set pad_size 16.0
 set feed_offsets {-6.4 -3.2 0.0 3.2 6.4}

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
 
 open_stage $results_dir/2_pdn.odb SS [list $::env(PORT_LIB)]
 set top_layer [dict get $signal_layers_max hpm_top]
@@ -21,14 +22,6 @@ estimate_parasitics -placement
 buffer_ports
 buffer_remaining_inputs {core_clk ring_clk} $port_buffer_cell
 repair_design -case_ports
-
-# Nets behind test_mode and scan_en are constant in this mode, so repair
-# leaves them alone, but sign-off still holds their slew: with the internal
-# resets ORed with test_mode, an inverter of it drove a wire across the spine
-# at 0.68 ns (run X). They are repaired once more with both ports freed.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 
 # Setup repair
@@ -36,12 +29,19 @@ detailed_placement
 # sizing and buffers before the clock tree is built.
 estimate_parasitics -placement
 repair_timing -setup
+
+# Static test nets
+# Built after setup repair, which rebuffers them too. Extraction read their
+# slew up to 24% above the placement estimate (run Z), so the trees are
+# built with 30% of the limit in hand.
+repair_static_nets $static_ports 30 -placement
 global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 require_constrained {core_rst_n ring_rst_n}
+require_static_slew $static_ports 25 3_place -placement
 require_legal_macros
 require_connected_supplies {VDD VSS}
 report_timing_summary 3_place

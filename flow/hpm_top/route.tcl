@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/hpm_top/clock_reports.tcl
+source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
+source $::env(FLOW_DIR)/hpm_top/route_checks.tcl
 
 open_corners_stage $results_dir/4_cts.odb 1
 set top_layer [dict get $signal_layers_max hpm_top]
@@ -18,8 +20,10 @@ report_corner_summary 5_global_route_first
 
 # Repair on global routes
 # The hold margin covers most of the step to extracted wires, which cost the
-# partition 7 ps.
-set setup_margin 5
+# partition 7 ps. A setup repair that stopped at 5 ps here ended at +17 ps
+# on extracted wires (run Z), too close to sign-off, so global routes keep
+# 25 ps in hand.
+set setup_margin 25
 set hold_margin 10
 set hold_options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
 global_route -start_incremental
@@ -27,6 +31,13 @@ repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
+
+# Static test nets again
+# Global routes read the scan_en tree up to 381 ps where placement had
+# estimated 216 ps (run Z), so it is repaired once more on them. A margin
+# of 15% here took 491 buffers into the east end of the spine channel, and
+# detailed routing then left 43 violations there, so only the limit is held.
+repair_static_nets $static_ports 0 -global_routing
 global_connect
 detailed_placement
 check_placement -verbose
@@ -34,6 +45,7 @@ global_route -end_incremental -congestion_report_file $reports_dir/5_global_rout
 estimate_parasitics -global_routing
 report_partition_clocks 5_global_route
 report_corner_summary 5_global_route 1
+require_static_slew $static_ports 0 5_global_route -global_routing
 save_stage 5_1_global_route
 
 set setup_floor -20.0
@@ -57,20 +69,6 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-# The router's report holds the violations left at the end, and is empty on a
-# clean route.
-proc require_clean_route {drc_report} {
-  if {![file exists $drc_report]} {
-    utl::error FLW 113 "the router wrote no $drc_report"
-  }
-  set channel [open $drc_report]
-  set violations [regexp -all -line {^violation type:} [read $channel]]
-  close $channel
-  if {$violations > 0} {
-    utl::error FLW 111 "$violations routing violations left, see $drc_report"
-  }
-}
-
 set drc_report $reports_dir/5_route_drc.rpt
 file delete -force $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
@@ -108,4 +106,4 @@ if {$antenna_nets > 0} {
 
 require_legal_macros
 require_connected_supplies {VDD VSS}
-save_stage 5_route
+save_stage 5_3_route
