@@ -20,7 +20,7 @@ kit_lefs = $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
 kit_gds = $(foreach flavour,R L SL,$(LAYOUT_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 LAYOUT_COMMON := flow/common/settings.tcl flow/common/design.tcl flow/common/checks.tcl $(LAYOUT_HOOKS) $(LAYOUT_KIT)/MANIFEST
 
-.PHONY: place place-port views-port cts-port route-port final-port place-top cts-top route-top final-top flat-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
+.PHONY: place place-port views-port cts-port route-port final-port place-top cts-top route-top final-top flat-top ir-top pictures run-pictures check-floorplan check-floorplan-top check-floorplan-fail FORCE
 
 # $(call stamp,FILES,WORDS)
 define stamp
@@ -144,7 +144,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/pdn.tcl,2_pdn,$(top_variables))
 
 $(TOP_DIR)/stamps/place: FORCE $(TOP_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/static_nets.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/place.tcl,3_place,$(top_variables))
 
@@ -158,10 +158,17 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
+top_route_common := $(top_stage_common) flow/hpm_top/static_nets.tcl flow/hpm_top/route_checks.tcl
 $(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/4_cts.odb
-	$(call stamp,$(top_stage_common) flow/hpm_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route
+	$(call stamp,$(top_route_common) flow/hpm_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+$(TOP_DIR)/5_3_route.odb: $(TOP_DIR)/stamps/route
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/route.tcl,5_route,$(top_variables))
+
+# ECO of the routed database
+$(TOP_DIR)/stamps/eco: FORCE $(TOP_DIR)/5_3_route.odb
+	$(call stamp,$(top_route_common) flow/hpm_top/eco.tcl $(TOP_DIR)/5_3_route.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/eco
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/eco.tcl,5_eco,$(top_variables))
 
 route-top: $(TOP_DIR)/5_route.odb
 
@@ -195,6 +202,15 @@ $(TOP_DIR)/reports/flat_%.rpt: $(TOP_DIR)/stamps/flat
 flat-top: $(TOP_DIR)/reports/flat_SS.rpt $(TOP_DIR)/reports/flat_FF.rpt
 
 final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/power_sources.toml flat-top
+
+# Static drop of the top grid at the bump points, each partition drawing the
+# power of its own sign-off run
+PORT_SIGNOFF_REPORT ?= $(BUILD)/signoff/hpm_port/report.json
+ir-top: $(TOP_DIR)/power_sources.toml
+	@test -f $(PORT_SIGNOFF_REPORT) || { echo "layout: no partition sign-off report $(PORT_SIGNOFF_REPORT)"; exit 1; }
+	$(call run_stage,$(TOP_DIR),flow/hpm_top/ir.tcl,6_ir,SDC_FILE=$(TOP_SDC) PORT_LIB_TT=$(TOP_PORT_BUILD)/routed/hpm_port_TT.lib \
+	  PORT_POWER_MW=$$(python3 scripts/report_figure.py $(PORT_SIGNOFF_REPORT) power_mw))
+	@grep -h "Percentage drop\|Worstcase IR" $(TOP_DIR)/logs/6_ir.log
 
 
 # Pictures, drawn by OpenROAD from the placed or routed DEF
@@ -263,6 +279,10 @@ check-floorplan-fail: $(PORT_DIR)/3_place.odb
 	  -e '/^    - host_rx_data\[0\] /,/PLACED/s/\+ PLACED \( ([0-9]+) [0-9]+ \)/+ PLACED ( \1 99999999 )/' \
 	  $(PORT_DIR)/3_place.def > $(BROKEN_DIR)/hpm_port.def
 	sed 's/hpm_port M6/hpm_port M7/' flow/common/settings.tcl > $(BROKEN_DIR)/settings.tcl
+	@planted=$$(diff $(PORT_DIR)/3_place.def $(BROKEN_DIR)/hpm_port.def | grep -c '^>'); \
+	  settings=$$(diff flow/common/settings.tcl $(BROKEN_DIR)/settings.tcl | grep -c '^>'); \
+	  if [ "$$planted" -ne 2 ] || [ "$$settings" -ne 1 ]; then \
+	    echo "check-floorplan-fail: FAIL, planted $$planted of 2 DEF faults and $$settings of 1 settings fault"; exit 1; fi
 	@if python3 scripts/check_floorplan.py --level hpm_port --def $(BROKEN_DIR)/hpm_port.def --kit $(LAYOUT_KIT) \
 	    --settings $(BROKEN_DIR)/settings.tcl > $(BROKEN_DIR)/check.log; then \
 	  echo "check-floorplan-fail: FAIL, the check passed a broken floorplan"; exit 1; fi
