@@ -1034,11 +1034,11 @@ Top outline
    * - Width: four partitions and three channels
      - 4 x 156.384 + 3 x 11.88 = 661.18 um
    * - Width: east region
-     - 80 um
+     - 40 um
    * - Width: margins
      - 2 x 1.08 um
    * - Width, snapped to sites
-     - 743.364 um
+     - 703.35 um
    * - Height: south strip and margin, to the south row
      - 10.80 um
    * - Height: row pitch, 110.16 + 116 rounded up to 5.40 um
@@ -1052,8 +1052,9 @@ Top outline
    * - Spine channel
      - 226.80 - 110.16 = 116.64 um
 
-The top is 743.364 x 359.10 um around the frozen partition (runs hpm_top-S
-and hpm_top-T), about 2:1; the 24-entry partition of 00:26 gave 741.64 x
+The top is 703.35 x 359.10 um around the frozen partition (run hpm_top-AB),
+about 2:1. It was 743.364 um wide with an 80 um east region (runs hpm_top-S to
+hpm_top-AA); the 24-entry partition of 00:26 gave 741.64 x
 359.10 um (runs hpm_top-K to hpm_top-N). The first plan had 636 x 320 um around a 130 x 92 um partition, and the 32-entry
 partition gave 755.46 x 366.66 um (run hpm_top-J). The floorplan script
 derives the outline from the partition's LEF. It rounds the row pitch up to a
@@ -1068,9 +1069,17 @@ freely, because held in the east region or at the east end of the spine
 channel it packed against the region's edge and global routing overflowed
 (runs hpm_top-B and hpm_top-F). In run hpm_top-M its FIFOs sit in the spine
 channel between x = 293 and 448 um, where the eight up buses balance, with
-the QM output and skid registers beside them (x = 410 to 564 um). The east
-region then holds about 430 cells against its west edge, so it may be
-narrowed once the clock tree and routing have been run.
+the QM output and skid registers beside them (x = 410 to 564 um).
+
+The east region was first 80 um wide. Once routed (run hpm_top-Z) it held 440
+cells of 129 um2, 0.5% of its area, and of the 567 QM, ring and scan pins on
+its edge only 128 lie outside the spine channel's span, so only those wires
+turn along the region (about 6 um of M5 tracks). The one spot of global-route
+overflow lay at the mouth of the spine channel, not in the region. It is now
+40 um wide. At placement and global route that gave the same overflow estimate
+(3 gcell edges) and setup slack (+70.5 against +67.0 ps at placement), and the
+routed run hpm_top-AB met every router, slew and timing check of sign-off that
+was run on it, with the static drop unchanged at 1.85%.
 
 Spine channel
 ~~~~~~~~~~~~~
@@ -1400,16 +1409,16 @@ VSS strap and a VDD strap, so a bump's pad covers one strap of either rail
      - 43.2 um
    * - Pad
      - 16 um square
-   * - Array on the 743.36 x 359.10 um die
-     - 17 columns from x = 22.68 um, 8 rows from y = 28.35 um
+   * - Array on the 703.35 x 359.10 um die
+     - 16 columns from x = 28.08 um, 8 rows from y = 28.35 um
    * - Rail
      - VDD where column plus row is even, counted from 0 at the south-west
        corner, VSS where it is odd
    * - Bumps
-     - 68 VDD and 68 VSS
+     - 64 VDD and 64 VSS
    * - Feed points
      - Five a bump on its rail's strap under the pad, 3.2 um apart (-6.4 to
-       +6.4 um from the pad centre), 340 a rail
+       +6.4 um from the pad centre), 320 a rail
 
 The points stand for the pad's vias down to M9. One point a bump would
 overstate the drop, because M9 is thin and current would crowd into a single

@@ -22,7 +22,10 @@ set port_master [$db findMaster hpm_port]
 set port_width [ord::dbu_to_microns [$port_master getWidth]]
 set port_height [ord::dbu_to_microns [$port_master getHeight]]
 set plain_channel 11.88
-set east_region 80.0
+# The east region holds 440 cells of 129 um2 (run Z), and 128 of the 567
+# QM, ring and scan pins on its edge lie outside the spine's span, so few
+# wires turn along it. 40 um leaves room for their tracks and the pin buffers.
+set east_region 40.0
 set edge_strip 10.0
 set spine_target 116.0
 set macro_step 2.16
