@@ -1077,7 +1077,7 @@ its edge only 128 lie outside the spine channel's span, so only those wires
 turn along the region (about 6 um of M5 tracks). The one spot of global-route
 overflow lay at the mouth of the spine channel, not in the region. It is now
 40 um wide. At placement and global route that gave the same overflow estimate
-(3 gcell edges) and setup slack (+70.5 against +67.0 ps at placement), and the
+(3 gcell edges) and setup slack (+70.5 against +74.7 ps at placement), and the
 routed run hpm_top-AB met every router, slew and timing check of sign-off that
 was run on it, with the static drop unchanged at 1.85%.
 

@@ -59,6 +59,9 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "W", "2026-12-20", "as V, margin 10 ps on extracted wires", "final, GDS, flat timing, feed points", "+83.9", "0", "+4.3", "0", "0", "not kept", "54%", "743.36 x 359.10"
    "hpm_top", "X", "2026-12-20", "as V, 14 ps hold uncertainty on extracted wires", "final, GDS, flat timing, feed points, sign-off stopped at slew", "+84.5", "0", "+10.9", "0", "0", "not kept", "54%", "743.36 x 359.10"
    "hpm_top", "Y", "2026-12-20", "as X, test_mode nets repaired", "final, GDS, flat timing, feed points, whole sign-off", "+67.9", "0", "+10.3", "0", "0", "see record", "54%", "743.36 x 359.10"
+   "hpm_top", "Z", "2026-12-20", "as Y, static test nets built at placement and global route, ECO stage", "final, GDS, flat timing, feed points", "+17.0", "0", "+11.0", "0", "0", "not kept", "55%", "743.36 x 359.10"
+   "hpm_top", "AA", "2026-12-20", "as Z, M7 pairs at the partitions' centre lines, M8 1.6 um, M9 every 10.8 um, 25 ps setup margin on global routes", "final, GDS, flat timing, feed points, sign-off ir, slack, electrical", "+74.5", "0", "+9.8", "0", "0", "not kept", "54%", "743.36 x 359.10"
+   "hpm_top", "AB", "2026-12-20", "as AA, east region 40 um (4 threads)", "final, GDS, flat timing, feed points, sign-off ir, slack, electrical, routing", "+76.5", "0", "+10.4", "0", "0", "not kept", "57%", "703.35 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run Q is in
@@ -72,6 +75,9 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
+Runs hpm_port-Q and hpm_top-Y were built again from a clean checkout on another machine (20 December, 10:03 to
+10:13), with the same figures in every stage report. Run AB was routed on 4 threads, every other run on 8.
+
 ``hpm_port-signoff-1.rst`` and ``hpm_port-signoff-2.rst`` record the whole sign-off runs of the partition, and
 ``hpm_top-signoff-1.rst`` the top's.
 ``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.
