@@ -6,6 +6,125 @@ firmware on the register ring, and a scoreboard that predicts every output word 
 (model/hpm_ref_model.sv). It has twelve runs, which pass in Verilator (``make bench``) and in the simulator
 (``make bench-sim``). The sign-off command runs them at both levels for its bench, coverage and mutant checks.
 
+Round of 20 December, own queues under load
+-------------------------------------------
+
+A repeat of the top's mutant check on commit 28e830f (``signoff run signoff/hpm_top.toml -j 4 --only
+lock,design,bench,coverage,mutants``, 10:04 to 10:42, mutant check 2,047 s) gave the figures of the round below,
+26 of 30 and 19 of 20, with survivors top 3, 7, 8 and 16 (all) and top 111 (control). Top 99 (control) is
+caught by the cases run.
+
+The check draws its mutants from the RTL as Yosys reads it and builds one netlist of the top with all of them
+in it (``mutants/mutated.v``). A run picks one with ``+signoff_mutant=N``, and N = 150 leaves them all off. Each
+survivor was reproduced by building that netlist in a scratch folder with the compile line of
+``mutants/bench0/build.log.cmd``, with the new bench in place of the committed one, and running single runs
+with the mutant's number.
+
+Top 7 and top 111 act only while an own-header queue holds three or four headers. Top 7
+(``u_port5.u_own_queue.tracker_push`` stuck at 1 in ``slot_load``) reloads the head slot with the FLR_DONE word
+while the queue is full, and top 111 (``!error_pending`` stuck at 1 in ``u_port6.u_upstream.leave_all``) lets the
+upstream queue pop a word whose ERROR part the own queue has not taken. The registers run filled the own queues
+with ``qm_out_ready`` held low, but then no FIFO credit comes back, and the eight words a port that the QM may
+send fit into R5 and the arbiter FIFO. The run now has a second step (``rejected_stream``). Every host streams at
+full rate, so each partition gets an eighth of ``qm_out``, while the QM sends 48 rejected requests to each of
+ports 0, 5 and 6 (function 0x04, whose bus master enable is clear, three writes to one read). Their FIFO
+credits come back on the other ports' words, at up to one a cycle, so the ERROR headers arrive faster than they
+can leave and the three own queues stay full for most of the step. The step takes about 420 cycles. A
+throwaway monitor bound into ``hpm_own_queue`` (not committed) counted, over the whole registers run, 295, 290
+and 290 cycles with the queue full on ports 0, 5 and 6, and none on the other ports. The bench cannot see the
+queues from the ports, so a later change of the arbiter's share or of the queue's depth could leave the step
+short of a full queue without any run failing.
+
+Single registers runs on the check's netlist, with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+     - First error
+   * - none (150)
+     - BENCH PASS
+     -
+   * - top 7
+     - BENCH FAIL
+     - ``port 5 FLR_DONE 00003fec00000000000000000000000000000000 with no FLR``, cycle 24060
+   * - top 111
+     - BENCH FAIL
+     - ``traffic did not drain: 14 words still expected``, cycle 48582, then ``port 6 QM word ... of edge 23989
+       never fully answered (host 1, error 0)``
+   * - top 99
+     - BENCH FAIL
+     - ``port 0 host_tx word 80000000dea71ca7..., expected 8000000071414dc2... (QM word ... from edge 23984)``, cycle
+       23999
+
+Top 99 was already caught. The new step also catches it, because its host part is sent again while the ERROR
+part waits.
+
+Top 3 (the SAMPLE arm of ``u_port4.u_flr_engine`` never taken for ``remaining``) has no difference at the ports
+that the specification rules on, and stays a survivor. ``remaining`` then stays 0, so the engine leaves DRAIN
+after one cycle and starts its discard scan one cycle early, at the edge at which the last upstream word checked
+against the old fence, then in U3, takes its tracker entry. The scan matches every busy entry at once, so it
+still ends that read with FLR_DISCARD, and FLR_DONE still follows every final header. All that changes is that
+the FLR_DISCARD headers and FLR_DONE leave one cycle earlier. A throwaway run on the check's netlist (not
+committed) sent 36 QM reads and writes to VF 1,1 of port 4 across each of 24 VF FLR writes, the stream starting
+two cycles later in each round. 727 requests met the new fence and 95 reads ended with FLR_DISCARD. The run
+passed with and without the mutant, and both gave the same ``qm_out`` words, with the FLR_DISCARD and FLR_DONE
+headers one cycle apart and a few CREDIT words moved. Top 8 and 16 stay as before (table below).
+
+Results of this round
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hpm_top.toml -j 4 --only lock,design,bench,coverage,mutants``, on commit 28e830f with
+the new ``tb/hpm_bench_env.sv``, started at 10:43 and ended at 11:06 on 20 December, on four cores of a loaded
+machine. It ended SIGNOFF PARTIAL with design, bench, coverage and mutants passed. The run before is the repeat
+of 10:04 on the committed bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Before
+     - Now
+     - Bar
+   * - hpm_top, all
+     - 26 of 30 (23 caught, 3 hung)
+     - 27 of 30 (24 caught, 3 hung)
+     - 26
+   * - hpm_top, control
+     - 19 of 20 (17 caught, 2 hung)
+     - 20 of 20 (18 caught, 2 hung)
+     - 14
+   * - hpm_top, lines and branches
+     - 99.7%, 99.0%
+     - 99.7%, 99.0%
+     - 90%, 90%
+   * - mutant check
+     - 2,047 s
+     - 1,375 s
+     -
+   * - bench check, twelve runs
+     - 19.8 s
+     - 22.5 s
+     -
+
+The survivors are top 3, 8 and 16 (all), none in the control draw. Top 7, 99 and 111 are now caught by the
+registers run, which comes before cases in the check's order. Part of the shorter mutant check comes from top 7
+and 111, which no longer run all twelve runs and no longer get the check's long proof for survivors (about four
+and two and a half minutes in the run before), and part from the machine's load, which differed between the two
+runs. The registers run of the check's own build grew from 2.32 s to
+2.44 s, and from 23,958 to 24,378 cycles before its last steps. The other differences in the bench time come
+from the machine's load. The partition's checks ran with the new bench in a CI trial (``.ci/run`` on a clean
+clone with these files, four cores, 11:09 to 11:53), with the same figures as before: 30 of 30 and 18 of 20,
+lines 99.6% and branches 98.7%, survivors port 99 and 101 (control). The top's mutant check of that trial gave
+27 of 30 and 20 of 20 again.
+
+``make bench`` passed all twelve runs in 39.0 s (registers 4.2 s) and ``make bench-sim`` in 44.1 s (registers
+4.2 s) with the new bench.
+The sign-off command's gate-level check of the top (``--only gatesim``, 11:55 to 12:00, 355 s) passed 24 of 24 items with
+the new bench, on copies of the synthesized netlist and the final DEF of the layout build of 10:13, so the new
+step also holds from random and all-ones starts.
+
 Round of 20 December, after ef8637a and e373759
 -----------------------------------------------
 
@@ -293,15 +412,15 @@ Survivors without a check
    * - port 99 (control)
      - ``group_clear[3]`` stuck at 1 as the condition of the ``n = 0`` test in ``group_next``
      - No difference at any port. The group register loads only on a set, a clear or a reset. On a set, clearing bit n (or the whole group for n = 0) before setting the same bit (or the whole group) gives the same value.
+   * - top 3
+     - the SAMPLE arm of ``u_port4.u_flr_engine`` never taken, so ``remaining`` is not loaded
+     - No difference that the specification rules on. The discard scan starts one cycle early, at the edge at which the last read checked against the old fence takes its entry, so it still discards that read, and FLR_DISCARD and FLR_DONE leave one cycle earlier (round of the own queues above).
    * - top 8
      - ``u_port7.u_ring_node.hop_index[1]`` stuck at 1
      - No difference at any port. The controller sends every flit with hop 0 (``flit_went_round`` asserts it), so every flit reaches the eighth node, u_port7, with hop 7 and ``hop_index`` is already 7.
    * - top 16
      - first stage of the ring-side synchronizer of the core reset stuck at 1
      - Assertion is still at once, because the second stage clears asynchronously. The ring side only sees the core reset end one ring cycle earlier. The specification bounds ``ring_req_ready`` after a reset only by "both sides out of reset and the core side idle", and the core side's idle level comes through its own synchronizer, so no output differs by a rule that the bench could check.
-   * - port 109 (control)
-     - the barrier of an own-queue slot cleared unless an ERROR is written into it
-     - A difference exists: a TIMEOUT can overtake a completion of its read that waits in the host queue. The new timeout step (completion held by ``qm_out_ready`` across the timeout) and the new scoreboard rule did not catch it in run 2. Only two host words were queued, and both fit into the arbiter FIFO (depth 5) behind R5, so the completion had left the host queue before the TIMEOUT was made and a barrier of 0 was correct. The step needs six or more host words ahead of the completion. It stays in as a listed miss.
    * - port 101 (control)
      - the hold value of ``ring_active`` inverted
      - ``ring_active`` then toggles while idle, and a D-table ring access can miss the cycle that its bubble opened and wait for a later cycle without a D read. The only effect at the ports is a longer ring response while host 0 streams at full rate. The specification gives no bound on ring response time, so no check was added.
@@ -309,26 +428,8 @@ Survivors without a check
 Survivors with a difference that no run reaches yet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These stay in as listed misses. Each has a difference at the ports under the specification, and the stimulus added for it did not reach it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Why the added stimulus misses it
-   * - top 3
-     - the SAMPLE arm of the FLR engine never taken on u_port4, so ``remaining`` is not loaded
-     - The count covers QM words checked against the old fence. The new VF FLR on every port runs with host traffic only, because QM reads during the broadcast FLRs met the scoreboard problem below, so no upstream word is in flight at the FLR write. It needs QM requests to the VF stalled in port 4's upstream pipeline (host 4 ``tx_ready`` low) across the FLR write.
-   * - top 7
-     - an own-queue slot of u_port5 loaded whenever the tracker slot points at it
-     - The slot written is a free one unless the own queue holds three or four headers. With ``qm_out_ready`` held the QM can send only its eight FIFO credits a port, and R5 and the arbiter FIFO (depth 5) take most of the ERROR headers, so the own queue of four never filled. It needs a long stream of rejected words under a partial ``qm_out`` stall.
-   * - top 99 (control)
-     - the head of u_port0's upstream queue offers its host part again after it was sent
-     - Needs a word whose host part has left while its ERROR part waits on a full own queue, so it has the same gap as top 7.
-   * - top 111 (control)
-     - u_port6's upstream queue pops without waiting for the own queue
-     - Same gap as top 7: the ERROR part is lost only while the own queue is full.
+None at either level. Top 7 and 111 fell to the registers run in the round of the own queues, and top 99 to the
+cases run. Top 3, listed here before, moved to the table above.
 
 Weaknesses seen on the way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

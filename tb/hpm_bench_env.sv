@@ -26,6 +26,9 @@ package hpm_bench_env_pkg;
   // functions that the standard configuration reaches
   localparam int STANDARD_FUNCTIONS[14] = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06, 'h07, 'h40, 'h41, 'h42, 'h43, 'h80, 'hC0};
 
+  // ports whose own queues the registers run fills
+  localparam int STREAM_PORTS[3] = '{0, 5, 6};
+
   class bench_env;
     string       test_name;
     bit [63:0]   seed;
@@ -1380,6 +1383,25 @@ package hpm_bench_env_pkg;
       print_statistics();
     endtask
 
+    // With qm_out held low the QM runs out of FIFO credits before an own queue can fill. Here every
+    // host keeps qm_out busy instead, so that each port gets an eighth of it while the credits of
+    // ports 0, 5 and 6 come back on the other ports' words, and their own queues stay full.
+    task rejected_stream();
+      bench_log::note("ports 0, 5 and 6: rejected writes and reads at full rate while every host streams");
+      for (int h = 0; h < HOSTS; h++) begin
+        hosts[h].enabled = 1;
+        hosts[h].rx_percent = 100;
+      end
+      for (int i = 0; i < 48; i++)
+        foreach (STREAM_PORTS[k])
+          qm.directed.push_back(qm_memory(STREAM_PORTS[k], 'h04, i % 4 != 3,
+                                          64'h0000_0000_2000_0000 + 64'(64 * i), 2));
+      wait_directed();
+      for (int h = 0; h < HOSTS; h++)
+        hosts[h].enabled = 0;
+      wait_quiet(4000);
+    endtask
+
     // Register map, limits of the window, the vector count and 2^44, discard-flagged words
 
     task test_registers();
@@ -1528,6 +1550,7 @@ package hpm_bench_env_pkg;
       wait_core(200);
       qm.out_mode = 0;
       wait_directed();
+      rejected_stream();
 
       bench_log::note("kinds the block does not handle");
       qm.directed.push_back(qm_other(4, 'h00, 3'd1));
