@@ -19,9 +19,10 @@ include tools/tools.mk
 -include tools/stops.mk
 
 # Whole sign-off from a clean checkout
-# The partition's sign-off runs beside the top's layout, the top's sign-off
-# beside the own checks that read no sign-off output, and flat timing last,
-# on the sign-off outputs of both levels. Each level's run is recorded in
+# The partition is built first, since the top's layout reads its views
+# without rebuilding them. Its sign-off then runs beside the top's layout,
+# the top's sign-off beside the own checks that read no sign-off output, and
+# flat timing last, on the sign-off outputs of both levels. Each level's run is recorded in
 # runs/signoff.csv. Every step runs even after a failure, and the target
 # fails if any step did.
 SIGNOFF_JOBS ?= 6
@@ -39,6 +40,7 @@ signoff-top: final-top
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@status=0; failed=""; \
+	$(MAKE) --no-print-directory final-port || { status=1; failed="$$failed final-port"; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-port final-top || { status=1; failed="$$failed signoff-port/final-top"; }; \
 	$(MAKE) --no-print-directory signoff-top > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
