@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/views.mk
 -include model/murphi/model.mk
 -include checks.mk
 -include tools/stops.mk

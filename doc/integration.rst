@@ -1,105 +1,248 @@
 Solwezi-HPM integration notes
 =============================
 
-Solwezi-HPM is delivered as one hard block, ``hpm_top``, of 741.64 x
-359.10 um on ASAP7 at its latest placement (run hpm_top-M). It contains
-eight placed copies of the hardened partition ``hpm_port``, each 155.95 x
-110.16 um, and 56 SRAM macros. Both sizes follow the partition's cell area
-until its outline is fixed at RTL freeze. It runs on ``core_clk`` at
-1.06 GHz (943 ps) with a 100 MHz ``ring_clk`` for register access. The
-behaviour at every port and register is stated in the Solwezi-HPM interface
+Solwezi-HPM is delivered as one hard block, ``hpm_top``, of 743.364 x 359.10 um
+on ASAP7 in views run 1. The final layout narrows the east region from 80 to
+40 um, which gives a die of about 703.35 x 359.10 um. It holds eight placed copies of the hardened partition ``hpm_port``
+(``u_port0`` to ``u_port7``, each 156.384 x 110.16 um), the spine, the
+arbiter, the completion return and the ring controller, and 56 SRAM macros
+inside the partitions. It runs on ``core_clk`` at 1.06 GHz (943 ps) at SS,
+0.63 V, 100 C, with a 100 MHz ``ring_clk`` for register access. What is seen
+at every port and register is stated in the Solwezi-HPM interface
 specification.
 
-Hand-off views
---------------
+Figures name the run that gave them. "Views run 1" is the build and read-back
+of the hand-off views recorded in ``runs/views.rst``, made on the layouts of
+both levels routed on 20 December at 10:04 (partition) and 10:13 (top).
+Lines marked "figure from the final whole sign-off run" are to be filled from
+that run.
 
-Each view is built by make from a clean checkout into ``build/``, and no view
-is committed. The make target that collects them is still to be written.
-Neither level is routed yet, so only the SDC and the kit script exist in
-their final form. The partition's LEF and its Liberty views at three corners
-are written today from the placed partition (``make views-port``, run
-hpm_port-K), and the top was placed against them. Their clock pin still
-shows the unbuffered clock net, because the partition has no clock tree yet.
+Outline and pins
+----------------
 
-.. list-table::
+.. list-table:: Outlines
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 16 26 20 18 20
 
-   * - View
-     - ``hpm_top``
-     - ``hpm_port``
-     - Notes
-   * - GDS
-     - yes
-     - yes
-     - The top's GDS contains the eight partition copies and the macros.
-   * - LEF
-     - yes
-     - yes
-     - The partition's LEF is the one that the top was placed against.
-   * - Liberty
-     - SS, TT, FF
-     - SS, TT, FF
-     - One file per corner, each written in a session of its own so that
-       no corner's clock-to-output leaks into another. Outputs that the
-       partition ties off carry their constant.
-   * - Netlist
-     - yes
-     - yes
-     - Routed, with scan flops and stitched chains.
-   * - SPEF
-     - yes
-     - yes
-     - ASAP7 has one RC set, so one SPEF per level.
-   * - SDC
-     - ``func``, ``scan``
-     - ``func``, ``scan``
-     - In ``constraints/``, one file per level and mode.
-   * - Kit change
-     - script
+   * - Level
+     - Die (um)
+     - Signal layers
+     - Supply layers
+     - Obstructed in the LEF
+   * - ``hpm_top``
+     - 743.364 x 359.10 in views run 1, about 703.35 x 359.10 at the end
+     - M1 to M7
+     - M1 rails, M5 to M9, pins on M9
+     - M1 to M9, whole die
+   * - ``hpm_port``
+     - 156.384 x 110.16 (core 154.224 x 108)
+     - M1 to M6
+     - M1, M5, M6, pins on M6
+     - M1 to M6, whole die
+
+The block has pins on three edges and none on the west edge. Chip wires
+route around it, because it obstructs every metal up to M9. Pins on the north
+and south edges are on M5, and pins on the east edge on M4 and M6. The table
+gives the x range of each host port's pins at the top, measured in views
+run 1 from the top's abstract. Each port's pins sit straight out from the
+partition behind it.
+
+.. list-table:: ``hpm_top`` pins by edge
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Edge
+     - Ports
+     - Place
+   * - South
+     - ``host0_*`` to ``host3_*``
+     - x = 37.2 to 155.4, 205.5 to 323.7, 373.7 to 492.0 and 542.0 to
+       660.3 um, beside ``u_port0`` to ``u_port3``
+   * -
+     - ``core_clk``
+     - x = 331.7 um, in the channel between ``u_port1`` and ``u_port2``
+   * - North
+     - ``host4_*`` to ``host7_*``
+     - x = 3.1 to 121.4, 171.4 to 289.6, 339.7 to 457.9 and 507.9 to
+       626.2 um, beside ``u_port4`` to ``u_port7``
+   * - East
+     - ``qm_out_*``, ``qm_in_*``, ``ring_req_*``, ``ring_rsp_*``,
+       ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``test_mode``,
+       ``scan_en``
+     - y = 118 to 240 um, spread by the pin placer
+   * -
+     - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - ``scan_in`` over the whole edge (y = 2 to 357 um), ``scan_out``
+       within y = 119 to 240 um
+   * - West
+     - none
      -
-     - See below.
 
-The memory release withdrew the 256x128 SRAM. The block uses none, and the
-build makes its own copy of the installed ASAP7 platform with every view of
-``fakeram_256x128`` removed by a committed script
-(``scripts/make_platform.sh``, run by ``make kit``). Synthesis and layout read
-only that copy. Chip integration should build against a kit copy made by the
-same script, so that no other block can bring the withdrawn shape back.
-
-The SRAM timing comes from the macros' typical-only views with a 10% derate,
-so every figure that rests on it is an estimate.
+The partition is needed only by a flow that places it again. In its own frame
+(orientation N) its host pins are on the south edge and every other pin on the
+north edge, all on M5. ``ring_in_*`` sit at the west end of the north edge
+(x = 8.0 to 13.9 um), ``ring_out_*`` at its east end (x = 142.5 to 148.4 um)
+and ``core_clk`` in its middle (x = 78.2 um). At the top the south row is
+mirrored about the y axis (FN) and the north row about the x axis (FS), so
+every host edge faces the die edge and the ring runs west through the south
+row and east through the north row.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 18 14 68
 
    * - Pin
-     - Edge
-     - Expectation
+     - Period
+     - Notes
    * - ``core_clk``
-     - south, middle
-     - 943 ps. The block's insertion is to be at most 600 ps from this pin to
-       any flop or macro clock pin, which will be measured after the first
-       clock tree of both levels. The host controllers and the QM must be
-       clocked from the same balanced tree, because the port budgets count
-       from the mean clock arrival at the block's registers. The Liberty
-       views give that arrival.
+     - 943 ps
+     - Every data port. The host controllers and the QM must hang on the
+       same balanced tree, because the port budgets count from the mean
+       clock arrival at the block's registers (see "Port budgets").
    * - ``ring_clk``
-     - east
-     - 10 ns, with no phase relation to ``core_clk``.
+     - 10 ns
+     - Ring ports and scan chain 71. No phase relation to ``core_clk``.
    * - ``core_rst_n``, ``ring_rst_n``
-     - east
-     - Active low. They may assert asynchronously and are released inside
-       the block on their own clocks. Either may be asserted alone.
+     -
+     - Active low, asserted asynchronously and released inside on their own
+       clock. Either may be asserted alone. The pin paths are bounded to
+       943 ps and have no hold check.
 
-The pin sits in the middle of the south edge, in the channel between
-``u_port1`` and ``u_port2``, because from there the farthest partition clock
-pin is about 490 um away. On the east edge it would be about 720 um away,
-which puts the insertion above the 600 ps limit.
+The insertion below is the clock arrival at the registers behind the pin,
+with the SDC's 5% derates, from the flat netlist of each level with its SPEF
+in sta (views run 1). "Mean" is the mean over the registers of the arrival
+midway between early and late. At the top, the registers of both levels
+count, because the partitions hang on the top's tree through their clock
+pins.
+
+.. list-table:: ``core_clk`` insertion, views run 1
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level, from its clock pin
+     - SS
+     - TT
+     - FF
+   * - ``hpm_top``, latest register
+     - 505.7 ps
+     - 377.2 ps
+     - 307.1 ps
+   * - ``hpm_top``, mean
+     - 449.1 ps
+     - 336.6 ps
+     - 272.9 ps
+   * - ``hpm_port``, latest register
+     - 212.0 ps
+     - 157.4 ps
+     - 128.2 ps
+   * - ``hpm_port``, mean
+     - 180.5 ps
+     - 134.5 ps
+     - 108.6 ps
+
+The specification's limits are 600 ps of insertion and 100 ps of skew across
+the hierarchy at SS. The flat check of the last whole sign-off runs gave
+516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
+flat-timing``, ``runs/own_checks.rst``).
+
+Insertion and skew across the hierarchy: figure from the final whole sign-off run.
+
+``core_clk`` enters in the middle of the south edge because from there the
+farthest partition clock pin is about 490 um away. From the east edge it
+would be about 720 um away, which puts the insertion above the 600 ps limit.
+``ring_clk`` has a small tree of its own in the east region and reaches its
+106 registers within 109.7, 85.9 and 72.0 ps at SS, TT and FF (mean 96.4,
+75.2 and 62.8 ps, views run 1).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, as the SDC gives it. The inside
+share is what is left of the period after the outside delay and 28 ps of
+setup uncertainty. Every output comes straight from a register and every
+input goes to a register first, so no path crosses the block inside one
+cycle. The SDC assumes a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF
+on every output, with 5% early and late derates on cells and nets.
+
+.. list-table:: ``hpm_top``
+   :header-rows: 1
+   :widths: 30 17 17 14 22
+
+   * - Ports
+     - ``func``, max and min
+     - ``scan``, max and min
+     - Clock
+     - Inside at 943 ps
+   * - ``host{h}_rx_*``, ``host{h}_tx_*``
+     - 425, 0 ps
+     - 425, 0 ps
+     - ``core_clk``
+     - 490 ps
+   * - ``qm_out_*``, ``qm_in_*``
+     - 377, 0 ps
+     - 377, 0 ps
+     - ``core_clk``
+     - 538 ps
+   * - ``ring_req_*``, ``ring_rsp_*``
+     - 4, 0 ns
+     - 4, 0 ns
+     - ``ring_clk``
+     - about 6 ns
+   * - ``scan_in``, ``scan_out``
+     - 200, 0 ps, hold only
+     - 4, 0 ns
+     - chain's clock
+     -
+   * - ``test_mode``, ``scan_en``
+     - held at 0
+     - held at 1
+     -
+     -
+
+In ``func`` the setup paths from ``scan_in`` and to ``scan_out`` are cut,
+because ``scan_en`` is 0 and no flop captures its scan input, and their hold
+is timed. The reset pins carry only a bound of one core period.
+
+.. list-table:: ``hpm_port``, for a flow that places it again
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - ``func``, max and min
+     - ``scan``, max and min
+     - Inside at 943 ps
+   * - ``host_rx_*``, ``host_tx_*``
+     - 470, 0 ps
+     - 470, 0 ps
+     - 445 ps
+   * - ``up_*``, ``down_*``, the credits, ``ring_*``, ``core_rst_n``
+     - 613, 0 ps
+     - 613, 0 ps
+     - 302 ps
+   * - ``scan_in``, ``scan_out``
+     - 613, 0 ps
+     - 5, 0 ns
+     -
+
+The partition's host budget is the top's 425 ps plus up to 45 ps of top
+buffer and wire in the edge strip.
+
+The budgets count from the mean clock arrival at the level's registers, not
+from the clock pin. The project's SDC finds that arrival in the layout
+through a sign-off helper that it sources. The hand-off SDC sources nothing.
+It names a register in ``-reference_pin`` on every port delay, the one whose
+arrival lies nearest the mean at SS, so that each delay counts from the clock
+at that register. In views run 1 that register is
+``u_arbiter.g_port[1].u_fifo.g_entry[2].storage[64]$_DFF_P_`` for
+``core_clk`` and ``u_ring_ctrl.u_ring_side.ring_req_ready$_DFF_P_`` for
+``ring_clk`` at the top, and ``u_upstream.u_input_fifo.storage[7][9]$_DFFE_PP_``
+in the partition. When the chip is timed with the Liberty models, the real
+paths take the place of the budgets. The budgets hold only while the chip's
+clock reaches the neighbours' registers at about the block's mean arrival
+(the "mean" rows above), which a balanced tree gives.
 
 Neighbours
 ----------
@@ -116,107 +259,247 @@ requires of them. In short:
   ``qm_in_ready`` as the end of every read that it has outstanding
   ("Resets").
 * Firmware aligns the VF BARs as stated ("Functions"), sets QUARANTINE x
-  TICK above the hosts' longest completion latency ("Tag tracker"), and
-  rewrites a function's table entries before it clears the fence
-  ("Function-level reset"). The block has 24 tracker entries, so host tags
-  stay below 32 and the Extended Tag Field Enable is not needed.
+  TICK above the hosts' longest completion latency ("Tag tracker"), writes a
+  table entry's low doubleword before its high one, changes a PF's decode
+  only while the PF is disabled ("Register ring"), and rewrites a function's
+  table entries before it clears the fence, after FLR_DONE ("Function-level
+  reset"). The block has 24 tracker entries, so host tags stay below 32 and
+  the Extended Tag Field Enable is not needed.
 
-.. list-table:: Port timing outside the block
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Ports
-     - Outside
-     - Clock
-   * - ``host{h}_rx_*``, ``host{h}_tx_*``
-     - 425 ps
-     - ``core_clk``
-   * - ``qm_out_*``, ``qm_in_*``
-     - 377 ps
-     - ``core_clk``
-   * - ``ring_req_*``, ``ring_rsp_*``
-     - 4 ns
-     - ``ring_clk``
-
-Every output comes straight from a register and every input goes to a
-register first, so no path crosses the block inside one cycle. The SDC
-assumes a driver of ``BUFx4_ASAP7_75t_R`` on every input and a load of 10 fF
-on every output. In ``func`` the scan pins are idle. Their setup is not
-timed there, because ``scan_en`` is 0 and no flop captures ``scan_in``, and
-their hold is timed with 200 ps outside.
-
-Scan
-----
+Scan and test pins
+------------------
 
 In the ``scan`` mode ``test_mode`` and ``scan_en`` are held at 1 and both
 clocks run at 10 ns (100 MHz shift). ``test_mode`` forces the clock gates
 open and holds the internal resets inactive, so the reset pins reach only the
-synchronizers' first two stages and the shift is never disturbed by a reset.
-In ``func`` both are 0.
+synchronizers' first two stages and the tester holds them steady while it
+shifts. In ``func`` both pins are 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 25 20 25
 
    * - Ports
      - Chains
-     - Domain
+     - Clock
+     - Flops per chain
    * - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
      - eight in ``u_port{p}``
      - ``core_clk``
+     - 1,302 or 1,303
    * - ``scan_in[70:64]``, ``scan_out[70:64]``
      - seven at the top
      - ``core_clk``
+     - 1,313 or 1,314
    * - ``scan_in[71]``, ``scan_out[71]``
      - one at the top
      - ``ring_clk``
+     - 98
 
-Each chain holds at most 1,600 flops. Only the sixteen reset synchronizer
-flops at the top are off the chains. In the latest placements a partition
-chain holds 1,302 or 1,303 flops (run hpm_port-K), a top ``core_clk`` chain
-1,313 or 1,314, and the ``ring_clk`` chain 98 (run hpm_top-U). The final
-lengths come from the routed netlist, and ``make sim-scan-top`` shifts a
-pattern through all 72 chains of the routed top with the partition netlist in
-its eight places.
+The lengths come from ``make sim-scan-port`` and ``make sim-scan-top``, which
+shift a pattern through every chain of the final netlists of the last
+sign-off runs. Every flop is on a chain except the reset synchronizer flops
+at the top. The final netlists of views run 1 hold 10,419 scan flops in each
+partition and 9,290 at the top, with 16 synchronizer flops off the chains and
+no other plain flop.
+
+Chain lengths of the final netlists: figure from the final whole sign-off run.
+
+``scan_out`` carries the last flop of each chain, which outside the ``scan``
+mode can be a data register without reset, so it is not among the outputs
+that are known after reset.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The block's grid has its main straps
-on M8 and M9, and it is fed at points on its M9 straps (21.6 um pitch). We
-plan on a checkerboard of ``VDD`` and ``VSS`` bumps at 43.2 um in both
-directions, about 50 points per net, each fed on the nearest M9 strap of its
-net. Chip integration must confirm that pitch. The block's static IR limit of
-3% counts from those feed points (2.0% in the top grid and 1.0% inside a
-partition), so the drop up to the bumps belongs to the chip. No IR figure
-exists yet. The sign-off run of each level will give it after routing.
+The supplies are ``VDD`` and ``VSS``. The block's main grid is on M8 and M9,
+and M7 straps join the partitions' M6 straps to M8 by stacked vias, with
+light straps on M5 to M7 in the channels and the east region. In views run 1
+M8 had 1.2 um straps at 5.4 um pitch, M9 1.6 um vertical straps at 21.6 um and
+M7 0.544 um straps at 10.8 um. The final layout changes the top grid (M7 in
+pairs at 9.348 um, M8 straps of 1.6 um, an M9 strap every 10.8 um).
 
-For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each
-``fakeram_256x64`` 2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 87.2 mW for
-all 56 macros.
+Top grid straps, widths and pitches: figure from the final whole sign-off run.
 
-Placement
----------
+A partition keeps its supply on M6 and below, with M1 rails and M5 and M6
+straps, and its LEF gives its M6 straps as its supply pins.
 
-The block expects to be placed with its ports on three edges and none on the
-west edge.
+The block is fed from bumps on its M9 straps. In views run 1 the bumps sat on
+a square grid of 43.2 um, 17 columns from x = 22.68 um and 8 rows from
+y = 28.35 um, and alternate ``VDD`` and ``VSS`` like a checkerboard (``VDD``
+where column plus row is even, counted from the south-west corner), 68 of
+each. Each 16 um pad covers one strap of its own rail 5.4 um from its centre,
+and is fed there at five points 3.2 um apart, 340 points a rail
+(``signoff/hpm_top.bumps.toml``, written by ``make final-top``). Chip
+integration must confirm the pitch and the pad.
+
+Bump array and feed points of the final layout: figure from the final whole sign-off run.
+
+The static IR drop limit of 3% counts from those feed points and is shared
+between the levels, 1.0% inside a partition and 2.0% in the top grid. The
+current per bump below is the block's sign-off power at TT (0.7 V) spread
+evenly over the 68 bumps of a rail, so a bump near a busy partition carries
+more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 34 22 22 22
 
-   * - Edge
-     - Ports
-   * - South
-     - ``host0`` to ``host3``, each beside its partition, west to east, and
-       ``core_clk`` in the middle
-   * - North
-     - ``host4`` to ``host7``, each beside its partition, west to east
-   * - East
-     - ``qm_out_*``, ``qm_in_*``, the ring ports, ``ring_clk``, the resets
-       and the test ports
+   * - Figure
+     - Limit
+     - Last sign-off runs
+     - Run
+   * - Power of the block at TT
+     -
+     - 367.4 mW (363.2 mW in the partitions)
+     - top sign-off run 1
+   * - Current per bump, mean
+     -
+     - 7.7 mA (0.525 A a rail)
+     - from the power above
+   * - IR drop in a partition
+     - 1.0%
+     - 0.57% (4.0 mV)
+     - partition sign-off run 2
+   * - IR drop in the top grid
+     - 2.0%
+     - 3.64% on ``VDD`` (25.4 mV), 3.03% on ``VSS``, a miss
+     - top sign-off run 1
+   * - IR drop in sum, bump to partition cell
+     - 3.0%
+     - 4.21% on ``VDD``, a miss
+     - both runs above
 
-The host controllers belong along the north and south edges next to their
-ports, and the QM and the ring master along the east edge. The block is to
-route signals on M1 to M7 and holds its grid up to M9, so chip wires go
-around it.
+Power of the block at TT: figure from the final whole sign-off run.
+
+Current per bump: figure from the final whole sign-off run.
+
+IR drop in a partition: figure from the final whole sign-off run.
+
+IR drop in the top grid: figure from the final whole sign-off run.
+
+IR drop in sum: figure from the final whole sign-off run.
+
+For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
+2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 10.9 mW a partition and 87.2 mW
+for all 56 macros.
+
+Hand-off views
+--------------
+
+``make views`` builds every view of both levels into ``build/views/`` from the
+final outputs of the layout, and then reads each one back with a tool other
+than the one that wrote it. A view that cannot be built or read, or a check
+that fails, fails the target. The rules are in ``tools/views.mk``, the layout
+scripts in ``flow/views/`` and the checks in ``scripts/check_views.py`` and
+``scripts/check_views.tcl``. No view is committed. ``make views-fail`` then
+plants one bad view at a time into a copy of the views and shows that each
+check names it.
+
+.. list-table:: ``build/views/LEVEL/``
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - File
+     - Made by
+     - Read back by
+   * - ``LEVEL.gds``
+     - A copy of the final GDS. The top's holds the partition's GDS in each of
+       its eight places.
+     - The check's own GDSII reader: top cell, outline against the LEF, metal
+       layers up to the supply layer, the eight placements and their
+       mirroring, and the partition cell against the partition's own GDS.
+   * - ``LEVEL.lef``
+     - The partition's routed abstract, and for the top an abstract written
+       from its routed database, each with every used layer obstructed over
+       the die.
+     - KLayout: pins against the netlist, each on its planned edge and layer,
+       obstructions up to the top signal layer, supply pins.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - One session per corner, from the func SDC without ``set_driving_cell``.
+       The top's is written from its routed database and SPEF with the
+       partition's model at the same corner in each place. Tied-off outputs
+       carry their constant.
+     - sta: one cell, pins against the netlist, clock insertion arcs, arcs or
+       a constant on every output. The model is then timed at its ports
+       against the flat netlist of its level (both levels' netlists and
+       SPEFs for the top) at each corner.
+   * - ``LEVEL.v``
+     - The final netlist, with scan flops and stitched chains.
+     - sta: links with the kit (and the partition's model at the top), no
+       cell without a view but physical-only cells, the designed SRAMs or
+       partitions, scan flops and scan ports.
+   * - ``LEVEL.spef``
+     - The final extraction.
+     - sta: every driver with loads annotated on the netlist.
+   * - ``LEVEL.func.sdc``, ``LEVEL.scan.sdc``
+     - Read from ``constraints/`` on the routed database and SPEF at SS, and
+       written out with the budgets resolved.
+     - sta: SDC commands only, no unmatched name, and every port slack and
+       the worst slacks within 0.5 ps of the project's SDC on the same
+       netlist and SPEF.
+
+ASAP7 comes with one set of extraction rules, so each level has one SPEF,
+which serves every timing corner. The check fails if the kit's rules hold
+more than one corner. The netlists hold the taps and fillers, which have no
+timing view. The kit's SRAMs are abstracts without layout, so their cells in
+both GDS files are empty or absent and must be filled from the memory
+release.
+
+Read the Liberty models with the SDC's derates. Their clock-to-output arcs
+are nominal and take the 5% derate where they are placed, while their setup
+and hold arcs already hold the block's own derates. Read without the derates,
+the outputs came out about 17 ps optimistic at SS (views run 1).
+
+Views run 1 met every read-back check but one. The top's model agrees with
+the flat netlist within 5 ps at every port but ``host{h}_tx_ready``, where it
+is up to 16 ps pessimistic at SS. That comes from the partition's model, which
+is pessimistic by as much at ``host_tx_ready``, ``up_credit`` and the ring
+inputs, because the router's timer and sta read some cells apart. The model
+check fails its 5 ps limit there (``runs/views.rst``). No port reads more than
+2 ps better in a model than in the flat netlist.
+
+Read-back of the views of the final layouts: figure from the final whole sign-off run.
+
+The kit
+-------
+
+The memory release withdrew the 256x128 SRAM shape. The block uses none, and
+the build makes its own copy of the installed ASAP7 platform with a committed
+script, ``scripts/make_platform.sh``, run by ``make kit``. It copies
+``$FLOW_HOME/platforms/asap7`` into ``build/platform/asap7`` without the three
+views of the shape (``lef/fakeram_256x128.lef``,
+``lib/NLDM/fakeram_256x128.lib`` and ``verilog/fakeram_256x128.v``), drops
+any line that names it from the plain-text lists, and stops if any other file
+of the copy, compressed ones included, still names it. It then writes a
+manifest of the copy's files and their hashes. Synthesis and layout read only
+that copy, so a design that names ``fakeram_256x128`` fails synthesis, because
+no such module exists there.
+
+``make kit-test`` shows it. It synthesizes ``tests/cases/withdrawn_sram.sv``,
+which holds one ``fakeram_256x128``, against the copy, where it must fail for
+that module, and against the installed kit, where it must build with the
+instance in its netlist. It passed in the CI runs recorded in ``runs/ci.rst``,
+and again on a fresh copy of 193 files on 20 December at 10:45. Chip
+integration should build against a kit copy made by the same script, so that
+no other block can bring the withdrawn shape back.
+
+What is not signed off
+----------------------
+
+The block as a whole is not signed off. ``signoff/pending`` lists every
+sign-off item that does not pass, with its figure.
+
+* The top's slew on the tree of ``test_mode`` (17 pins over 0.32 ns at SS in
+  top sign-off run 1), which the func SDC holds constant so that the flow's
+  repair skips it.
+* The top grid's static IR drop (3.64% on ``VDD`` against 2.0% in top
+  sign-off run 1), and with it the block's 3% in sum.
+* The SRAM timing, which rests on the macros' typical-only views with a 10%
+  derate, so every figure through an SRAM is an estimate.
+* The SRAM layout, which the kit does not have.
+* The bump pitch and pad, which chip integration must confirm.
+* The hand-off views of the final layouts, and the partition model's 16 ps
+  of pessimism against sta at its ring inputs.
+
+Sign-off verdict of both levels: figure from the final whole sign-off run.

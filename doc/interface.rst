@@ -346,7 +346,8 @@ Each port holds ``TRACKER_ENTRIES`` device reads (parameter, 24 to 48, set to
 24 in this design). The QM learns the count from the tag credits that it
 receives after a reset. The host tag is the entry index, so 48 entries need the Extended Tag
 Field Enable of every function. An entry is free, busy (a read outstanding) or
-in quarantine.
+in quarantine. An accepted read takes the lowest-numbered free entry. An entry
+that becomes free at an edge can be taken by a read from the next cycle on.
 
 Every read that the block accepts ends with exactly one final header to the
 QM: its last completion, a TIMEOUT error or an FLR_DISCARD error. The two error
@@ -366,14 +367,21 @@ last leaves the quarantine as it is, because the rest of a split read may
 still follow. Any last completion whose tag names an entry in quarantine
 ends it, whatever its requester ID. After a core reset every entry starts in
 quarantine. An entry ended by its last completion is free at once. A write
-to TICK restarts the tick counter.
+to TICK restarts the tick counter, and the ticks that the entries have already
+counted stay. A write to TIMEOUT or QUARANTINE applies at once to every entry.
+The ticks that an entry has counted since its allocation, or since its
+quarantine began, are held against the new value, so a lower value can end
+entries within a few cycles of the write. An entry counts at most 15 ticks.
 
 The TIMEOUT header is made within 25 cycles of the tick that ends the read
 when no other timeout or FLR discard is waiting, and within 25 more cycles
 for each one that is.
 The tracker ends one read per cycle, and completions take that slot first.
 When a timeout or FLR discard has waited 16 cycles for it, the tracker keeps
-``host{h}_rx_ready`` low for one cycle to make room.
+``host{h}_rx_ready`` low for one cycle to make room. Among the timeouts and
+FLR discards that wait together, the lowest entry index goes first. An entry
+that has both timed out and been covered by an FLR when the tracker takes it
+ends with FLR_DISCARD.
 
 A completion, a timeout and an FLR discard that meet on one entry in the same
 cycle or in neighbouring cycles end the read once: whichever the tracker takes
@@ -410,6 +418,19 @@ refused with ``ring_rsp_error`` and has no effect. FENCE_CLEAR is never
 refused and reads as 0. An FLR of a function without outstanding reads takes
 the same steps.
 
+A host header that moves on ``host{h}_rx`` after the FLR write's response has
+moved on ``ring_rsp`` is FENCED. One that moved before the write's request
+moved on ``ring_req`` is checked against the old fence, and one in between can
+meet either. A QM word is checked when it leaves the port's input FIFO, so one
+that moved on ``qm_in`` before the request can still meet the new fence if it
+waited there. The ordering of FLR_DONE stated above holds in every case.
+
+FENCE_CLEAR takes effect at once, also while an FLR of the same function is
+running. That FLR still ends with FLR_DONE, and its discard step ends every
+read of the covered functions that is busy when the step runs, including
+reads accepted after the clear. Firmware therefore clears a fence only after
+FLR_DONE.
+
 The partition's own headers
 ---------------------------
 
@@ -423,6 +444,11 @@ that would overflow the queue stalls. While an own header takes the partition's
 output, host traffic waits, so ``host{h}_rx_ready`` can fall for a cycle for
 each own header.
 
+Own headers leave in the order in which they were made, so an ERROR header
+behind a TIMEOUT that waits for its host words waits as well. Headers made in
+the same cycle enter the queue as ERROR first, then TIMEOUT or FLR_DISCARD,
+then FLR_DONE.
+
 Flow control
 ------------
 
@@ -434,10 +460,14 @@ read. A memory read that the block rejects with a status other than NO_ENTRY
 returns its tag credit like a freed entry, so that rejections never use up
 the QM's tag credits. The block returns each credit in the sideband of a ``qm_out`` word, at
 most one of each kind in a word, and sends kind CREDIT words when it has
-credits but nothing else to send. A credit in a word that moves at edge t may
-be spent by a ``qm_in`` word that moves at edge t+2 or later. The QM must
-accept ``qm_out`` words at full rate whatever the state of ``qm_in``, and must
-reserve room for every completion of the reads that it has issued.
+credits but nothing else to send. When several ports owe a credit of one kind,
+the block takes them round robin, so a port's credit leaves within eight
+words. A ``qm_in`` word sent to a port for which the QM holds no FIFO credit
+breaks the rule, and what follows is not defined. A credit in a word that
+moves at edge t may be spent by a ``qm_in`` word that moves at edge t+2 or
+later. The QM must accept ``qm_out`` words at full rate whatever the state of
+``qm_in``, and must reserve room for every completion of the reads that it has
+issued.
 
 ``qm_in_ready`` is 1 except in a core reset. While it is 0 the QM sets its
 credit counts for the block to zero. After the reset the block returns 8
@@ -493,11 +523,42 @@ a core reset interrupted.
    * - 15:0
      - byte offset, doubleword aligned (bits 1:0 are ignored)
 
+An access to a partition's registers or tables takes effect before its
+response is sent. A broadcast write runs in each partition as it passes. Its
+response carries ``ring_rsp_error`` when any partition refused it, and the
+partitions that took it keep its effect.
+
 Table entries are 64 bits wide. A write to the low doubleword of an entry
 (offset bit 2 clear) is held in the unit, and the write to the high
-doubleword writes both halves. Reads return either half. A ring access to a
-table takes one cycle of the pipeline that uses the table. An access to the
-partition's registers takes effect before its response is sent.
+doubleword writes both halves. Reads return either half, from the table. The
+held doubleword belongs to the unit, not to the entry. A high write to any
+entry of the unit writes the doubleword last held with it, and after power-up
+that doubleword is unknown. Firmware therefore writes the low doubleword first
+each time. The remap table has 32-bit entries, and a write to one is complete
+on its own.
+
+A table entry changes in one step, at its high write. A host word that moves
+on ``host{h}_rx`` after the response of that write has moved on ``ring_rsp``
+reads the new D word, one that moved before the request moved on ``ring_req``
+reads the old one, and one in between reads either, never a mix of the two.
+A QM word reads its U word, window entry and remap entry when it leaves the
+port's input FIFO, which can be long after it moved on ``qm_in``. It reads the
+new entries if it moved after the response, and otherwise either.
+
+A ring access to a table takes one cycle of the pipeline that uses the table.
+The partition makes that gap itself, so the access completes whatever the
+traffic. An access to the D words takes its cycle from the host side, and
+``host{h}_rx_ready`` falls for one cycle. An access to the U words, the window
+or the remap table holds the port's input FIFO for one cycle. A low-half write
+touches no table and takes no cycle.
+
+Each classifier register takes a write on its own, and the values derived from
+several of them (a PF's first VF routing ID and the end of each VF aperture)
+follow one cycle later. A host header that moves on ``host{h}_rx`` after the
+write's response is classified with the new values, one that moved before the
+request with the old ones, and one in between with any mix of old and new
+register values. Firmware therefore changes a PF's routing IDs and BARs while
+that PF is disabled (PF_CTRL bit 0 clear) or receives no host traffic.
 
 .. list-table:: Partition registers (offsets within each unit)
    :header-rows: 1
