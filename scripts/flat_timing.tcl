@@ -34,7 +34,7 @@ foreach instance $::env(FLAT_INSTANCES) {
 set black_boxes [dict create]
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell is_hierarchical]} continue
-  if {[get_property $cell liberty_cell] eq ""} {
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
     dict incr black_boxes [get_property $cell ref_name]
   }
 }
