@@ -200,3 +200,25 @@ sim-checks:
 	  printf '%-18s %s\n' $$target $$result; \
 	done; \
 	exit $$status
+
+
+# ==========================================================================================
+# RTL assertions: each one driven to fail once by the harnesses in tests/assertions
+# ==========================================================================================
+
+.PHONY: assertions-fail
+
+ASSERT_DIR := $(BUILD)/assertions
+ASSERT_BIN := $(ASSERT_DIR)/verilator/Vassertion_tb
+ASSERT_TB := tests/assertions/assertion_tb.sv $(sort $(wildcard tests/assertions/*_harness.sv))
+
+$(ASSERT_BIN): $(BENCH_RTL) $(ASSERT_TB) tools/sim.mk
+	@mkdir -p $(ASSERT_DIR)/verilator
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module assertion_tb -Mdir $(ASSERT_DIR)/verilator -o Vassertion_tb \
+	  $(BENCH_RTL) $(ASSERT_TB) $(CELL_MODELS) > $(ASSERT_DIR)/build.log 2>&1 \
+	  || (tail -n 40 $(ASSERT_DIR)/build.log; exit 1)
+
+# Passes only when every assertion of rtl/ has a case and each stops its run with its own message
+assertions-fail: $(ASSERT_BIN)
+	@bash tests/assertions/run_cases.sh $(ASSERT_BIN) tests/assertions/cases.txt $(ASSERT_DIR)/runs

@@ -139,62 +139,84 @@ early: early-port early-top
 
 
 # CI
-# The kit copy comes first. Then the bench runs, the top and the partition's placement run side by
-# side, and the three checks of the placed partition follow it in parallel. Make keeps going past a
-# failure so that one run reports every failing step. Each step's wall time goes to build/ci/times.txt.
+# The kit copy comes first. The top's mutant check sets the length of CI, so it starts first, on CPUs of
+# its own when .ci/run hands out CI_CPUS_MUTANTS, and runs apart from the top's bench and coverage. The
+# other steps share CI_CPUS_OTHER: the partition's sign-off checks, its placement followed by the three
+# checks of the placed partition, the top's synthesis and early run, and the planted-fault twins. Make
+# keeps going past a failure so that one run reports every failing step. Each step's wall and CPU time
+# goes to build/ci/times.txt.
 
+CI_CPUS_MUTANTS ?=
+CI_CPUS_OTHER ?=
+CI_JOBS_MUTANTS ?= 8
+CI_JOBS_PORT ?= 4
+ci_pin = $(if $(1),taskset -c $(1))
+ci_other = $(call ci_pin,$(CI_CPUS_OTHER))
+
+# The CPU time is that of the step's processes, from the shell's times builtin, which must run in the
+# recipe's own shell: in a pipe or a command substitution it would count a subshell's children.
 define timed
 	@mkdir -p $(CI_OUT)
-	@start=$$(date +%s); $(2); status=$$?; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_OUT)/times.txt; exit $$status
+	@start=$$(date +%s); $(2); status=$$?; times > $(CI_OUT)/$(1).times; \
+	  cpu=$$(awk 'END { split($$1, u, "[ms]"); split($$2, s, "[ms]"); printf "%d", 60 * (u[1] + s[1]) + u[2] + s[2] }' $(CI_OUT)/$(1).times); \
+	  echo "$(1) $$(( $$(date +%s) - start )) s, cpu $$cpu s, exit $$status" >> $(CI_OUT)/times.txt; exit $$status
 endef
 
-.PHONY: ci-tools ci-bench-port ci-bench-top ci-place-port ci-eqcheck-port ci-early-port ci-check-port ci-own-port ci-checks-fail ci-top
+.PHONY: ci-tools ci-mutants-top ci-bench-top ci-bench-port ci-place-port ci-eqcheck-port ci-early-port ci-check-port \
+        ci-own-port ci-checks-fail ci-assertions ci-top
 
 # The programs come with the machine, and a missing one fails CI at once.
 ci-tools:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(SIGNOFF) verilator openroad sta python3 rsync; do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(SIGNOFF) verilator openroad sta python3 rsync taskset; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
 
-ci-bench-port:
-	$(call timed,bench-port,$(SIGNOFF) run signoff/hpm_port.toml -j 4 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_port.bench)
+ci-mutants-top:
+	$(call timed,mutants-top,$(call ci_pin,$(CI_CPUS_MUTANTS)) $(SIGNOFF) run signoff/hpm_top.toml -j $(CI_JOBS_MUTANTS) --only mutants --out $(CI_OUT)/hpm_top.mutants)
 
 ci-bench-top:
-	$(call timed,bench-top,$(SIGNOFF) run signoff/hpm_top.toml -j 8 --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_top.bench)
+	$(call timed,bench-top,$(ci_other) $(SIGNOFF) run signoff/hpm_top.toml -j 2 --only lock$(comma)design$(comma)bench$(comma)coverage --out $(CI_OUT)/hpm_top.bench)
+
+ci-bench-port:
+	$(call timed,bench-port,$(ci_other) $(SIGNOFF) run signoff/hpm_port.toml -j $(CI_JOBS_PORT) --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_OUT)/hpm_port.bench)
 
 ci-place-port:
-	$(call timed,synth-port,$(MAKE) --no-print-directory synth-port)
-	$(call timed,place-port,$(MAKE) --no-print-directory place-port)
+	$(call timed,synth-port,$(ci_other) $(MAKE) --no-print-directory synth-port)
+	$(call timed,place-port,$(ci_other) $(MAKE) --no-print-directory place-port)
 
 ci-eqcheck-port: ci-place-port
-	$(call timed,eqcheck-placed,$(MAKE) --no-print-directory eqcheck-placed)
+	$(call timed,eqcheck-placed,$(ci_other) $(MAKE) --no-print-directory eqcheck-placed)
 
 ci-early-port: ci-place-port
-	$(call timed,early-port,$(MAKE) --no-print-directory early-port)
+	$(call timed,early-port,$(ci_other) $(MAKE) --no-print-directory early-port)
 
 ci-check-port: ci-place-port
-	$(call timed,check-floorplan,$(MAKE) --no-print-directory check-floorplan check-floorplan-fail)
+	$(call timed,check-floorplan,$(ci_other) $(MAKE) --no-print-directory check-floorplan check-floorplan-fail)
 
 # Scan shift and four-state runs of the placed partition, whose chains are stitched at placement, and
 # the planted-fault twins of the own checks
 ci-own-port: ci-place-port
-	$(call timed,sim-port,$(MAKE) --no-print-directory sim-scan-port sim-xcheck-port sim-scan-fail sim-xcheck-fail SIM_PORT_NETLIST=$(BUILD)/hpm_port/3_place.v)
+	$(call timed,sim-port,$(ci_other) $(MAKE) --no-print-directory sim-scan-port sim-xcheck-port sim-scan-fail sim-xcheck-fail SIM_PORT_NETLIST=$(BUILD)/hpm_port/3_place.v)
 
 ci-checks-fail:
-	$(call timed,checks-fail,$(MAKE) --no-print-directory checks-fail)
+	$(call timed,checks-fail,$(ci_other) $(MAKE) --no-print-directory checks-fail)
+
+ci-assertions:
+	$(call timed,assertions-fail,$(ci_other) $(MAKE) --no-print-directory assertions-fail)
 
 ci-top:
-	$(call timed,kit-test,$(MAKE) --no-print-directory kit-test)
-	$(call timed,synth-top,$(MAKE) --no-print-directory synth-top)
-	$(call timed,early-top,$(MAKE) --no-print-directory early-top)
+	$(call timed,kit-test,$(ci_other) $(MAKE) --no-print-directory kit-test)
+	$(call timed,synth-top,$(ci_other) $(MAKE) --no-print-directory synth-top)
+	$(call timed,early-top,$(ci_other) $(MAKE) --no-print-directory early-top)
 
+# The long steps are named first, so that make starts them first.
 ci:
 	@rm -f $(CI_OUT)/times.txt
 	@mkdir -p $(CI_OUT)
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-tools kit && \
-	  $(MAKE) --no-print-directory -j 6 -k --output-sync=target \
-	    ci-bench-port ci-bench-top ci-eqcheck-port ci-early-port ci-check-port ci-own-port ci-checks-fail ci-top; status=$$?; \
+	  $(MAKE) --no-print-directory -j 8 -k --output-sync=target \
+	    ci-mutants-top ci-bench-port ci-early-port ci-bench-top ci-top ci-eqcheck-port ci-check-port ci-own-port \
+	    ci-checks-fail ci-assertions; status=$$?; \
 	  echo "ci $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_OUT)/times.txt; \
 	  cat $(CI_OUT)/times.txt; exit $$status
