@@ -30,7 +30,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?= --record
 SIGNOFF_OWN_CHECKS := ir-top check-layout sim-checks checks-fail stops-fail
 
-.PHONY: signoff-port signoff-top
+.PHONY: signoff-port signoff-top signoff-top-built
 
 signoff-port: final-port
 	$(SIGNOFF) run signoff/hpm_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
@@ -38,12 +38,17 @@ signoff-port: final-port
 signoff-top: final-top
 	$(SIGNOFF) run signoff/hpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
+# The same run on a top that is already built. Beside the own checks it must
+# not check the layout stages, whose stamps another make may be writing.
+signoff-top-built:
+	$(SIGNOFF) run signoff/hpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
 signoff:
 	@mkdir -p $(BUILD)/logs
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory final-port || { status=1; failed="$$failed final-port"; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-port final-top || { status=1; failed="$$failed signoff-port/final-top"; }; \
-	$(MAKE) --no-print-directory signoff-top > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-top-built > $(BUILD)/logs/signoff-top.log 2>&1 & top=$$!; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	done; \
