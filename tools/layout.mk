@@ -206,7 +206,9 @@ final-top: $(TOP_DIR)/final.gds $(TOP_DIR)/power_sources.toml flat-top
 # Static drop of the top grid at the bump points, each partition drawing the
 # power of its own sign-off run
 PORT_SIGNOFF_REPORT ?= $(BUILD)/signoff/hpm_port/report.json
-ir-top: $(TOP_DIR)/power_sources.toml
+# It reads the routed top as it stands and builds nothing, so that it can run beside the top's sign-off.
+ir-top:
+	@test -f $(TOP_DIR)/power_sources.toml || { echo "layout: no routed top with feed points in $(TOP_DIR)"; exit 1; }
 	@test -f $(PORT_SIGNOFF_REPORT) || { echo "layout: no partition sign-off report $(PORT_SIGNOFF_REPORT)"; exit 1; }
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/ir.tcl,6_ir,SDC_FILE=$(TOP_SDC) PORT_LIB_TT=$(TOP_PORT_BUILD)/routed/hpm_port_TT.lib \
 	  PORT_POWER_MW=$$(python3 scripts/report_figure.py $(PORT_SIGNOFF_REPORT) power_mw))
