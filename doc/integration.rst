@@ -316,10 +316,11 @@ The supplies are ``VDD`` and ``VSS``. The block's main grid is on M8 and M9,
 and M7 straps join the partitions' M6 straps to M8 by stacked vias, with
 light straps on M5 to M7 in the channels and the east region. In views run 1
 M8 had 1.2 um straps at 5.4 um pitch, M9 1.6 um vertical straps at 21.6 um and
-M7 0.544 um straps at 10.8 um. The final layout changes the top grid (M7 in
-pairs at 9.348 um, M8 straps of 1.6 um, an M9 strap every 10.8 um).
-
-Top grid straps, widths and pitches: figure from the final whole sign-off run.
+M7 0.544 um straps at 10.8 um. From run hpm_top-AA on, M8 has 1.6 um straps at
+5.4 um, M9 a 1.6 um strap of each rail every 10.8 um, and M7 0.544 um straps
+in pairs at 9.348 um, ``VDD`` 0.6 um west and ``VSS`` 0.6 um east of each
+partition's vertical centre line, because sign-off's grid analysis draws a
+partition's current from its M6 pins at that line.
 
 A partition keeps its supply on M6 and below, with M1 rails and M5 and M6
 straps, and its LEF gives its M6 straps as its supply pins.
@@ -333,7 +334,10 @@ and is fed there at five points 3.2 um apart, 340 points a rail
 (``signoff/hpm_top.bumps.toml``, written by ``make final-top``). Chip
 integration must confirm the pitch and the pad.
 
-Bump array and feed points of the final layout: figure from the final whole sign-off run.
+On the final die of 703.35 x 359.10 um (run hpm_top-AB) the array has 16
+columns from x = 28.08 um and 8 rows from y = 28.35 um, 64 bumps of each rail,
+and each pad covers one strap of its own rail 2.7 um from its centre, with 320
+feed points a rail.
 
 The static IR drop limit of 3% counts from those feed points and is shared
 between the levels, 1.0% inside a partition and 2.0% in the top grid. The
