@@ -303,7 +303,11 @@ at the top. The final netlists of views run 1 hold 10,419 scan flops in each
 partition and 9,290 at the top, with 16 synchronizer flops off the chains and
 no other plain flop.
 
-Chain lengths of the final netlists: figure from the final whole sign-off run.
+In the final netlists (``make sim-checks`` in the ``make signoff`` run of 13:18)
+each partition's eight chains hold 1,302 or 1,303 flops. The top's own
+chains are seven of 1,313 or 1,314 flops on ``core_clk`` and one of 98 on
+``ring_clk``.
+Every chain shifts its pattern through.
 
 ``scan_out`` carries the last flop of each chain, which outside the ``scan``
 mode can be a data register without reset, so it is not among the outputs

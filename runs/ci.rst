@@ -270,6 +270,49 @@ was in its DRC check beside it. Every step passed: kit-test 2 s, synth-top 11 s,
 25 s, the own checks' twins 184 s, early-top 307 s, early-port 666 s, the partition's bench, coverage and
 mutants 838 s and the top's 1,588 s.
 
+Runs of 20 December, afternoon
+------------------------------
+
+From commit 5e3c3e2 ``make ci`` starts the top's mutant check first, alone on three fifths of the cores that
+``.ci/run`` may use (``taskset``), and runs every other step on the rest, the top's bench and coverage apart
+from its mutants. It also runs ``make assertions-fail``, and each step's CPU time goes into ``times.txt``.
+
+A clean clone of db58780 with these rules, on cores 9 to 14 (13:30), exited 0 in 1,578 s. A clean clone
+of 5e3c3e2 on cores 8 to 14 (13:58, beside the whole sign-off run of the same afternoon) exited 0 in
+1,597 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall
+     - CPU
+   * - kit-test, synth-top, synth-port
+     - 3 s, 15 s, 34 s
+     - 1 s, 7 s, 15 s
+   * - place-port, check-floorplan, sim-port, eqcheck-placed
+     - 24 s, 17 s, 36 s, 55 s
+     - 59 s, 4 s, 17 s, 34 s
+   * - checks-fail, assertions-fail
+     - 57 s, 71 s
+     - 28 s, 43 s
+   * - early-top, early-port
+     - 466 s, 814 s
+     - 245 s, 672 s
+   * - bench and coverage, top
+     - 517 s
+     - 327 s
+   * - mutants, top (four cores of its own)
+     - 1,317 s
+     - 4,221 s
+   * - bench, coverage and mutants, partition
+     - 1,590 s
+     - 2,073 s
+
+The partition's bench, coverage and mutants now set the length on the three shared cores, where the other
+steps crowd it. CI needs about 7,900 CPU seconds, so on six or seven cores it stays over the 20-minute aim;
+on 15 cores the same split has not been measured.
+
 Not covered
 -----------
 

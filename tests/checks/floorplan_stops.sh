@@ -46,16 +46,17 @@ floorplan_fail() {
     -o "$folder/build/hpm_port/3_place.odb"
 }
 
-# A placement without host_rx_data[0], so the pin fault is not planted
+# A placement without host_rx_data[0], so the pin fault is not planted and the twin's count of
+# planted faults stops it before the check runs
 folder=$out/verdict_pin
 mkdir -p "$folder/build/hpm_port"
 sed 's/^    - host_rx_data\[0\] + NET /    - host_rx_spare[0] + NET /' "$port_def" > "$folder/build/hpm_port/3_place.def"
-expect verdict_pin "$folder/run.log" "check-floorplan-fail: FAIL, 'pins host on south edge' not caught" \
+expect verdict_pin "$folder/run.log" "check-floorplan-fail: FAIL, planted 1 of 2 DEF faults and 1 of 1 settings fault" \
   floorplan_fail "$project" "$folder"
 
 # A placement whose D0 bank and host_rx_data[0] are each written over two lines, which the twin's
-# sed does not read, and a copy of the project whose locked routing limit is M7: the check then
-# passes the copy that should be broken.
+# sed does not read, and a copy of the project whose locked routing limit is M7: no DEF fault is
+# planted, and the count stops the twin before the check could pass the copy.
 folder=$out/verdict_passed
 mkdir -p "$folder/build/hpm_port"
 sed -E -e 's/^(    - u_function_table\.u_d0\.u_macro fakeram7_128x64 .*\)) (FN ;)$/\1\n      \2/' \
@@ -64,7 +65,7 @@ sed -E -e 's/^(    - u_function_table\.u_d0\.u_macro fakeram7_128x64 .*\)) (FN ;
 rsync -a --exclude .git --exclude build --exclude runs --exclude doc "$project/" "$folder/tree/"
 sed -i 's/^top_layer = "M6"$/top_layer = "M7"/' "$folder/tree/signoff/hpm_port.limits.toml"
 grep -q '^top_layer = "M7"$' "$folder/tree/signoff/hpm_port.limits.toml" || echo "floorplan stops: the limit copy was not changed"
-expect verdict_passed "$folder/run.log" "check-floorplan-fail: FAIL, the check passed a broken floorplan" \
+expect verdict_passed "$folder/run.log" "check-floorplan-fail: FAIL, planted 0 of 2 DEF faults and 1 of 1 settings fault" \
   floorplan_fail "$folder/tree" "$folder"
 
 finish "floorplan stops"

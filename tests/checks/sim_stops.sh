@@ -56,7 +56,7 @@ expect scan_fail_top_verdict "$out/scan_fail_top_verdict/run.log" \
   SIM_TOP_NETLIST="$out/scan_fail_top_verdict/hpm_top.v"
 
 # Time-out of the simulation rules, shortened to one second
-expect sim_timeout "$out/sim_timeout/run.log" "xcheck: timed out after 1 s" \
-  sim_make sim-xcheck-port BUILD="$out/sim_timeout" SIM_PORT_NETLIST="$out/hpm_port.v" SIM_CHECK_TIMEOUT=1
+expect sim_timeout "$out/sim_timeout/run.log" "xcheck: timed out after 0.05 s" \
+  sim_make sim-xcheck-port BUILD="$out/sim_timeout" SIM_PORT_NETLIST="$out/hpm_port.v" SIM_CHECK_TIMEOUT=0.05
 
 finish "sim stops"
