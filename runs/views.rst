@@ -329,3 +329,25 @@ Not checked
   sim-checks``.
 * ``make views`` has not been run in ``build/`` itself, and the views of the final layouts are still to be
   built.
+
+Run 2, final layouts
+--------------------
+
+``make views`` on the layouts of the ``make signoff`` run of 13:18 (partition of layout run Q, top of run AB,
+703.35 x 359.10 um), from the clean clone's build folder through ``VIEWS_PORT_BUILD`` and ``VIEWS_TOP_BUILD``,
+into a scratch folder, on one core (14:08 to 14:54, 631 s for the partition's read-back and 2,045 s for the
+top's). Every view was built. 102 read-back checks passed, among them the GDS of the top (324 structures, die
+703.350 x 359.100 um, eight partition copies as designed, the partition cell equal to the partition's GDS), and
+the target failed on these::
+
+    hpm_port  model SS ports: worst setup difference -9.85 ps (host_tx_ready), hold -16.32 ps (ring_in_data[6]), limit 5.0 ps, 64 beyond it
+    hpm_port  model TT ports: setup -4.83 ps, hold -11.33 ps, 62 beyond it;  FF: setup -3.53 ps, hold -8.42 ps, 62 beyond it
+    hpm_top   model SS ports: setup -9.09 ps (host2_tx_ready), hold -15.75 ps (host3_tx_ready), 18 beyond it
+    hpm_top   model TT ports: setup -5.03 ps, hold -9.54 ps, 10 beyond it;  FF: setup -3.50 ps, hold -5.91 ps, 8 beyond it
+    hpm_top   sdc func timing: worst port setup difference +0.77 ps (host0_tx_data[101]), limit 0.5 ps
+    hpm_top   sdc scan timing: worst port setup difference -0.77 ps (host0_rx_data[100]), limit 0.5 ps
+
+The model misses are those of run 1, every difference on the safe side. The hand-off SDC of the final top is
+new: it places the port budgets 0.77 ps apart from the project's SDC at a few host ports, where run 1's layout
+stayed within 0.35 ps. Its reference pins are the registers nearest the mean clock arrival, and on this layout
+the nearest one lies 0.77 ps from the mean. Neither miss has been fixed, so ``make views`` fails.
