@@ -349,5 +349,6 @@ the target failed on these::
 
 The model misses are those of run 1, every difference on the safe side. The hand-off SDC of the final top is
 new: it places the port budgets 0.77 ps apart from the project's SDC at a few host ports, where run 1's layout
-stayed within 0.35 ps. Its reference pins are the registers nearest the mean clock arrival, and on this layout
-the nearest one lies 0.77 ps from the mean. Neither miss has been fixed, so ``make views`` fails.
+stayed within 0.35 ps. Its reference pins are the registers nearest the mean clock arrival, so the likely
+cause is that on this layout no register arrives closer to the mean than that; it has not been traced.
+Neither miss has been fixed, so ``make views`` fails.
