@@ -24,17 +24,20 @@ CI) and name the run that gave each. `runs/runs.rst` holds every layout run,
 `runs/signoff.csv` the recorded sign-off figures. Both levels are laid out to
 GDS on the frozen RTL. On a clean clone of that commit, `make signoff` gave
 **SIGNOFF PASS** for the partition (run 3, `runs/hpm_port-signoff-3.rst`).
-The top's whole run on the same clone was started by hand after the rule's
-own top step stopped on a race (see Release 1.0); until it ends, the top's
-figures below come from sign-off runs with `--only` on layout run
-hpm_top-AB, which the clean clone rebuilt with the same stage figures.
+The top's whole run on the same clone was started by hand at 14:13 after the
+rule's own top step stopped on a race (see Release 1.0). By 15:40 it had
+passed 25 checks, slack, electrical, IR, routing, power, mutants, coverage,
+bench, gate-level simulation, equivalence and LVS among them, with its DRC
+deck still running, so the top has **no verdict yet** and the design is
+**not signed off** as a whole (`runs/hpm_top-signoff-2.rst`). `signoff/pending`
+lists nothing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup and hold, partition | 943 ps at SS, hold at FF, both modes, 5% derates | setup +36.9 ps, hold +9.8 ps | partition sign-off run 3 |
-| Setup and hold, top against the partition views | as above | setup +77.0 ps, hold +9.2 ps; no router violation | sign-off `--only slack,electrical,routing` on run hpm_top-AB |
-| Flat timing across the hierarchy | as above | setup +41.6 ps at SS, hold +7.9 ps at FF on the layout of run hpm_top-Y; not yet read on run AB | `make flat-timing`, 12:32 |
-| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | on run Y: insertion 516.5 ps at SS; skew without derates, judged, 65.1, 46.4 and 39.7 ps at SS, TT and FF; derated bound 111.0 ps at SS, not judged | `make flat-timing`, 12:32 |
+| Setup and hold, top against the partition views | as above | setup +77.0 ps, hold +9.2 ps; no router violation | top whole run 2 (slack and routing checks), figures of the `--only` run on run AB |
+| Flat timing across the hierarchy | as above | setup +41.6 ps at SS, hold +9.2 ps at FF, both modes, every net annotated | `make flat-timing` on partition run 3 and top run 2 (15:36) |
+| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 464.4 ps at SS (latest clock pin, late derate); skew without derates, the judged figure, 59.2, 39.5 and 33.5 ps at SS, TT and FF; latest late against earliest early with both derates 100.4 ps at SS, a bound that is not judged | `make flat-timing` (15:36) |
 | Clock insertion inside a partition | 250 ps of the 600 ps | 203 ps mean arrival at SS, skew 22 ps | partition sign-off run 3 |
 | Lookup latency, host input register to QM output register | 10 cycles or fewer | 8 cycles | bench `+test=latency`, sign-off bench check |
 | QM side throughput, each direction | 1000 headers per kcycle | 1000 out, 1000 in | bench `+test=workload` |
@@ -46,11 +49,11 @@ hpm_top-AB, which the clean clone rebuilt with the same stage figures.
 | Top outline and plain channels | die 266,950 um2 or less; channels 12 um or less | die 703.35 x 359.10 um (252,573 um2), east region 40 um, channels 11.856 to 11.904 um, spine 116.64 um | run hpm_top-AB, `make check-layout` |
 | SLVT share at each level | 28% or less | 0% at both levels | `make check-layout` on both final DEFs |
 | Routing layers | partition M1-M6, top M1-M7, power M8-M9 | as specified | `make check-layout`, sign-off routing check |
-| Slew on every net, both modes | 0.32 ns at SS | met, the static test nets 82 ps at worst on extracted wires | sign-off electrical on runs AA and AB; the flow's ECO stage |
+| Slew on every net, both modes | 0.32 ns at SS | met, the static test nets 82 ps at worst on extracted wires | top whole run 2 (electrical check); the flow's ECO stage |
 | Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition; 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` on both final netlists (`make signoff`, 14:03) |
 | Unknown control outputs after reset | none | none at either level | `make sim-checks` (four-state run) |
-| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%; top 1.85% on VDD and 1.76% on VSS (12.9 and 12.3 mV); the flow's own estimate 1.05% and 0.94% | partition sign-off run 3; sign-off `--only ir` on run AB; `make ir-top` in `make signoff` |
-| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 27 of 30 and 20 of 20 | partition sign-off run 3; top: the `make ci` run of 13:58 and the mutant run of 10:43 |
+| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%; top 1.85% on VDD and 1.76% on VSS (12.9 and 12.3 mV); the flow's own estimate 1.05% and 0.94% | partition sign-off run 3; top whole run 2 (ir check); `make ir-top` in `make signoff` |
+| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 27 of 30 and 20 of 20 | partition sign-off run 3; top whole run 2 (survivors 3, 8, 16) and the `make ci` run of 13:58 |
 
 Closed: the specification (`doc/interface.rst`, which now gives the outcome
 wherever table writes, lookups, FLRs, timeouts and ring accesses meet), the
@@ -66,7 +69,7 @@ equivalence rule's 900 s time-out, which has no variable to shorten it
 (`make stops-fail`, `make assertions-fail`, `make checks-fail`).
 
 Open:
-- The top's whole sign-off run on the final layout is in progress.
+- The top's whole run on the final layout has no verdict: its DRC deck was still running when this commit was made, after 25 checks had passed.
 - The hand-off Liberty models read up to 16 ps pessimistic against flat
   timing at a few partition ports (`ring_in_data`, `host_tx_ready`,
   `up_credit`), against the 5 ps that `make views` allows, so that target
