@@ -14,8 +14,8 @@ specification.
 Figures name the run that gave them. "Views run 1" is the build and read-back
 of the hand-off views recorded in ``runs/views.rst``, made on the layouts of
 both levels routed on 20 December at 10:04 (partition) and 10:13 (top).
-Lines marked "figure from the final whole sign-off run" are to be filled from
-that run.
+Figures of the final layouts come from the ``make signoff`` run of 13:18 on
+a clean clone (partition run 3, top run 2, ``runs/``).
 
 Outline and pins
 ----------------
@@ -148,7 +148,11 @@ the hierarchy at SS. The flat check of the last whole sign-off runs gave
 516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
 flat-timing``, ``runs/own_checks.rst``).
 
-Insertion and skew across the hierarchy: figure from the final whole sign-off run.
+On the final layouts (``make flat-timing`` on partition run 3 and top run 2,
+15:36) the latest clock pin arrives at 464.4, 352.0 and 292.9 ps at SS, TT and
+FF with the late derate, and the spread of arrivals without derates, the
+figure held to 100 ps, is 59.2, 39.5 and 33.5 ps. With both derates, the
+latest late against the earliest early arrival is 100.4 ps at SS.
 
 ``core_clk`` enters in the middle of the south edge because from there the
 farthest partition clock pin is about 490 um away. From the east edge it
@@ -378,15 +382,12 @@ more.
      - 4.21% on ``VDD``, a miss
      - both runs above
 
-Power of the block at TT: figure from the final whole sign-off run.
-
-Current per bump: figure from the final whole sign-off run.
-
-IR drop in a partition: figure from the final whole sign-off run.
-
-IR drop in the top grid: figure from the final whole sign-off run.
-
-IR drop in sum: figure from the final whole sign-off run.
+On the final layout (top whole run 2, ir check) the block draws 367.7 mW at
+TT, 363.2 mW of it in the partitions, which is 525 mA a rail, or 8.2 mA a bump
+on average over the 64 bumps of a rail. The top grid drops 1.85% on ``VDD``
+(12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a partition 0.57% (4.0 mV,
+partition run 3), so the sum from bump to partition cell is 2.42% on ``VDD``
+against 3.0%. The table above holds the figures of the earlier runs.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
 2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 10.9 mW a partition and 87.2 mW
@@ -467,7 +468,10 @@ inputs, because the router's timer and sta read some cells apart. The model
 check fails its 5 ps limit there (``runs/views.rst``). No port reads more than
 2 ps better in a model than in the flat netlist.
 
-Read-back of the views of the final layouts: figure from the final whole sign-off run.
+Views run 2 built every view of the final layouts and passed 102 read-back
+checks. It fails on the models (up to 16.3 ps pessimistic at SS at a few
+ports, against 5 ps) and on the top's hand-off SDC, whose port budgets lie
+up to 0.77 ps from the project SDC's, against 0.5 ps (``runs/views.rst``).
 
 The kit
 -------
@@ -510,4 +514,6 @@ sign-off item that does not pass, with its figure.
 * The hand-off views of the final layouts, and the partition model's 16 ps
   of pessimism against sta at its ring inputs.
 
-Sign-off verdict of both levels: figure from the final whole sign-off run.
+The partition's whole run 3 ended SIGNOFF PASS. The top's whole run 2 had
+passed 25 checks, with none failing, when its DRC deck was still running, so
+the top has no verdict yet, and the block is not signed off.

@@ -85,6 +85,8 @@ Open:
   fire.
 - The flow's own flat report (`flow/hpm_top/flat.tcl`, not a check) reads
   the partitions' parasitics twice, which may count their wire load twice.
+- `runs/signoff.csv` still holds the top's figures of whole run 1, since run 2
+  had not ended.
 - Release 1.0 waits for one clean `make signoff` (below).
 
 ## Release 1.0
