@@ -10,6 +10,8 @@ VIEWS_KIT ?= $(LAYOUT_KIT)
 VIEWS_CPUS ?= $(LAYOUT_CPUS)
 VIEWS_PYTHON ?= $(GDS_PYTHON)
 VIEWS_CORNERS := SS TT FF
+VIEWS_HOOKS := tools/views_hooks.tcl
+VIEWS_STA ?= sta
 VIEWS_MODES := func scan
 
 VIEWS_PORT := $(VIEWS_DIR)/hpm_port
@@ -30,13 +32,23 @@ VIEWS_TOP_FILES := $(call level_views,$(VIEWS_TOP),hpm_top)
 define view_session
 	@mkdir -p $(VIEWS_WORK)/logs $(@D)
 	@echo "views: $(1) -> $(VIEWS_WORK)/logs/$(2).log"
-	@if env FLOW_DIR=flow PLATFORM_DIR=$(VIEWS_KIT) RESULTS_DIR=$(VIEWS_WORK) REPORTS_DIR=$(VIEWS_WORK) $(3) \
+	@if env FLOW_DIR=flow PLATFORM_DIR=$(VIEWS_KIT) RESULTS_DIR=$(VIEWS_WORK) REPORTS_DIR=$(VIEWS_WORK) VIEWS_HOOKS=$(VIEWS_HOOKS) $(3) \
 	  taskset -c $(VIEWS_CPUS) $(PNR_TOOL) -threads 1 -exit $(1) > $(VIEWS_WORK)/logs/$(2).log 2>&1; then :; \
 	else tail -20 $(VIEWS_WORK)/logs/$(2).log; rm -f $@; exit 1; fi
 	@test -s $@ || { echo "views: $(1) wrote no $@"; exit 1; }
 endef
 
 # $(call copy_view,SOURCE)
+# $(call sta_session,SCRIPT,LOG,VARIABLES): the same in sign-off's timer
+define sta_session
+	@mkdir -p $(VIEWS_WORK)/logs $(@D)
+	@echo "views: $(1) -> $(VIEWS_WORK)/logs/$(2).log"
+	@if env FLOW_DIR=flow PLATFORM_DIR=$(VIEWS_KIT) RESULTS_DIR=$(VIEWS_WORK) REPORTS_DIR=$(VIEWS_WORK) $(3) \
+	  taskset -c $(VIEWS_CPUS) $(VIEWS_STA) -no_splash -exit $(1) > $(VIEWS_WORK)/logs/$(2).log 2>&1; then :; \
+	else tail -20 $(VIEWS_WORK)/logs/$(2).log; rm -f $@; exit 1; fi
+	@test -s $@ || { echo "views: $(1) wrote no $@"; exit 1; }
+endef
+
 define copy_view
 	@mkdir -p $(@D)
 	cp -f $(1) $@.part && mv -f $@.part $@
@@ -44,7 +56,9 @@ endef
 
 
 # Partition
-# Its GDS, netlist, parasitics, abstract and timing models are the routed flow's own.
+# Its GDS, netlist, parasitics and abstract are the routed flow's own. Its timing
+# models are written here, in sign-off's way of timing (tools/views_hooks.tcl),
+# not copied from the views that the top's layout reads.
 
 $(VIEWS_PORT)/hpm_port.gds: $(VIEWS_PORT_BUILD)/final.gds
 	$(call copy_view,$<)
@@ -54,12 +68,14 @@ $(VIEWS_PORT)/hpm_port.spef: $(VIEWS_PORT_BUILD)/6_final.odb
 	$(call copy_view,$(VIEWS_PORT_BUILD)/final.spef)
 $(VIEWS_PORT)/hpm_port.lef: $(VIEWS_PORT_BUILD)/routed/hpm_port.lef
 	$(call copy_view,$<)
-$(VIEWS_PORT)/hpm_port_%.lib: $(VIEWS_PORT_BUILD)/routed/hpm_port_%.lib
-	$(call copy_view,$<)
+$(VIEWS_PORT)/hpm_port_%.lib: $(VIEWS_PORT_BUILD)/6_final.odb constraints/hpm_port.func.sdc flow/views/liberty.tcl \
+                              $(VIEWS_HOOKS)
+	$(call view_session,flow/views/liberty.tcl,hpm_port_$*_lib,CORNER=$* DESIGN_NAME=hpm_port VIEW_DIR=$(@D) \
+	  VIEW_DB=$< VIEW_SPEF=$(VIEWS_PORT_BUILD)/final.spef SDC_FILE=constraints/hpm_port.func.sdc)
 
 $(VIEWS_PORT)/hpm_port.%.sdc: $(VIEWS_PORT_BUILD)/6_final.odb constraints/hpm_port.%.sdc flow/views/sdc.tcl
-	$(call view_session,flow/views/sdc.tcl,hpm_port_$*_sdc,VIEW_DB=$< VIEW_SPEF=$(VIEWS_PORT_BUILD)/final.spef \
-	  SDC_FILE=constraints/hpm_port.$*.sdc VIEW_SDC=$@)
+	$(call sta_session,flow/views/sdc.tcl,hpm_port_$*_sdc,DESIGN_NAME=hpm_port VIEW_NETLIST=$(VIEWS_PORT_BUILD)/final.v \
+	  VIEW_SPEF=$(VIEWS_PORT_BUILD)/final.spef SDC_FILE=constraints/hpm_port.$*.sdc VIEW_SDC=$@)
 
 views-level-port: $(VIEWS_PORT_FILES)
 
@@ -79,15 +95,16 @@ $(VIEWS_TOP)/hpm_top.lef: $(VIEWS_TOP_BUILD)/6_final.odb flow/views/abstract.tcl
 	$(call view_session,flow/views/abstract.tcl,hpm_top_lef,VIEW_DB=$< VIEW_LEF=$@)
 
 $(VIEWS_TOP)/hpm_top_%.lib: $(VIEWS_TOP_BUILD)/6_final.odb $(VIEWS_PORT)/hpm_port_%.lib constraints/hpm_top.func.sdc \
-                            flow/views/liberty.tcl
+                            flow/views/liberty.tcl $(VIEWS_HOOKS)
 	$(call view_session,flow/views/liberty.tcl,hpm_top_$*_lib,CORNER=$* DESIGN_NAME=hpm_top VIEW_DIR=$(@D) \
 	  VIEW_DB=$< VIEW_SPEF=$(VIEWS_TOP_BUILD)/final.spef SDC_FILE=constraints/hpm_top.func.sdc \
 	  BLOCK_LIB=$(VIEWS_PORT)/hpm_port_$*.lib)
 
 $(VIEWS_TOP)/hpm_top.%.sdc: $(VIEWS_TOP_BUILD)/6_final.odb $(VIEWS_PORT)/hpm_port_SS.lib constraints/hpm_top.%.sdc \
                             flow/views/sdc.tcl
-	$(call view_session,flow/views/sdc.tcl,hpm_top_$*_sdc,VIEW_DB=$< VIEW_SPEF=$(VIEWS_TOP_BUILD)/final.spef \
-	  SDC_FILE=constraints/hpm_top.$*.sdc VIEW_SDC=$@ BLOCK_LIB=$(VIEWS_PORT)/hpm_port_SS.lib)
+	$(call sta_session,flow/views/sdc.tcl,hpm_top_$*_sdc,DESIGN_NAME=hpm_top VIEW_NETLIST=$(VIEWS_TOP_BUILD)/final.v \
+	  VIEW_SPEF=$(VIEWS_TOP_BUILD)/final.spef SDC_FILE=constraints/hpm_top.$*.sdc VIEW_SDC=$@ \
+	  BLOCK_LIB=$(VIEWS_PORT)/hpm_port_SS.lib)
 
 views-level-top: $(VIEWS_TOP_FILES)
 
