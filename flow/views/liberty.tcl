@@ -34,6 +34,11 @@ read_constraints $plain_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
+# The router's own settings for a model that times as sign-off does
+if {[info exists ::env(VIEWS_HOOKS)] && $::env(VIEWS_HOOKS) ne ""} {
+  source $::env(VIEWS_HOOKS)
+}
+
 set model_file $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $model_file
 
