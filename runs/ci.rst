@@ -313,6 +313,13 @@ The partition's bench, coverage and mutants now set the length on the three shar
 steps crowd it. CI needs about 7,900 CPU seconds, so on six or seven cores it stays over the 20-minute aim;
 on 15 cores the same split has not been measured.
 
+CI of commit b32203e
+--------------------
+
+The CI run that landed commit b32203e (20 December) passed in 847 s, under the 20-minute aim, on the CI
+machine, whose core count the run does not report. That run used the split above unchanged; the six- and
+seven-core figures above are from this machine's clean clones.
+
 Not covered
 -----------
 
