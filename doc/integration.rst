@@ -239,11 +239,12 @@ from the clock pin. The project's SDC finds that arrival in the layout
 through a sign-off helper that it sources. The hand-off SDC sources nothing.
 It names a register in ``-reference_pin`` on every port delay, the one whose
 arrival lies nearest the mean at SS, so that each delay counts from the clock
-at that register. In views run 1 that register is
-``u_arbiter.g_port[1].u_fifo.g_entry[2].storage[64]$_DFF_P_`` for
-``core_clk`` and ``u_ring_ctrl.u_ring_side.ring_req_ready$_DFF_P_`` for
-``ring_clk`` at the top, and ``u_upstream.u_input_fifo.storage[7][9]$_DFFE_PP_``
-in the partition. When the chip is timed with the Liberty models, the real
+at that register, and it is the register that sign-off picks when it reads
+the project SDC. In views run 3 (the final layouts) that register is
+``u_arbiter.g_port[7].u_fifo.g_entry[3].storage[139]$_DFF_P_`` for
+``core_clk`` and ``u_ring_ctrl.u_ring_side.u_idle_sync.first_stage$_DFF_P_``
+for ``ring_clk`` at the top, and ``u_upstream.u2_last_page[29]$_DFF_P_`` in
+the partition, the same in both modes. When the chip is timed with the Liberty models, the real
 paths take the place of the budgets. The budgets hold only while the chip's
 clock reaches the neighbours' registers at about the block's mean arrival
 (the "mean" rows above), which a balanced tree gives.
@@ -460,18 +461,18 @@ are nominal and take the 5% derate where they are placed, while their setup
 and hold arcs already hold the block's own derates. Read without the derates,
 the outputs came out about 17 ps optimistic at SS (views run 1).
 
-Views run 1 met every read-back check but one. The top's model agrees with
-the flat netlist within 5 ps at every port but ``host{h}_tx_ready``, where it
-is up to 16 ps pessimistic at SS. That comes from the partition's model, which
-is pessimistic by as much at ``host_tx_ready``, ``up_credit`` and the ring
-inputs, because the router's timer and sta read some cells apart. The model
-check fails its 5 ps limit there (``runs/views.rst``). No port reads more than
-2 ps better in a model than in the flat netlist.
+The models are written the way sign-off times the flat netlist: the router's
+timer would otherwise take the inputs of a gate that carry one signal as
+switching together, which sign-off's timer does not, and a model written so
+read up to 16 ps more hold at ports whose paths meet again on one gate (views
+runs 1 and 2). The hand-off SDC is written in sign-off's timer, so it names the
+same reference registers as sign-off's reading of the project SDC in both
+modes (``tools/README.rst``, "Hand-off views").
 
-Views run 2 built every view of the final layouts and passed 102 read-back
-checks. It fails on the models (up to 16.3 ps pessimistic at SS at a few
-ports, against 5 ps) and on the top's hand-off SDC, whose port budgets lie
-up to 0.77 ps from the project SDC's, against 0.5 ps (``runs/views.rst``).
+Views run 3, on the layouts of the release run, built every view and passed
+every read-back check at both levels: each model within 2.7 ps of the flat
+netlist at every port and corner, and each hand-off SDC within 0.00 ps of the
+project SDC at every port in both modes (``runs/views.rst``).
 
 The kit
 -------

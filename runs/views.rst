@@ -352,3 +352,103 @@ new: it places the port budgets 0.77 ps apart from the project's SDC at a few ho
 stayed within 0.35 ps. Its reference pins are the registers nearest the mean clock arrival, so the likely
 cause is that on this layout no register arrives closer to the mean than that; it has not been traced.
 Neither miss has been fixed, so ``make views`` fails.
+
+Run 3, models and SDC mended
+----------------------------
+
+Both misses of run 2 were traced and mended at their cause (commits 664d56b and b763cb1).
+
+*Models.* ``report_dcalc`` on the arc of run 1 (``_36029_``, ``AO32x1_ASAP7_75t_R``, A2 to Y) in the router and
+in sta, on the same database, SPEF and SDC at SS, gives the same tables, slew and load, and the same table
+value (49.9 ps, late, falling); the router then prints ``Inputs that switch together: delay 5.899`` (rising)
+and ``0.379`` (falling). Its timer takes the inputs of a gate that carry one signal as switching together,
+and sta, which sign-off and the read-back use, takes them one by one. The models are now written with the
+router set to take them one by one (``tools/views_hooks.tcl``, sourced by ``flow/views/liberty.tcl``), and
+the partition's models are written by that script too instead of being copied from the routed views that
+the top's layout reads. On the layouts of run 2 the models then came within 0.51 ps (partition) and 2.24 ps
+(top) of the flat netlist at TT and FF, where run 2 had 11.3 and 9.5 ps.
+
+*SDC.* The project SDC calls the sign-off helper's ``at_mean_arrival``, and the router runs the helper's
+own branch for it. In sta, reading the project func SDC on the final top, the helper picks
+``u_arbiter.g_port[7].u_fifo.g_entry[3].storage[139]$_DFF_P_/CLK`` (late 449.31, early 384.83 ps, mean of
+all registers 417.07 ps); the router's branch had picked ``g_port[3]...storage[50]`` (late 450.08, early
+384.46 ps). Both average to within 0.2 ps of the mean, but sta times setup from the reference pin's late
+arrival, which differs by 0.77 ps: the whole of run 2's miss. The hand-off SDC is now written in sta
+(``flow/views/sdc.tcl``). A first sta version still missed in scan mode (partition 1.74 ps, top 4.38 ps):
+it read the kit's sequential libraries as they are, whose clock gate arc carries a ``when`` condition that
+passes no rising edge with the test input held at 1, so the gated registers dropped out of the mean and
+``u_arbiter.qm_out_data[76]$_DFFE_PP_`` was chosen. The read-back, like sign-off, reads a copy without that
+condition; the writer now does the same, and names the same register in both modes. The writer stops on
+an SDC name that matches nothing and on a kit whose sequential libraries no longer hold the condition;
+both were seen to fail on a planted input (a ``set_load`` on ``no_such_port``: ``port 'no_such_port' not
+found``, exit 1; a kit copy with the condition removed from the LVT library: ``no clock gate condition``,
+exit 1).
+
+``make views`` ran on the layouts that a clean clone of commit b32203e built from 15:56 (its ``make signoff`` was
+stopped before any verdict, when the view scripts changed), into a scratch folder, on three cores, 16:34 to 17:21. The
+layout inputs of b32203e and of the release commit b763cb1 are the same, and the two clones' final DEF, SPEF
+and netlists of both levels are byte-equal; their GDS files differ only in the date fields of their
+library and structure records (every other record equal, by an own record-by-record comparison). So these
+are the views of the release run's layouts. Every view built, 110 read-back checks passed, none failed::
+
+    views hpm_port: PASS, every check passed      (465 s)
+    views hpm_top: PASS, every check passed       (2,077 s)
+    views: PASS, every view built and read back
+
+.. list-table:: Worst difference, run 3
+   :header-rows: 1
+   :widths: 14 10 16 16 44
+
+   * - Level
+     - Corner
+     - Model setup
+     - Model hold
+     - Hand-off SDC against the project's, both modes
+   * - ``hpm_port``
+     - SS
+     - -0.52 ps
+     - -0.36 ps
+     - 0.00 ps at 1,394 port slacks; reference ``u_upstream.u2_last_page[29]$_DFF_P_``
+   * - ``hpm_port``
+     - TT
+     - -0.51 ps
+     - -0.23 ps
+     -
+   * - ``hpm_port``
+     - FF
+     - -0.41 ps
+     - -0.15 ps
+     -
+   * - ``hpm_top``
+     - SS
+     - -2.69 ps
+     - -1.40 ps
+     - 0.00 ps at 5,158 (func) and 5,302 (scan) port slacks; references
+       ``u_arbiter.g_port[7].u_fifo.g_entry[3].storage[139]$_DFF_P_`` and
+       ``u_ring_ctrl.u_ring_side.u_idle_sync.first_stage$_DFF_P_``
+   * - ``hpm_top``
+     - TT
+     - -2.24 ps
+     - -1.17 ps
+     -
+   * - ``hpm_top``
+     - FF
+     - -1.79 ps
+     - -0.93 ps
+     -
+
+The top's remaining 2.7 ps are at ``host3_tx_data[83]`` (setup) and the scan inputs (hold); they were not
+traced further and lie within the 5 ps the check allows.
+
+The planted cases whose checks changed ran again on these views (``make views-fail`` with
+``--plant-cases model_shift model_top_shift sdc_source sdc_delay sdc_unmatched``, 17:23 to 17:34). Each was
+caught, and since the read-back of these views passes, each now turns a pass into a fail::
+
+    model_shift      FAIL model SS ports: worst setup difference -20.09 ps (host_rx_valid), 1 beyond it
+    model_top_shift  FAIL model SS ports: worst setup difference -19.85 ps (qm_in_valid), 1 beyond it
+    sdc_delay        FAIL sdc func timing: worst setup difference +70.00 ps (host_rx_valid)
+    sdc_source       FAIL sdc func self-contained: 1 that are no SDC constraint, first source
+    sdc_unmatched    FAIL sdc func hand-off session: port 'no_such_port' not found
+    views-fail: PASS, the clean case passed and every planted fault was caught
+
+The other 25 cases were not run again on these views; their checks did not change since run 2.
