@@ -37,3 +37,22 @@ Figures from its report::
     lines_percent=99.6 branches_percent=98.7 mutants_percent=100.0 control_mutants_percent=90.0
 
 The DRC deck ran on the 39 of the die's 192 windows that the sign-off command draws; the others were not run.
+
+Release run
+-----------
+
+With run 4 passed and its record unchanged, ``signoff run signoff/hpm_port.toml -j 6 --release --out
+build/signoff-release/hpm_port`` ran on the same clone and build (commit b763cb1, working tree clean), 17:30
+to 18:19, beside the top's whole run. The sign-off command refuses ``--release`` together with ``--record``
+("CI and releases compare figures with the record; write it in a run of your own"), which is why the release
+run comes second. It ended **SIGNOFF PASS** with the release bars applied (``"release": true`` in its
+report, nothing left unrun): 29 checks passed, among them ``lock`` and ``record`` (19 of 19 figures within
+the record's bar), and frozen, antenna, rebuilt, levels and faults had nothing to judge::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 807 s
+    PASS  drc          3 of 3 items passed, 2413 s
+    PASS  mutants      2 of 2 items passed, 2918 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
