@@ -21,16 +21,16 @@ hpm_top,bench_port_rx_per_kcycle,1000
 hpm_top,bench_port_tx_per_kcycle,1000
 hpm_top,bench_qm_in_per_kcycle,1000
 hpm_top,bench_qm_out_per_kcycle,1000
-hpm_top,cell_area_um2,5557.78
-hpm_top,core_area_um2,264565
-hpm_top,die_area_um2,266942
+hpm_top,cell_area_um2,5793.14
+hpm_top,core_area_um2,250283
+hpm_top,die_area_um2,252573
 hpm_top,excepted_endpoints,542
 hpm_top,exceptions,18
-hpm_top,hold_slack_ns,0.007905
+hpm_top,hold_slack_ns,0.009226
 hpm_top,max_delays_ns,0.943
 hpm_top,period_ns,0.943
-hpm_top,power_mw,367.442
-hpm_top,setup_slack_ns,0.067926
+hpm_top,power_mw,367.686
+hpm_top,setup_slack_ns,0.076993
 hpm_top,synth_cells,18323
 hpm_top,timed_endpoints,45272
-hpm_top,wire_length_um,767159
+hpm_top,wire_length_um,740149
