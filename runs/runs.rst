@@ -78,6 +78,8 @@ project's own checks with the bad input that it was seen to fail on, or the plai
 Runs hpm_port-Q and hpm_top-Y were built again from a clean checkout on another machine (20 December, 10:03 to
 10:13), with the same figures in every stage report. Run AB was routed on 4 threads, every other run on 8.
 
-``hpm_port-signoff-1.rst`` and ``hpm_port-signoff-2.rst`` record the whole sign-off runs of the partition, and
-``hpm_top-signoff-1.rst`` the top's.
+``hpm_port-signoff-1.rst`` to ``hpm_port-signoff-4.rst`` record the whole sign-off runs of the partition, and
+``hpm_top-signoff-1.rst`` to ``hpm_top-signoff-3.rst`` the top's. Run 4 of the partition and run 3 of the top are
+the release run: ``make signoff`` on a clean clone of commit b763cb1, both SIGNOFF PASS, on layouts hpm_port-Q and
+hpm_top-AB built again there. ``views.rst`` records the hand-off views, run 3 on those layouts.
 ``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.
