@@ -14,8 +14,10 @@ specification.
 Figures name the run that gave them. "Views run 1" is the build and read-back
 of the hand-off views recorded in ``runs/views.rst``, made on the layouts of
 both levels routed on 20 December at 10:04 (partition) and 10:13 (top).
-Figures of the final layouts come from the ``make signoff`` run of 13:18 on
-a clean clone (partition run 3, top run 2, ``runs/``).
+Figures of the final layouts come from the release run, ``make signoff`` on a
+clean clone of commit b763cb1 (partition sign-off run 4, top sign-off run 3,
+``runs/``); the layouts are the same as those of the earlier clean-clone run
+of 13:18 (partition run 3, top run 2), and so are the figures.
 
 Outline and pins
 ----------------
@@ -148,8 +150,8 @@ the hierarchy at SS. The flat check of the last whole sign-off runs gave
 516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
 flat-timing``, ``runs/own_checks.rst``).
 
-On the final layouts (``make flat-timing`` on partition run 3 and top run 2,
-15:36) the latest clock pin arrives at 464.4, 352.0 and 292.9 ps at SS, TT and
+On the final layouts (``make flat-timing`` in the release run, and the same
+at 15:36 on partition run 3 and top run 2) the latest clock pin arrives at 464.4, 352.0 and 292.9 ps at SS, TT and
 FF with the late derate, and the spread of arrivals without derates, the
 figure held to 100 ps, is 59.2, 39.5 and 33.5 ps. With both derates, the
 latest late against the earliest early arrival is 100.4 ps at SS.
@@ -383,11 +385,11 @@ more.
      - 4.21% on ``VDD``, a miss
      - both runs above
 
-On the final layout (top whole run 2, ir check) the block draws 367.7 mW at
+On the final layout (top sign-off run 3, ir check) the block draws 367.7 mW at
 TT, 363.2 mW of it in the partitions, which is 525 mA a rail, or 8.2 mA a bump
 on average over the 64 bumps of a rail. The top grid drops 1.85% on ``VDD``
 (12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a partition 0.57% (4.0 mV,
-partition run 3), so the sum from bump to partition cell is 2.42% on ``VDD``
+partition run 4), so the sum from bump to partition cell is 2.42% on ``VDD``
 against 3.0%. The table above holds the figures of the earlier runs.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
@@ -500,21 +502,16 @@ no other block can bring the withdrawn shape back.
 What is not signed off
 ----------------------
 
-The block as a whole is not signed off. ``signoff/pending`` lists every
-sign-off item that does not pass, with its figure.
+Both levels are signed off: ``make signoff`` on a clean clone of commit
+b763cb1 exited 0 with SIGNOFF PASS for the partition and for the top, and
+``signoff/pending`` lists nothing (``runs/hpm_port-signoff-4.rst``,
+``runs/hpm_top-signoff-3.rst``). What the sign-off does not cover, and chip
+integration has to take over:
 
-* The top's slew on the tree of ``test_mode`` (17 pins over 0.32 ns at SS in
-  top sign-off run 1), which the func SDC holds constant so that the flow's
-  repair skips it.
-* The top grid's static IR drop (3.64% on ``VDD`` against 2.0% in top
-  sign-off run 1), and with it the block's 3% in sum.
 * The SRAM timing, which rests on the macros' typical-only views with a 10%
   derate, so every figure through an SRAM is an estimate.
-* The SRAM layout, which the kit does not have.
+* The SRAM layout, which the kit does not have: the SRAM cells in both GDS
+  files are empty and must be filled from the memory release.
+* The sign-off DRC deck ran on the windows that the sign-off command drew
+  (39 of 192 in the partition, 512 of 2,556 at the top), not on the whole die.
 * The bump pitch and pad, which chip integration must confirm.
-* The hand-off views of the final layouts, and the partition model's 16 ps
-  of pessimism against sta at its ring inputs.
-
-The partition's whole run 3 ended SIGNOFF PASS. The top's whole run 2 had
-passed 25 checks, with none failing, when its DRC deck was still running, so
-the top has no verdict yet, and the block is not signed off.

@@ -18,100 +18,94 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-The figures below come from commit `4dba3df` (layout, constraints and sign-off
-inputs; later commits are records, documents, the hand-off view scripts and
-CI) and name the run that gave each. `runs/runs.rst` holds every layout run,
-`runs/signoff.csv` the recorded sign-off figures. Both levels are laid out to
-GDS on the frozen RTL. On a clean clone of that commit, `make signoff` gave
-**SIGNOFF PASS** for the partition (run 3, `runs/hpm_port-signoff-3.rst`).
-The top's whole run on the same clone was started by hand at 14:13 after the
-rule's own top step stopped on a race (see Release 1.0). By 15:40 it had
-passed 25 checks, slack, electrical, IR, routing, power, mutants, coverage,
-bench, gate-level simulation, equivalence and LVS among them, with its DRC
-deck still running, so the top has **no verdict yet** and the design is
-**not signed off** as a whole (`runs/hpm_top-signoff-2.rst`). `signoff/pending`
-lists nothing.
+Both levels are **signed off**. The figures below come from the release run:
+`make signoff` on a clean clone of commit `b763cb1` with `build/` empty
+(20 December, 16:46 to 19:48), which exited 0. It gave **SIGNOFF PASS** for
+the partition (28 checks, `runs/hpm_port-signoff-4.rst`) and for the top (29
+checks, `runs/hpm_top-signoff-3.rst`), and every own check in it passed. On
+the same clone `signoff run --release` gave SIGNOFF PASS for the partition
+(29 checks, record matched); the top's release run is recorded in
+`runs/hpm_top-signoff-3.rst`. `signoff/pending` lists nothing. Later commits
+hold records and documents only. `runs/runs.rst` holds every layout run and
+`runs/signoff.csv` the recorded sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, partition | 943 ps at SS, hold at FF, both modes, 5% derates | setup +36.9 ps, hold +9.8 ps | partition sign-off run 3 |
-| Setup and hold, top against the partition views | as above | setup +77.0 ps, hold +9.2 ps; no router violation | top whole run 2 (slack and routing checks), figures of the `--only` run on run AB |
-| Flat timing across the hierarchy | as above | setup +41.6 ps at SS, hold +9.2 ps at FF, both modes, every net annotated | `make flat-timing` on partition run 3 and top run 2 (15:36) |
-| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 464.4 ps at SS (latest clock pin, late derate); skew without derates, the judged figure, 59.2, 39.5 and 33.5 ps at SS, TT and FF; latest late against earliest early with both derates 100.4 ps at SS, a bound that is not judged | `make flat-timing` (15:36) |
-| Clock insertion inside a partition | 250 ps of the 600 ps | 203 ps mean arrival at SS, skew 22 ps | partition sign-off run 3 |
+| Setup and hold, partition | 943 ps at SS, hold at FF, both modes, 5% derates | setup +36.9 ps, hold +9.8 ps | partition sign-off run 4 |
+| Setup and hold, top against the partition views | as above | setup +77.0 ps, hold +9.2 ps; no router violation | top sign-off run 3 |
+| Flat timing across the hierarchy | as above | setup +41.6 ps at SS, hold +9.2 ps at FF, both modes, every net annotated | `make flat-timing` in the release run |
+| Clock insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 464.4 ps at SS (latest clock pin, late derate); skew without derates, the judged figure, 59.2, 39.5 and 33.5 ps at SS, TT and FF; latest late against earliest early with both derates 100.4 ps at SS, a bound that is not judged | `make flat-timing` in the release run |
+| Clock insertion inside a partition | 250 ps of the 600 ps | 203 ps mean arrival at SS, skew 22 ps | partition sign-off run 4 |
 | Lookup latency, host input register to QM output register | 10 cycles or fewer | 8 cycles | bench `+test=latency`, sign-off bench check |
 | QM side throughput, each direction | 1000 headers per kcycle | 1000 out, 1000 in | bench `+test=workload` |
 | One port alone, each direction | 1000 headers per kcycle | 1000 rx, 1000 tx | bench `+test=one_port` |
-| Partition size | about 24,000 cells, ceiling 48,000 | 34,214 at synthesis, 41,306 placed after routing | partition sign-off run 3 |
-| Top size | about 16,000 cells, ceiling 32,000 | 18,323 at synthesis, 32,685 placed after routing | `make check-layout` on run AB |
+| Partition size | about 24,000 cells, ceiling 48,000 | 34,214 at synthesis, 41,306 placed after routing | partition sign-off run 4 |
+| Top size | about 16,000 cells, ceiling 32,000 | 18,323 at synthesis, 32,685 placed after routing | top sign-off run 3 |
 | Whole design size | about 208,000 placed cells | 292,035 at synthesis and 363,133 placed after routing, with 56 SRAM macros; 75% above the requirements' figure, which the plan now derives from the registers each unit needs (`doc/plan.rst`, "Planned size") | `scripts/unit_sizes.py` on the synthesis netlists, and the final DEFs |
-| Partition outline (fixed at RTL freeze) | die 17,200 to 17,230 um2 | core 154.224 x 108 um (54.5% at the floorplan, 58.6% after routing), die 156.384 x 110.16 um (17,227 um2) | run hpm_port-Q, `make check-layout`, sign-off goals check |
-| Top outline and plain channels | die 266,950 um2 or less; channels 12 um or less | die 703.35 x 359.10 um (252,573 um2), east region 40 um, channels 11.856 to 11.904 um, spine 116.64 um | run hpm_top-AB, `make check-layout` |
-| SLVT share at each level | 28% or less | 0% at both levels | `make check-layout` on both final DEFs |
+| Partition outline (fixed at RTL freeze) | die 17,200 to 17,230 um2 | core 154.224 x 108 um (58.6% after routing), die 156.384 x 110.16 um (17,227 um2) | partition sign-off run 4 (goals check) |
+| Top outline and plain channels | die 266,950 um2 or less; channels 12 um or less | die 703.35 x 359.10 um (252,573 um2), east region 40 um, channels 11.856 to 11.904 um, spine 116.64 um | top sign-off run 3 (goals check), `make check-layout` |
+| SLVT share at each level | 28% or less | 0% at both levels | `make check-layout` in the release run |
 | Routing layers | partition M1-M6, top M1-M7, power M8-M9 | as specified | `make check-layout`, sign-off routing check |
-| Slew on every net, both modes | 0.32 ns at SS | met, the static test nets 82 ps at worst on extracted wires | top whole run 2 (electrical check); the flow's ECO stage |
-| Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition; 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` on both final netlists (`make signoff`, 14:03) |
+| Slew on every net, both modes | 0.32 ns at SS | met at both levels | sign-off electrical check, both runs |
+| Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition; 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` in the release run |
 | Unknown control outputs after reset | none | none at either level | `make sim-checks` (four-state run) |
-| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%; top 1.85% on VDD and 1.76% on VSS (12.9 and 12.3 mV); the flow's own estimate 1.05% and 0.94% | partition sign-off run 3; top whole run 2 (ir check); `make ir-top` in `make signoff` |
-| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 27 of 30 and 20 of 20 | partition sign-off run 3; top whole run 2 (survivors 3, 8, 16) and the `make ci` run of 13:58 |
+| Static IR drop | 1.0% partition plus 2.0% top | partition 0.57%; top 1.85% on VDD and 1.76% on VSS (12.9 and 12.3 mV); the flow's own estimate 1.05% and 0.94% | both sign-off runs (ir check); `make ir-top` in the release run |
+| Power at TT | none given | partition 45.4 mW, top 367.7 mW with the eight partitions (363.2 mW in the 56 SRAMs) | both sign-off runs |
+| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 27 of 30 and 20 of 20 | both sign-off runs (survivors listed in `runs/bench.rst`) |
+| Hand-off views | every view built and read back by another tool | 110 read-back checks pass; models within 2.7 ps of flat timing at every corner, hand-off SDC budgets equal to the project SDC's in both modes | `make views`, run 3 (`runs/views.rst`) |
 
-Closed: the specification (`doc/interface.rst`, which now gives the outcome
+Closed: the specification (`doc/interface.rst`, which gives the outcome
 wherever table writes, lookups, FLRs, timeouts and ring accesses meet), the
 plan and both reviews (`doc/plan.rst`, `doc/design_review.rst`), the protocol
 models (`make model`), the RTL, frozen since commit ef8637a for the partition
 and since the top's reset and ring-controller changes, the testbench with its
 reference model (twelve runs, in both simulators), the flow of both levels to
-GDS with a routed-database ECO stage at the top, the hand-off view scripts and
-their read-back (`make views`, `runs/views.rst`), the integration notes
+GDS with a routed-database ECO stage at the top, sign-off of both levels, the
+hand-off views and their read-back (`make views`), the integration notes
 (`doc/integration.rst`), and the own checks: every rule listed in
 `runs/own_checks.rst` has been seen to fail on a planted input except the
-equivalence rule's 900 s time-out, which has no variable to shorten it
-(`make stops-fail`, `make assertions-fail`, `make checks-fail`).
+equivalence rule's 900 s time-out, which has no variable to shorten it.
 
 Open:
-- The top's whole run on the final layout has no verdict: its DRC deck was still running when this commit was made, after 25 checks had passed.
-- The hand-off Liberty models read up to 16 ps pessimistic against flat
-  timing at a few partition ports (`ring_in_data`, `host_tx_ready`,
-  `up_credit`), against the 5 ps that `make views` allows, so that target
-  fails (`runs/views.rst`). The router's timer, which writes the models, and
-  OpenSTA disagree on single cell arcs; the cause is not traced.
-- CI took 1,578 s on six cores against its 20-minute aim (`runs/ci.rst`); the
-  top's mutant check alone is about 4,200 CPU seconds.
-- The whole design is about 360,000 placed cells against the requirements'
+- The sign-off DRC deck runs on a sample of windows that the sign-off command
+  draws (39 of 192 in the partition, 512 of 2,556 at the top); the other
+  windows were not run.
+- The whole design is about 363,000 placed cells against the requirements'
   208,000; both levels are under their ceilings (`doc/plan.rst`).
 - Bench survivors and weaknesses are listed in `runs/bench.rst` (top mutants
-  3, 8 and 16; the new own-queue step cannot see from the ports that the
-  queues filled). The equivalence rule's 900 s time-out has not been seen to
-  fire.
+  3, 8 and 16; partition control mutants 99 and 101; the own-queue step cannot
+  see from the ports that the queues filled). The equivalence rule's 900 s
+  time-out has not been seen to fire.
+- The SRAM views have a typical corner only, so SRAM timing and power are
+  estimates (derated 10%), and the SRAM layout is not in the kit.
 - The flow's own flat report (`flow/hpm_top/flat.tcl`, not a check) reads
-  the partitions' parasitics twice, which may count their wire load twice.
-- `runs/signoff.csv` still holds the top's figures of whole run 1, since run 2
-  had not ended.
-- Release 1.0 waits for one clean `make signoff` (below).
+  the partitions' parasitics twice, which may count their wire load twice;
+  the judged flat timing (`make flat-timing`) reads each once.
+- CI passed in 847 s on the CI machine for commit b32203e; on six cores here
+  it took 1,578 s (`runs/ci.rst`).
 
 ## Release 1.0
 
-Release 1.0 has not been cut. It is to be cut from a commit on which one
-`make signoff` from a clean checkout runs through. The run of commit
-`4dba3df` built both levels and passed the partition, but the rule then
-started the top's sign-off beside an own check that rewrote the same layout
-stamps, and that step stopped at once; the top's whole run was started by
-hand on the same clone (`runs/hpm_top-signoff-2.rst`), and the rule was
-mended in `c8a1e05`. The release notes below are ready for it.
-
+- Release commit: `b763cb1` (tag `v1.0`). `make signoff` ran on a clean
+  clone of it and exited 0; both levels SIGNOFF PASS (partition run 4, top
+  run 3). Its `--record` left the partition's rows of `runs/signoff.csv`
+  unchanged and rewrote the top's (commit ea94567).
+- Release runs: `signoff run --release` on the partition, SIGNOFF PASS
+  (`runs/hpm_port-signoff-4.rst`); the top's release run is recorded in
+  `runs/hpm_top-signoff-3.rst`.
 - Design: `hpm_top` with eight `hpm_port` copies, 703.35 x 359.10 um, 56
-  SRAM macros, layout runs hpm_port-Q and hpm_top-AB.
-- Views: `make views` builds GDS, LEF, Liberty per corner, netlist, SPEF and
-  an SDC per mode of each level; the integration notes are
+  SRAM macros, layout runs hpm_port-Q and hpm_top-AB as rebuilt by the
+  release run.
+- Views: `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF and an SDC per mode of each level, and reads each back; run 3 on the
+  release run's layouts passed (`runs/views.rst`). The integration notes are
   `doc/integration.rst`.
-- Known limits: the Liberty models of both levels read up to 16 ps more
-  pessimistic than flat timing at some ports, against the 5 ps the read-back
-  allows, so `make views` reports a miss (`runs/views.rst`); the SRAM views
-  have a typical corner only, so the SRAM timing and power figures are
-  estimates (derated 10%); the bench leaves top mutants 3, 8 and 16 and
-  partition control mutants 99 and 101 alive, with the reasons in
-  `runs/bench.rst`; the equivalence rule's time-out has not been seen to
-  fire; the whole design is 73% above the requirements' cell figure.
+- Known limits: the SRAM views have a typical corner only, so the SRAM timing
+  and power figures are estimates (derated 10%); the DRC deck ran on sampled
+  windows; the bench leaves top mutants 3, 8 and 16 and partition control
+  mutants 99 and 101 alive, with the reasons in `runs/bench.rst`; the
+  equivalence rule's time-out has not been seen to fire; the whole design is
+  75% above the requirements' cell figure.
 
 ## Building and testing
 
