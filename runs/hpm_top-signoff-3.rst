@@ -90,3 +90,26 @@ through every chain and the four-state run on both final netlists, with their pl
    * - Wire length
      - 767,159 um
      - 740,149 um
+
+Release run
+-----------
+
+``signoff run signoff/hpm_top.toml -j 8 --release --out build/signoff-release/hpm_top`` ran on the same clone
+and build, 19:01 to 20:43. It started while the recording run was still in its DRC deck; its ``record`` check,
+which runs last, read ``runs/signoff.csv`` after the recording run had rewritten the top's rows (the clone's
+working tree held the release commit plus that record, the same file as commit ea94567). The sign-off command
+refuses ``--release`` together with ``--record``, which is why the release run is a run of its own. It ended
+**SIGNOFF PASS** with the release bars applied (``"release": true`` in its report, nothing left unrun): 30
+checks passed, among them ``lock`` and ``record`` (20 of 20 figures within the record's bar), and frozen,
+antenna, rebuilt and faults had nothing to judge::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 784 s
+    PASS  ir           2 of 2 items passed, 2171 s
+    PASS  mutants      2 of 2 items passed, 3602 s
+    PASS  drc          3 of 3 items passed, 6112 s
+            note: the deck ran on 512 of the die's 2556 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

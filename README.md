@@ -23,9 +23,9 @@ Both levels are **signed off**. The figures below come from the release run:
 (20 December, 16:46 to 19:48), which exited 0. It gave **SIGNOFF PASS** for
 the partition (28 checks, `runs/hpm_port-signoff-4.rst`) and for the top (29
 checks, `runs/hpm_top-signoff-3.rst`), and every own check in it passed. On
-the same clone `signoff run --release` gave SIGNOFF PASS for the partition
-(29 checks, record matched); the top's release run is recorded in
-`runs/hpm_top-signoff-3.rst`. `signoff/pending` lists nothing. Later commits
+the same clone `signoff run --release` gave SIGNOFF PASS for both levels
+with the release bars applied (partition 29 checks, top 30, each with its
+record matched). `signoff/pending` lists nothing. Later commits
 hold records and documents only. `runs/runs.rst` holds every layout run and
 `runs/signoff.csv` the recorded sign-off figures.
 
@@ -90,9 +90,9 @@ Open:
   clone of it and exited 0; both levels SIGNOFF PASS (partition run 4, top
   run 3). Its `--record` left the partition's rows of `runs/signoff.csv`
   unchanged and rewrote the top's (commit ea94567).
-- Release runs: `signoff run --release` on the partition, SIGNOFF PASS
-  (`runs/hpm_port-signoff-4.rst`); the top's release run is recorded in
-  `runs/hpm_top-signoff-3.rst`.
+- Release runs: `signoff run --release` on the same clone, SIGNOFF PASS for
+  the partition (29 checks, 17:30 to 18:19, `runs/hpm_port-signoff-4.rst`)
+  and the top (30 checks, 19:01 to 20:43, `runs/hpm_top-signoff-3.rst`).
 - Design: `hpm_top` with eight `hpm_port` copies, 703.35 x 359.10 um, 56
   SRAM macros, layout runs hpm_port-Q and hpm_top-AB as rebuilt by the
   release run.
