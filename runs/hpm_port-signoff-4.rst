@@ -2,9 +2,9 @@ hpm_port whole sign-off run 4 (release run)
 ===========================================
 
 The fourth whole run on the partition is the first step of ``make signoff`` on a clean clone of commit
-b763cb1, the release commit (``signoff run signoff/hpm_port.toml -j 6 --record``, started 16:46 on
-20 December with ``build/`` empty; the run's log lines from 17:30). The clone sits beside the locked
-folder, so the ``lock`` check ran this time and passed. It ended **SIGNOFF PASS**: 28 checks passed, and
+b763cb1, the release commit (``signoff run signoff/hpm_port.toml -j 6 --record``, ``make signoff``
+started 16:46 on 20 December with ``build/`` empty, and this run ended at about 17:30). The ``lock`` check
+found the locked limits and compared them this time, and passed. It ended **SIGNOFF PASS**: 28 checks passed, and
 frozen, antenna (ASAP7 has no antenna rules), rebuilt, levels, faults and record had nothing to judge. The
 goals check held ``die_area_um2`` at 17,227 um2 (goal 17,200 to 17,230). The figures equal those of runs 2
 and 3, so ``runs/signoff.csv`` did not change.

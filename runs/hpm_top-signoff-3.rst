@@ -1,7 +1,7 @@
 hpm_top whole sign-off run 3 (release run)
 ==========================================
 
-``make signoff`` on a clean clone of commit b763cb1 (``/work/rel``, ``build/`` empty, the tools' environment
+``make signoff`` on a clean clone of commit b763cb1 (``build/`` empty, the tools' environment
 cleared to PATH, HOME, FLOW_HOME, PYTHON_EXE, TMPDIR and TERM) ran from 16:46 to 19:48 on 20 December and
 **exited 0**: every step passed. It synthesised and laid out both levels, ran the partition's whole run with
 ``--record`` (``hpm_port-signoff-4.rst``: SIGNOFF PASS), then the top's whole run with ``--record`` beside the own
@@ -10,7 +10,7 @@ of run 2 is gone (commit c8a1e05).
 
 The layout is that of run AB (703.35 x 359.10 um, M7 pairs at the partitions' centre lines, M8 1.6 um, M9
 every 10.8 um, east region 40 um), built again from the clean clone; its final DEF, SPEF and netlist are
-byte-equal to those of run 2's clone of 4dba3df. The clone sits beside the locked folder, so ``lock`` ran.
+byte-equal to those of run 2's clone of 4dba3df. The ``lock`` check found the locked limits and compared them this time.
 
 The top's whole run (``signoff run signoff/hpm_top.toml -j 6 --record``, about 17:27 to 19:46) ended **SIGNOFF
 PASS**: 29 checks passed, and frozen, antenna (ASAP7 has no antenna rules), rebuilt, faults and record had
