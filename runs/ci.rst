@@ -320,6 +320,10 @@ The CI run that landed commit b32203e (20 December) passed in 847 s, under the 2
 machine, whose core count the run does not report. That run used the split above unchanged; the six- and
 seven-core figures above are from this machine's clean clones.
 
+A clean clone of commit 9fcd746 (the release records) ran ``.ci/run`` on 14 of this machine's cores, with HOME
+empty, from 20:49 on 20 December: every step passed in 955 s, under the aim. The top's mutant check, the long
+pole, took 946 s on its eight pinned cores (4,402 s of CPU).
+
 Not covered
 -----------
 

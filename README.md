@@ -81,8 +81,9 @@ Open:
 - The flow's own flat report (`flow/hpm_top/flat.tcl`, not a check) reads
   the partitions' parasitics twice, which may count their wire load twice;
   the judged flat timing (`make flat-timing`) reads each once.
-- CI passed in 847 s on the CI machine for commit b32203e; on six cores here
-  it took 1,578 s (`runs/ci.rst`).
+- CI time depends on the cores it is given: 847 s on the CI machine for
+  commit b32203e and 955 s on 14 cores here, but 1,578 s on six
+  (`runs/ci.rst`).
 
 ## Release 1.0
 
