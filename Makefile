@@ -43,7 +43,19 @@ signoff-top: final-top
 signoff-top-built:
 	$(SIGNOFF) run signoff/hpm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
-signoff:
+# Programs, Python modules and the kit that the steps below call. A missing
+# one stops the target before its first stage rather than hours into it.
+SIGNOFF_PROGRAMS = $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(SIGNOFF) verilator openroad sta python3 \
+  rumur $(CC) taskset rsync
+.PHONY: signoff-tools
+signoff-tools:
+	@for program in $(SIGNOFF_PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "signoff: $$program is not installed"; exit 1; }; \
+	done
+	@$(GDS_PYTHON) -c 'import klayout.db' 2> /dev/null || { echo "signoff: $(GDS_PYTHON) has no klayout module"; exit 1; }
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "signoff: no ASAP7 platform in $(FLOW_HOME)"; exit 1; }
+
+signoff: signoff-tools
 	@mkdir -p $(BUILD)/logs
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory final-port || { status=1; failed="$$failed final-port"; }; \
