@@ -290,7 +290,7 @@ of 5e3c3e2 on cores 8 to 14 (13:58, beside the whole sign-off run of the same af
    * - kit-test, synth-top, synth-port
      - 3 s, 15 s, 34 s
      - 1 s, 7 s, 15 s
-   * - place-port, check-floorplan, sim-port, eqcheck-placed
+   * - place-port, check-floorplan, sim-port, equiv-placed
      - 24 s, 17 s, 36 s, 55 s
      - 59 s, 4 s, 17 s, 34 s
    * - checks-fail, assertions-fail

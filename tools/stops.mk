@@ -30,9 +30,10 @@ STOPS_chains = rm -rf $(STOPS_DIR)/chains && python3 tests/checks/chain_cases.py
 # The placed netlists, since the verdicts do not depend on routing and their runs are shorter
 STOPS_sim = PORT_NETLIST=$(STOPS_PORT)/3_place.v TOP_NETLIST=$(STOPS_TOP)/3_place.v MAKE="$(MAKE)" \
   bash tests/checks/sim_stops.sh $(STOPS_DIR)/sim
-# The programs of ci-tools, with rsync left off the search path
+# The programs of ci-tools, with rsync left off the search path, and those of make signoff without rumur
 STOPS_programs = CI_PROGRAMS="$(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(SIGNOFF) verilator openroad sta python3 rsync taskset" \
-  CI_MISSING=rsync MAKE="$(MAKE)" bash tests/checks/program_stops.sh $(STOPS_DIR)/programs
+  CI_MISSING=rsync SIGNOFF_PROGRAMS="$(SIGNOFF_PROGRAMS)" SIGNOFF_MISSING=rumur MAKE="$(MAKE)" \
+  bash tests/checks/program_stops.sh $(STOPS_DIR)/programs
 
 .PHONY: stops-fail $(addprefix stops-,$(STOPS_GROUPS))
 

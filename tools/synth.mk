@@ -12,7 +12,7 @@ sram_libs = $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(kit_
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 write_file_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json > $(2)
 
-.PHONY: kit kit-test synth synth-port synth-top eqcheck eqcheck-synth eqcheck-placed early early-port early-top ci FORCE
+.PHONY: kit kit-test synth synth-port synth-top equiv equiv-synth equiv-placed early early-port early-top ci FORCE
 
 
 # Kit copy without the withdrawn SRAM
@@ -119,9 +119,9 @@ $(PORT_SYN)/eq_placed/pass: $(PLACED_PORT) $(PORT_SYN)/hpm_port.v tools/eqcheck/
 	python3 tools/eqcheck/drop_ports.py --top hpm_port --port scan_out $(PLACED_PORT) $(PORT_SYN)/eq_placed/in/net.v
 	$(call run_eqcheck,$(PORT_SYN)/eq_placed)
 
-eqcheck-synth: $(PORT_SYN)/eq_synth/pass
-eqcheck-placed: $(PORT_SYN)/eq_placed/pass
-eqcheck: eqcheck-synth
+equiv-synth: $(PORT_SYN)/eq_synth/pass
+equiv-placed: $(PORT_SYN)/eq_placed/pass
+equiv: equiv-synth
 
 
 # Early sign-off of the constraints: the partition on its placed DEF, the top on its netlist
@@ -162,7 +162,7 @@ define timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s, cpu $$cpu s, exit $$status" >> $(CI_OUT)/times.txt; exit $$status
 endef
 
-.PHONY: ci-tools ci-mutants-top ci-bench-top ci-bench-port ci-place-port ci-eqcheck-port ci-early-port ci-check-port \
+.PHONY: ci-tools ci-mutants-top ci-bench-top ci-bench-port ci-place-port ci-equiv-port ci-early-port ci-check-port \
         ci-own-port ci-checks-fail ci-assertions ci-top
 
 # The programs come with the machine, and a missing one fails CI at once.
@@ -184,8 +184,8 @@ ci-place-port:
 	$(call timed,synth-port,$(ci_other) $(MAKE) --no-print-directory synth-port)
 	$(call timed,place-port,$(ci_other) $(MAKE) --no-print-directory place-port)
 
-ci-eqcheck-port: ci-place-port
-	$(call timed,eqcheck-placed,$(ci_other) $(MAKE) --no-print-directory eqcheck-placed)
+ci-equiv-port: ci-place-port
+	$(call timed,equiv-placed,$(ci_other) $(MAKE) --no-print-directory equiv-placed)
 
 ci-early-port: ci-place-port
 	$(call timed,early-port,$(ci_other) $(MAKE) --no-print-directory early-port)
@@ -216,7 +216,7 @@ ci:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-tools kit && \
 	  $(MAKE) --no-print-directory -j 8 -k --output-sync=target \
-	    ci-mutants-top ci-bench-port ci-early-port ci-bench-top ci-top ci-eqcheck-port ci-check-port ci-own-port \
+	    ci-mutants-top ci-bench-port ci-early-port ci-bench-top ci-top ci-equiv-port ci-check-port ci-own-port \
 	    ci-checks-fail ci-assertions; status=$$?; \
 	  echo "ci $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_OUT)/times.txt; \
 	  cat $(CI_OUT)/times.txt; exit $$status
