@@ -192,3 +192,145 @@ proc stitch_scan_chains {chains pin_edge first_stage_pattern} {
   utl::info FLW 63 "scan chains stitched (chain:flops) $lengths"
   return $lengths
 }
+
+# The load of a net that is a scan input, looked for behind buffers and the
+# inverter pairs of repair.
+proc scan_input_behind {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set found [scan_input_behind [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Flops of one chain in shift order, from its scan_in port
+proc chain_flops {block number} {
+  set net [[port_term $block "scan_in\[$number\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set scan_input [scan_input_behind $net]
+    if {$scan_input eq ""} {
+      break
+    }
+    set flop [$scan_input getInst]
+    if {[llength $flops] > 2 * $::scan_chain_limit} {
+      utl::error FLW 66 "scan chain $number does not end"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Orders each chain again once the clock tree stands. The flops that share
+# a leaf net stay together, so that only the step from one leaf to the next
+# crosses clock skew; leaves keep the order in which the chain first met them,
+# which keeps the chain's path along the placement. Chain membership and the
+# end points stay as stitched at placement, and so does the rule on the last
+# flop.
+proc restitch_scan_chains_by_leaf {chains first_stage_pattern} {
+  set block [ord::get_db_block]
+  set crossings_before 0
+  set crossings_after 0
+  dict for {clock numbers} $chains {
+    foreach number $numbers {
+      set flops [chain_flops $block $number]
+      if {[llength $flops] == 0} {
+        utl::error FLW 67 "scan chain $number holds no flop"
+      }
+      set leaf_order {}
+      set by_leaf [dict create]
+      set previous ""
+      foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr crossings_before
+        }
+        set previous $leaf
+        if {![dict exists $by_leaf $leaf]} {
+          lappend leaf_order $leaf
+        }
+        dict lappend by_leaf $leaf $flop
+      }
+      set order {}
+      foreach leaf $leaf_order {
+        lappend order {*}[dict get $by_leaf $leaf]
+      }
+      set tail [llength $order]
+      while {$tail > 1 && [regexp -- $first_stage_pattern [[lindex $order [expr {$tail - 1}]] getName]]} {
+        incr tail -1
+      }
+      if {$tail < [llength $order]} {
+        set order [concat [lrange $order 0 [expr {$tail - 2}]] [lrange $order $tail end] [list [lindex $order [expr {$tail - 1}]]]]
+      }
+
+      # The chain's input net and the scan output's reader stay in place.
+      set first_input [[lindex $flops 0] findITerm SI]
+      set net [$first_input getNet]
+      set last_output [[[lindex $flops end] findITerm QN] getNet]
+      set out_reader [scan_input_behind_port $block $last_output $number]
+      set old_nets {}
+      foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        lappend old_nets [[$scan_input getNet] getName]
+        $scan_input disconnect
+      }
+      set previous ""
+      foreach flop $order {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr crossings_after
+        }
+        set previous $leaf
+        [$flop findITerm SI] connect $net
+        set net [flop_output_net $block $flop]
+      }
+      $out_reader disconnect
+      $out_reader connect $net
+      foreach name [lsort -unique $old_nets] {
+        set old [$block findNet $name]
+        if {$old ne "NULL"} {
+          remove_dead_net $old
+        }
+      }
+    }
+  }
+  utl::info FLW 68 "scan chains ordered by clock leaf: $crossings_before steps between leaves before, $crossings_after after"
+}
+
+# The pin where a chain's own path to its scan_out port begins: the port
+# itself, or the input of the first of the buffers and inverters that serve
+# only that path. Its net is the last flop's output or one that functional
+# loads share, so moving the pin leaves the function alone.
+proc scan_input_behind_port {block net number} {
+  set reader [port_term $block "scan_out\[$number\]"]
+  set current [$reader getNet]
+  for {set depth 0} {$depth < 16 && $current ne $net} {incr depth} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      utl::error FLW 69 "no path from the last flop of chain $number to scan_out\[$number\]"
+    }
+    set reader [$driver findITerm A]
+    set current [$reader getNet]
+    if {[llength [$current getITerms]] > 2 || [llength [$current getBTerms]] > 0} {
+      break
+    }
+  }
+  return $reader
+}

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 open_corners_stage $results_dir/3_place.odb 0
 set top_layer [dict get $signal_layers_max hpm_port]
@@ -111,6 +112,12 @@ foreach pin $sram_clocks {
 }
 estimate_parasitics -placement
 
+# Scan chains by clock leaf
+# Chains stitched by place before the tree hop between leaves at most steps,
+# and each hop is a shift path with the leaves' skew against its hold.
+restitch_scan_chains_by_leaf $port_scan_chains {first_stage}
+estimate_parasitics -placement
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -120,16 +127,24 @@ report_clock_tree 4_cts_tree
 report_corner_summary 4_cts_tree
 
 # Setup and hold repair at both corners
-# Sizing and buffering only, as at placement. Hold is repaired with scan_en
-# free, because the functional mode holds it at 0 and would leave the shift
-# paths from each flop to the next one's SI without hold repair. The hold
-# margin covers the step from estimated to extracted wires, since the SRAMs'
-# 50 ps hold is already in their Liberty.
+# Sizing and buffering only, as at placement. The SRAMs' 50 ps hold is
+# already in their Liberty, and routing ends with a hold repair of its own on
+# extracted wires, so the margins here only keep most ends clear of it.
+# Shift paths, from each flop to the next one's SI, share a leaf or run
+# between neighbouring ones and get a smaller margin, in a second round with
+# scan_en free. The kit's scan flops check SI against the clock whatever SE
+# holds, so the first round cuts those checks from the scan masters.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 10
+set shift_hold_margin 5
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set hold_options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+set scan_masters [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDF*" *]]
+set_disable_timing -from CLK -to SI $scan_masters
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+unset_disable_timing -from CLK -to SI $scan_masters
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement

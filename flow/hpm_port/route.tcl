@@ -16,16 +16,22 @@ estimate_parasitics -global_routing
 report_corner_summary 5_global_route_first
 
 # Repair on global routes
-# scan_en is freed for hold repair, as after the tree.
-# The hold margin leaves about 15 ps after detailed routing, since flat
-# timing across the hierarchy reads a few ps less hold inside a partition
-# than the partition's own timing does.
+# Shift paths get their own round with scan_en free, and the SI checks are
+# cut from the first round, as after the tree. Most ends keep their margin
+# through detailed routing, and the few that drop below the final margin are
+# mended on extracted wires.
 set setup_margin 5
-set hold_margin 20
+set hold_margin 12
+set shift_hold_margin 8
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set hold_options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+set scan_masters [get_lib_cells -of_objects [get_cells -filter "ref_name =~ SDF*" *]]
+set_disable_timing -from CLK -to SI $scan_masters
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+unset_disable_timing -from CLK -to SI $scan_masters
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 detailed_placement
@@ -64,6 +70,31 @@ close $channel
 if {$violations > 0} {
   utl::error FLW 111 "$violations routing violations left, see $drc_report"
 }
+
+# Repair on extracted wires
+# Hold at the fast corner drops by up to 10 ps from global routes to
+# extraction, most on port paths whose capture flop sits on a late leaf.
+# The SDC is read again first, so that port budgets count from the mean
+# arrival that sign-off will see. The ends under the margin get buffers and
+# are routed again, shift paths included. The margin leaves about 10 ps
+# after fill, since sign-off, one corner at a time, read the partition's hold
+# 3.4 ps below this two-corner session, and flat timing across the hierarchy
+# reads a few ps less again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set routed_hold_margin 13
+set drc_report $reports_dir/5_route_repair_drc.rpt
+unset_case_analysis [get_ports scan_en]
+repair_routed_hold $routed_hold_margin $platform_dir/rcx_patterns.rules $drc_report
+set_case_analysis 0 [get_ports scan_en]
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+  utl::error FLW 111 "$violations routing violations left after the repair, see $drc_report"
+}
+report_corner_summary 5_route_repair
 
 # Antennas
 set antenna_nets [check_antennas -report_file $reports_dir/5_route_antenna.rpt]
