@@ -41,7 +41,9 @@ set_output_delay {*}$outside -min 0 $host_outputs
 set spine_inputs [get_ports {down_valid down_data[*] up_credit}]
 set spine_outputs [get_ports {up_valid up_data[*] fifo_credit tag_credit}]
 set_input_delay {*}$outside -max 613 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+# The top's spine registers drive these pins, so a change reaches them no earlier than
+# their clock-to-output and the spine wire after the mean arrival.
+set_input_delay {*}$outside -min 25 $spine_inputs
 set_output_delay {*}$outside -max 613 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 

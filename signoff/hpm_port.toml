@@ -23,14 +23,16 @@ name = "host_*"
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# The spine inputs (down_*, up_credit) come from the top's spine registers, at least a clock-to-output
+# after the mean arrival, so their earliest change is budgeted at 25 ps.
 [[timing.port]]
 name = "up_*"
-input_ns = [0.0, 0.613]
+input_ns = [0.025, 0.613]
 output_ns = [0.0, 0.613]
 
 [[timing.port]]
 name = "down_*"
-input_ns = [0.0, 0.613]
+input_ns = [0.025, 0.613]
 
 [[timing.port]]
 name = "*_credit"

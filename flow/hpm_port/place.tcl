@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
 
 open_stage $results_dir/2_pdn.odb SS
 set top_layer [dict get $signal_layers_max hpm_port]
@@ -21,6 +22,15 @@ estimate_parasitics -placement
 buffer_ports
 buffer_remaining_inputs {core_clk} $port_buffer_cell
 repair_design -case_ports
+
+# Static test nets
+# The scan_en and test_mode trees are built here with a quarter of the slew
+# limit in hand and then held. Setup repair after the tree otherwise resized
+# them for area and rebuilt them with 150 more buffers (run S).
+repair_static_nets $static_ports 25 -placement
+foreach net [dict values [static_nets $static_ports]] {
+  $net setDoNotTouch 1
+}
 detailed_placement
 
 # Setup repair
