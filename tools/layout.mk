@@ -60,7 +60,7 @@ $(PORT_DIR)/2_pdn.odb: $(PORT_DIR)/stamps/pdn
 	$(call run_stage,$(PORT_DIR),flow/hpm_port/pdn.tcl,2_pdn,$(port_variables))
 
 $(PORT_DIR)/stamps/place: FORCE $(PORT_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_port/place.tcl $(PORT_DIR)/2_pdn.odb $(PORT_SDC))
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/static_nets.tcl flow/hpm_port/place.tcl $(PORT_DIR)/2_pdn.odb $(PORT_SDC))
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/stamps/place
 	$(call run_stage,$(PORT_DIR),flow/hpm_port/place.tcl,3_place,$(port_variables))
 
