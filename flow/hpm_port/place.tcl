@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
-source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
+source $::env(FLOW_DIR)/common/static_nets.tcl
 
 open_stage $results_dir/2_pdn.odb SS
 set top_layer [dict get $signal_layers_max hpm_port]

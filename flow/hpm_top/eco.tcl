@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/common/settings.tcl
 source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
-source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
+source $::env(FLOW_DIR)/common/static_nets.tcl
 source $::env(FLOW_DIR)/hpm_top/route_checks.tcl
 
 open_corners_stage $results_dir/5_3_route.odb 1

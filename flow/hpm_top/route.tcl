@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/design.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
 source $::env(FLOW_DIR)/hpm_top/clock_reports.tcl
-source $::env(FLOW_DIR)/hpm_top/static_nets.tcl
+source $::env(FLOW_DIR)/common/static_nets.tcl
 source $::env(FLOW_DIR)/hpm_top/route_checks.tcl
 
 open_corners_stage $results_dir/4_cts.odb 1
@@ -22,14 +22,17 @@ report_corner_summary 5_global_route_first
 # The hold margin covers most of the step to extracted wires, which cost the
 # partition 7 ps. A setup repair that stopped at 5 ps here ended at +17 ps
 # on extracted wires (run Z), too close to sign-off, so global routes keep
-# 25 ps in hand.
+# 25 ps in hand. Hold repair keeps that setup margin too, because a hold
+# buffer at the root of qm_out_ready left its 160 paths at 7 ps in a trial
+# of run AC. A second round without it mends the ends that still miss hold.
 set setup_margin 25
 set hold_margin 10
 set hold_options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+repair_timing -hold -hold_margin 0 {*}$hold_options
 set_case_analysis 0 [get_ports scan_en]
 
 # Static test nets again
