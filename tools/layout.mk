@@ -60,7 +60,7 @@ $(PORT_DIR)/2_pdn.odb: $(PORT_DIR)/stamps/pdn
 	$(call run_stage,$(PORT_DIR),flow/hpm_port/pdn.tcl,2_pdn,$(port_variables))
 
 $(PORT_DIR)/stamps/place: FORCE $(PORT_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/static_nets.tcl flow/hpm_port/place.tcl $(PORT_DIR)/2_pdn.odb $(PORT_SDC))
+	$(call stamp,$(LAYOUT_COMMON) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/common/static_nets.tcl flow/hpm_port/place.tcl $(PORT_DIR)/2_pdn.odb $(PORT_SDC))
 $(PORT_DIR)/3_place.odb: $(PORT_DIR)/stamps/place
 	$(call run_stage,$(PORT_DIR),flow/hpm_port/place.tcl,3_place,$(port_variables))
 
@@ -76,7 +76,7 @@ $(PORT_LEF): $(PORT_DIR)/hpm_port_SS.lib
 
 views-port: $(PORT_LEF) $(PORT_LIBS)
 
-port_stage_common := $(LAYOUT_COMMON) flow/common/corners.tcl
+port_stage_common := $(LAYOUT_COMMON) flow/common/corners.tcl flow/common/scan_stitch.tcl
 
 $(PORT_DIR)/stamps/cts: FORCE $(PORT_DIR)/3_place.odb
 	$(call stamp,$(port_stage_common) flow/hpm_port/cts.tcl $(PORT_DIR)/3_place.odb $(PORT_SDC),$(PORT_CTS_ARGS))
@@ -131,7 +131,7 @@ TOP_LAYOUT_HOOKS := tools/layout_hooks_top.tcl
 top_variables = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) PORT_LEF=$(TOP_PORT_LEF) \
   PORT_LIB=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib \
   BLOCK_LIB_SS=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib BLOCK_LIB_FF=$(TOP_PORT_BUILD)/routed/hpm_port_FF.lib
-top_stage_common := $(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/corners.tcl flow/hpm_top/clock_reports.tcl
+top_stage_common := $(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/corners.tcl flow/common/scan_stitch.tcl flow/hpm_top/clock_reports.tcl
 
 $(TOP_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(TOP_NETLIST)
 	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_swap.tcl flow/hpm_top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_VIEWS))
@@ -144,7 +144,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/pdn.tcl,2_pdn,$(top_variables))
 
 $(TOP_DIR)/stamps/place: FORCE $(TOP_DIR)/2_pdn.odb
-	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/hpm_top/static_nets.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
+	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_stitch.tcl flow/common/reports.tcl flow/common/static_nets.tcl flow/hpm_top/place.tcl $(TOP_DIR)/2_pdn.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place
 	$(call run_stage,$(TOP_DIR),flow/hpm_top/place.tcl,3_place,$(top_variables))
 
@@ -158,7 +158,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
-top_route_common := $(top_stage_common) flow/hpm_top/static_nets.tcl flow/hpm_top/route_checks.tcl
+top_route_common := $(top_stage_common) flow/common/static_nets.tcl flow/hpm_top/route_checks.tcl
 $(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/4_cts.odb
 	$(call stamp,$(top_route_common) flow/hpm_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/5_3_route.odb: $(TOP_DIR)/stamps/route

@@ -2,10 +2,18 @@
 
 source [file join [file dirname [info script]] layout_hooks.tcl]
 
-# Hold repair mends only the ends under its margin. Without this the router
-# also pads ends that meet the margin narrowly, which took the top's 4,800
-# scan shift paths past its cell budget.
-set ::hold_repair_options {-hold_missed_only}
+# laypnr's repairs cure crosstalk on resets, block inputs and wires over the
+# partitions by sharper edges (RSZ-9970, RSZ-9972), which no limit of the
+# specification asks for. At the top it put about 620 buffers into the
+# scan_en and test_mode trees on global routes, whose worst slew was then
+# 79 ps against the 320 ps limit (run AC), and it cost about 500 cells in all
+# (run AE against AF), so it is turned off here.
+set_signoff_parts -noise_cures 0
+
+# Sign-off wants a buffer at every port that switches. Without this a repair
+# may take out a lone input buffer, as the tree stage's did at core_rst_n in
+# run AC.
+set_opt_config -keep_port_buffers 1
 
 # One round of hold repair on extracted wires, with the router's own
 # rerouting and extraction, then its own check of the routed result.
