@@ -51,7 +51,7 @@ $(PORT_SYN)/hpm_port.v: $(KIT)/MANIFEST tools/synth.tcl designs/hpm_port.json co
 	@mkdir -p $(@D)
 	@$(call write_file_list,hpm_port,$(@D)/files.f)
 	SYN_TOP=hpm_port SYN_OUT=$(@D) SYN_KIT=$(KIT) SYN_FILES=$(@D)/files.f SYN_SDC=constraints/hpm_port.func.sdc \
-	  SYN_RESETS=core_rst_n SYN_THREADS=$(SYN_THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || \
+	  SYN_RESETS=core_rst_n SYN_REGISTER_POLICY=free SYN_THREADS=$(SYN_THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || \
 	  { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	@if grep -n "SDC-00[0-9]\|ERROR" $(@D)/synth.log; then rm -f $@; exit 1; fi
 	@grep "FLOW-040" $(@D)/synth.log

@@ -35,8 +35,16 @@ set_thread_count $::env(SYN_THREADS)
 
 # Registers keep their names and polarity
 # The sign-off RTL check pairs registers by name, and a register that is constant or equal to another
-# from reset on would otherwise be dropped or joined.
-set_register_policy keep
+# from reset on would otherwise be dropped or joined. set_keep_registers keeps every one of them under
+# either policy. The policy free leaves the logic between the registers to the mapper, where keep holds
+# it close to the RTL's choices: the partition then needs about 1,000 fewer inverters, because the
+# mapper takes a register's inverted output where the logic can use it (run hpm_port-U). The top
+# stays on keep, whose logic has more slack to spare at synthesis.
+set policy keep
+if {[info exists ::env(SYN_REGISTER_POLICY)] && $::env(SYN_REGISTER_POLICY) ne ""} {
+  set policy $::env(SYN_REGISTER_POLICY)
+}
+set_register_policy $policy
 set_keep_registers
 set_design_rules -same_polarity
 
