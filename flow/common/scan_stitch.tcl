@@ -317,6 +317,9 @@ proc scan_input_behind_port {block net number} {
   set reader [port_term $block "scan_out\[$number\]"]
   set current [$reader getNet]
   for {set depth 0} {$depth < 16 && $current ne $net} {incr depth} {
+    if {$current eq "NULL"} {
+      break
+    }
     set driver ""
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -328,9 +331,12 @@ proc scan_input_behind_port {block net number} {
     }
     set reader [$driver findITerm A]
     set current [$reader getNet]
-    if {[llength [$current getITerms]] > 2 || [llength [$current getBTerms]] > 0} {
+    if {$current ne "NULL" && ([llength [$current getITerms]] > 2 || [llength [$current getBTerms]] > 0)} {
       break
     }
+  }
+  if {$current eq "NULL"} {
+    utl::error FLW 69 "no path from the last flop of chain $number to scan_out\[$number\]"
   }
   return $reader
 }

@@ -188,6 +188,14 @@ if wanted sram_without_clock; then
     stage "$folder" hpm_port/cts.tcl
 fi
 
+# Chains by clock leaf (FLW-0069): a scan output port taken off its chain
+if wanted scan_out_open; then
+  folder=$(new_case scan_out_open 3_place.odb)
+  plant_database "$folder" 3_place.odb scan_out_open
+  expect scan_out_open "$folder/run.log" "FLW-0069] no path from the last flop of chain 2 to scan_out[2]" \
+    stage "$folder" hpm_port/cts.tcl
+fi
+
 # Routing (FLW-0110, 0112, 0113): an input delay of 1500 ps on host_rx_valid, antenna rules that
 # appear after detailed routing, and a detailed router that writes no report
 if wanted late_input; then

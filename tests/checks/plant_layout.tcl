@@ -48,6 +48,9 @@ switch $::env(PLANT_CASE) {
   sram_without_clock {
     [[find_instance $bank] findITerm clk] disconnect
   }
+  scan_out_open {
+    [$block findBTerm "scan_out\[2\]"] disconnect
+  }
   default {
     error "plant_layout: no case $::env(PLANT_CASE)"
   }
