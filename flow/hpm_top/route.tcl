@@ -88,10 +88,13 @@ require_clean_route $drc_report
 # SDC's 8 ps. Sign-off times each corner alone, and at the fast corner its
 # mean-arrival reference pin lies later than this two-corner session's, so
 # it read the qm_in port paths up to 5 ps worse (one missed by 0.5 ps, run U).
+# Flat timing across both levels counts the budgets from the mean arrival of
+# all registers, partitions included, and read the qm_in paths another 7 ps
+# worse than sign-off of the top (+0.8 ps, run AI), so the margin is 9 ps.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set routed_hold_margin 5
+set routed_hold_margin 9
 set_clock_uncertainty -hold 14 [get_clocks {core_clk ring_clk}]
 set drc_report $reports_dir/5_route_repair_drc.rpt
 unset_case_analysis [get_ports scan_en]
