@@ -224,7 +224,11 @@ is timed. The reset pins carry only a bound of one core period.
      - 470, 0 ps
      - 470, 0 ps
      - 445 ps
-   * - ``up_*``, ``down_*``, the credits, ``ring_*``, ``core_rst_n``
+   * - ``down_*``, ``up_credit``
+     - 613, 25 ps
+     - 613, 25 ps
+     - 302 ps
+   * - ``up_*`` outputs, the other credits, ``ring_*``, ``core_rst_n``
      - 613, 0 ps
      - 613, 0 ps
      - 302 ps
@@ -234,7 +238,10 @@ is timed. The reset pins carry only a bound of one core period.
      -
 
 The partition's host budget is the top's 425 ps plus up to 45 ps of top
-buffer and wire in the edge strip.
+buffer and wire in the edge strip. The spine inputs change no earlier than
+25 ps after the mean arrival, because the top's spine registers drive them
+from the same balanced tree, so a flow that places the partition again must
+keep its spine drivers registered.
 
 The budgets count from the mean clock arrival at the level's registers, not
 from the clock pin. The project's SDC finds that arrival in the layout

@@ -532,10 +532,10 @@ registers, clock gates or macros it feeds. A cell that feeds several units is
 split evenly between them (about 2,000 cells in the partition and 540 at the
 top), and one that feeds only output ports or partition pins goes with the
 units that drive it. Macros have a column of their own and are included in
-the cells of these two tables, but not elsewhere. The two tables below are its output for the netlists of 10:03 on 20
-December, synthesized from the frozen RTL. They hold the same counts as the
-netlists of the sign-off runs (34,214 and 18,323 cells besides the macros and
-partitions). A unit used more than once is one row, and clock gates and SRAM
+the cells of these two tables, but not elsewhere. The partition's table is its output for the netlist of release 1.1
+(run hpm_port-U, 33,274 cells besides the macros), and the top's for the
+netlist of 10:03 on 20 December (18,323 cells besides the partitions), which
+release 1.1 leaves unchanged. Both are synthesized from the frozen RTL. A unit used more than once is one row, and clock gates and SRAM
 wrappers are counted in the unit around them. The partition's table is
 printed by ``python3 scripts/unit_sizes.py --rst --design
 designs/hpm_port.json --netlist build/syn/hpm_port/hpm_port.v --work
@@ -561,99 +561,99 @@ SystemVerilog front end (``read_slang``).
      - 3,472
      - 0
      - 0
-     - 6,140
-     - 9,612
-     - 2.77
+     - 5,062
+     - 8,534
+     - 2.46
    * - ``hpm_classifier``
      - 1
      - 1,578
      - 1,578
      - 57
      - 0
-     - 5,432
-     - 7,067
-     - 4.48
+     - 5,389
+     - 7,024
+     - 4.45
    * - ``hpm_upstream``
      - 1
      - 1,527
      - 1,527
      - 0
      - 0
-     - 2,950
-     - 4,477
-     - 2.93
+     - 2,927
+     - 4,454
+     - 2.92
    * - ``hpm_downstream``
      - 1
      - 1,286
      - 1,275
      - 0
      - 0
-     - 2,877
-     - 4,152
-     - 3.26
+     - 3,013
+     - 4,288
+     - 3.36
    * - ``hpm_tag_tracker``
      - 1
      - 1,155
      - 1,155
      - 24
      - 0
-     - 2,923
-     - 4,102
-     - 3.55
+     - 3,049
+     - 4,228
+     - 3.66
    * - ``hpm_own_queue``
      - 1
      - 668
      - 612
      - 4
      - 0
-     - 1,215
-     - 1,831
-     - 2.99
+     - 1,222
+     - 1,838
+     - 3.00
    * - ``hpm_flr_engine``
      - 1
      - 311
      - 311
      - 4
      - 0
-     - 1,052
-     - 1,367
-     - 4.40
+     - 991
+     - 1,306
+     - 4.20
    * - ``hpm_ring_node``
      - 1
      - 261
      - 261
      - 0
      - 0
-     - 632
-     - 893
-     - 3.42
+     - 634
+     - 895
+     - 3.43
    * - ``hpm_function_table``
      - 1
      - 130
      - 130
      - 0
      - 4
-     - 236
-     - 370
-     - 2.84
-   * - ``hpm_msix_remap``
-     - 1
-     - 33
-     - 33
-     - 0
-     - 2
-     - 115
-     - 150
-     - 4.55
+     - 233
+     - 367
+     - 2.82
    * - ``hpm_window_check``
      - 1
      - 64
      - 64
      - 0
      - 1
-     - 84
-     - 149
-     - 2.32
+     - 83
+     - 148
+     - 2.31
+   * - ``hpm_msix_remap``
+     - 1
+     - 33
+     - 33
+     - 0
+     - 2
+     - 112
+     - 147
+     - 4.45
    * - ``hpm_port``
      - 1
      - 1
@@ -669,9 +669,9 @@ SystemVerilog front end (``read_slang``).
      - 10,419
      - 89
      - 7
-     - 23,706
-     - 34,221
-     - 3.28
+     - 22,766
+     - 33,281
+     - 3.19
 
 The partition declares 10,486 register bits, and synthesis keeps 10,419. The
 67 that it drops are sideband bits that nothing reads (11 in ``r4_word`` and
@@ -681,19 +681,27 @@ and 8 x 143) hold a third of the registers. The classifier's BAR, routing-ID and
 VF registers come next with 1,578, then the two pipelines with 2,802 and the
 24-entry tracker with 1,155.
 
-A register costs 3.28 cells at synthesis. Much of that is the register's own
+A register costs 3.19 cells at synthesis. Much of that is the register's own
 surroundings. The flops that synthesis may use have only an inverted output
-(``DFFHQx4`` is left out), and 5,842 inverters restore the polarity behind
-registers, while 8,174 cells drive a register's D pin, mostly enable and reset
-multiplexers (``AO32x1`` and ``AND2x2``). The classifier (4.48 cells a
-register), with its BAR and aperture compares, and the FLR engine (4.40) are
-the densest units, and the FIFOs (2.77) the lightest.
+(``DFFHQx4`` is left out), and 4,760 inverters take a register's output,
+while 8,174 cells drive a register's D pin, mostly enable and reset
+multiplexers (``AO32x1`` and ``AND2x2``). About 1,200 of those inverters sit
+between pipeline registers, where a register that stored its complement
+would need none, but sign-off's RTL check pairs registers with the RTL's by
+value and does not follow a complement (run hpm_port-U). Release 1.0
+synthesized with a register policy that also held the logic between the
+registers close to the RTL, and needed 5,842 such inverters and 34,214
+cells. The classifier (4.45 cells a register), with its BAR and aperture
+compares, and the FLR engine (4.20) are the densest units, and the FIFOs
+(2.46) the lightest.
 
-Layout adds 7,092 cells to the partition, among them 3,464 hold buffers,
-1,744 repair buffers, 697 port buffers, 516 clock buffers and 649 inverters.
-The placed partition holds 41,306 cells besides its 2,236 tap cells and 7
-macros, 3.96 cells per register. The split is read from the final DEF of a
-rebuild at 10:04, which has the same count as run hpm_port-Q.
+Layout adds 3,916 cells to the partition in release 1.1, against 7,092 in
+release 1.0: 1,559 repair buffers, 697 port buffers, 508 clock buffers, 419
+hold buffers and 731 inverters and gates of repair among them. The placed
+partition holds 37,190 cells besides its 2,236 tap cells and 7 macros,
+3.57 cells per register (release 1.0: 41,306 and 3.96). Most of the
+difference is hold padding of scan shift paths, which the chains now avoid
+by following the clock tree's leaves (runs hpm_port-R to hpm_port-U).
 
 .. list-table:: hpm_top by RTL unit, written by scripts/unit_sizes.py
    :header-rows: 1
@@ -826,11 +834,13 @@ spine stages load through clock gates and need no enable multiplexer. The
 arbiter is the exception, since picking one of eight 146-bit FIFO heads and
 the skid register takes 4,732 cells behind 338 registers.
 
-Layout adds 11,987 cells to the top, nearly all buffers: 6,075 repair
-buffers on long wires, 2,719 port buffers, 2,246 hold buffers and 595 clock
-buffers (final DEF of a rebuild at 10:13, with the same count as run hpm_top-Y).
-The placed top holds 30,310 cells besides its 11,084 tap cells and the eight
-partitions, 3.26 cells per register.
+Layout adds 11,284 cells to the top in release 1.1, nearly all buffers and
+inverters: 3,173 repair buffers and 2,092 repair inverters, mostly on the
+long spine and return wires, 2,854 port buffers, 1,252 hold buffers, 996
+slew buffers, most of them in the static test trees, and 925 clock buffers
+(run hpm_top-AJ). Release 1.0 added 14,362 (run hpm_top-AB, "Top cell
+count" below). The placed top holds 29,607 cells besides its tap cells and
+the eight partitions, 3.18 cells per register.
 
 .. list-table:: Planned size, restated from the registers
    :header-rows: 1
@@ -845,45 +855,43 @@ partitions, 3.26 cells per register.
      - Ceiling
    * - Partition
      - 10,419
-     - 3.28
-     - 34,214
-     - 41,306
+     - 3.19
+     - 33,274
+     - 37,190
      - 24,000
      - 48,000
    * - Top
      - 9,306
      - 1.97
      - 18,323
-     - 30,310
+     - 29,607
      - 16,000
      - 32,000
    * - Block, eight partitions and the top
      - 92,658
-     - 3.15
-     - 292,035
-     - 360,758
+     - 3.07
+     - 284,515
+     - 327,127
      - about 208,000
      -
 
 Cells are standard cells without taps and fillers. Placed cells are those of
-the sign-off runs (partition run 2 on layout run hpm_port-Q, top run 1 on
-layout run hpm_top-Y), and the rebuilt layouts of 10:04 and 10:13 hold the
-same counts. The 56 SRAM macros (seven in each
+the layouts of release 1.1 (runs hpm_port-U and hpm_top-AJ); release 1.0
+placed 41,306, 32,685 and 363,133. The 56 SRAM macros (seven in each
 partition: four ``fakeram7_128x64``, one ``fakeram_256x64`` and two
-``fakeram7_256x32``) are not counted as cells. Sign-off's own figure for all
-levels at synthesis is 291,617 (top sign-off run 1), 418 cells below the sum
-in the table, and we have not traced the difference.
+``fakeram7_256x32``) are not counted as cells. The ceilings of 48,000 and
+32,000 bind the synthesis netlists as sign-off counts them (its figure
+``synth_cells``), not the placed cells.
 
-At the placed cost that the layouts show, 24,000 cells would hold about 6,100
-partition registers and 16,000 cells about 4,900 top registers, against the
+At the placed cost that the layouts show, 24,000 cells would hold about 6,700
+partition registers and 16,000 cells about 5,000 top registers, against the
 10,419 and 9,306 that the structure needs. The requirements' figure cannot be
 met by this structure without removing function, and neither level is padded
-or cut to approach it. The restated plan is therefore about 41,000 placed
-cells in each partition, 30,000 at the top and 361,000 for the block, 73%
-above the requirements' 208,000. The partition stays 6,694 cells under its
-ceiling and the top 1,690 under its own. The outlines were fixed at RTL
-freeze from the cell area of these netlists (below), so they already follow
-the restated size.
+or cut to approach it. The restated plan is therefore about 37,000 placed
+cells in each partition, 30,000 at the top and 327,000 for the block, 57%
+above the requirements' 208,000. The outlines were fixed at RTL freeze from
+the cell area of the release 1.0 netlists (below), so they hold the smaller
+netlists with room to spare.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -1017,10 +1025,48 @@ stay.
 
 Placement adds port buffers, setup repair and tap cells. Run hpm_top-M
 placed 40,047 instances, counting each partition as one: 11,084 tap cells,
-10,690 port and repair buffers, and the netlist's own cells. Without the taps
-that was 28,963 against the ceiling of 32,000. After the clock tree, hold
-repair and routing the top holds 30,310 cells without taps (top sign-off run
-1), 1,690 under the ceiling.
+10,690 port and repair buffers, and the netlist's own cells. After the clock
+tree, hold repair and routing the top held 30,310 cells without taps in run
+hpm_top-Y and 32,685 in run hpm_top-AB, the layout of release 1.0.
+
+Run hpm_top-Y was built again from its commit on the same partition views
+to count its cells after each stage. The 2,375 cells between the two runs
+came from three places:
+
+.. list-table:: Top cells without taps after each stage, runs Y and AB
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Run Y
+     - Run AB
+     - Cause of the difference
+   * - Placement
+     - 29,570
+     - 28,802
+     - The static test nets got a tree of their own (run hpm_top-Z)
+   * - Clock tree and repair
+     - 28,718
+     - 30,421
+     - Y's setup repair missed and took out 2,513 placement buffers while
+       putting in 412, and AB's met and left them. AB also put in 987 hold
+       buffers against 654.
+   * - Global route and repair
+     - 29,920
+     - 32,275
+     - 691 buffers in the static test nets from the router's crosstalk cure,
+       and the setup margin raised from 5 to 25 ps (run hpm_top-AA)
+   * - Routed, repaired on extracted wires
+     - 30,310
+     - 32,685
+     -
+
+Release 1.1 turns the crosstalk cure off at the top, since no limit asks
+for it, orders the scan chains by clock leaf and repairs hold behind the
+tree in two steps (runs hpm_top-AC to hpm_top-AJ). The top of release 1.1
+holds 29,607 cells without taps, against the partition views of run
+hpm_port-U. The port buffers stay, because sign-off wants a buffer at every
+port that switches, and a partition pin does not count as one.
 
 Top outline
 ~~~~~~~~~~~
@@ -1212,6 +1258,18 @@ outside delay and the 28 ps setup uncertainty.
        ``scan_en`` is held at 0 and no flop captures its scan input. The
        ``scan`` mode times the shift paths in full.
 
+Every input also has a minimum delay, which sets how much hold padding
+its paths need. It is 0 from the mean arrival on the pins that the
+specification's neighbours drive (host and QM pins) and on the ring, reset
+and scan pins. The partition's spine inputs (``down_*`` and ``up_credit``)
+are budgeted from 25 ps instead, because the top's spine registers drive
+them on the same balanced tree, so their data changes no earlier than a
+clock-to-output (about 20 ps at FF) and the spine wire after the mean
+arrival. The partition then pads none of those paths, and the top, which
+is timed against the partition's Liberty view, pads the few whose real
+arrival comes earlier. Flat timing across both levels checks the real paths
+(runs hpm_port-T and hpm_top-AH).
+
 Inside a partition the 302 ps of a spine pin cover the clock-to-output of
 its register (about 70 ps at SS) and the wire to the inner edge. A ring hop
 is then 302 ps in the sending partition, 302 ps in the receiving one and
@@ -1325,13 +1383,22 @@ even without derates a pin's early and late arrivals differ by up to about
 early and late arrivals, which the check judged before (45.1 ps at SS on the
 sign-off runs).
 
-Hold drives the top's cell count. About 4,800 scan shift paths go straight
-from one flop's output to the next one's scan input, and meet hold at the fast
-corner by 5 to 15 ps once the tree stands. Repairing every end to a 15 ps
-margin took 5,200 buffers and the top over its cell ceiling (run hpm_top-O).
-The top therefore repairs only the ends under 5 ps after the tree and under
-10 ps on global routes, and after routing it mends the ends that extraction
-left under 5 ps (run hpm_top-U, 1,485 hold buffers in all).
+Hold repair sets much of the cell count at both levels. The scan chains are
+stitched by place after global placement, before the tree exists, and in
+release 1.0 about half the steps from one flop to the next crossed from one
+clock leaf to another (5,150 of 10,411 in the partition, 6,766 at the top).
+Each such step is a shift path that carries the skew between two leaves
+against its hold, and the kit's scan flops check SI against the clock even
+while SE holds it off, so functional hold repair padded them too. Once the
+tree stands the flow now orders each chain again so that the flops of one
+leaf follow each other (577 steps between leaves in the partition, 725 at
+the top), with the same flops, lengths and end points. Shift paths are then
+repaired in a round of their own with a smaller margin, and hold repair pads
+only the ends under its margin. The partition ends with a round of hold
+repair on extracted wires, so its margins before routing are small (runs
+hpm_port-R and hpm_port-T). At the top, hold repair behind the tree runs in
+two steps, because one round from the ``qm_in_data`` ports' wide miss padded
+them far past the margin (run hpm_top-AG).
 
 Power
 -----

@@ -62,6 +62,18 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "Z", "2026-12-20", "as Y, static test nets built at placement and global route, ECO stage", "final, GDS, flat timing, feed points", "+17.0", "0", "+11.0", "0", "0", "not kept", "55%", "743.36 x 359.10"
    "hpm_top", "AA", "2026-12-20", "as Z, M7 pairs at the partitions' centre lines, M8 1.6 um, M9 every 10.8 um, 25 ps setup margin on global routes", "final, GDS, flat timing, feed points, sign-off ir, slack, electrical", "+74.5", "0", "+9.8", "0", "0", "not kept", "54%", "743.36 x 359.10"
    "hpm_top", "AB", "2026-12-20", "as AA, east region 40 um (4 threads)", "final, GDS, flat timing, feed points, sign-off ir, slack, electrical, routing", "+76.5", "0", "+10.4", "0", "0", "not kept", "57%", "703.35 x 359.10"
+   "hpm_port", "R", "2026-12-21", "as Q, chains by clock leaf, shift paths apart, hold repair on extracted wires", "final, GDS, views, sign-off slack", "+34.6", "0", "+11.6", "0", "0", "38,431", "57.4%", "156.38 x 110.16"
+   "hpm_port", "S", "2026-12-21", "as R, spine inputs from 25 ps", "final, GDS, views", "+42.1", "0", "+12.9", "0", "0", "38,234", "57.4%", "156.38 x 110.16"
+   "hpm_port", "T", "2026-12-21", "as S, static nets held from placement", "final, GDS, views, sign-off slack, sdc, electrical", "+36.8", "0", "+13.2", "0", "0", "38,002", "57.3%", "156.38 x 110.16"
+   "hpm_top", "AC", "2026-12-21", "as AB, no top buffer on straight port nets, chains by clock leaf, hold repair keeps the setup margin", "final, GDS, flat timing, feed points, sign-off slack, electrical (port_buffers failed)", "+55.7", "0", "+10.2", "0", "0", "37,577", "57%", "703.35 x 359.10"
+   "hpm_top", "AD", "2026-12-21", "as AC, crosstalk cures off", "global route, stopped at hold -0.1 ps", "+34.8", "0", "-0.1", "0", "n/a", "37,761", "57%", "703.35 x 359.10"
+   "hpm_top", "AE", "2026-12-21", "as AD, port buffers kept, second hold round on global routes", "final, GDS, flat timing, feed points, sign-off slack, electrical", "+78.3", "0", "+10.2", "0", "0", "38,818", "57%", "703.35 x 359.10"
+   "hpm_top", "AF", "2026-12-21", "as AE, crosstalk cures on", "final, GDS, flat timing, feed points", "+72.9", "0", "+11.1", "0", "0", "39,324", "57%", "703.35 x 359.10"
+   "hpm_top", "AG", "2026-12-21", "as AE, hold repair behind the tree in two steps", "final, GDS, flat timing, feed points, sign-off slack, electrical", "+78.2", "0", "+9.2", "0", "0", "38,585", "57%", "703.35 x 359.10"
+   "hpm_top", "AH", "2026-12-21", "as AG, partition views of run T", "final, GDS, flat timing, feed points, sign-off slack, electrical", "+78.1", "0", "+11.0", "0", "0", "39,937", "57.3%", "703.35 x 359.10"
+   "hpm_port", "U", "2026-12-21", "as T, synthesis with the free register policy (33,274 cells)", "final, GDS, views, sign-off slack, rtl, equiv, power", "+28.2", "0", "+13.1", "0", "0", "37,190", "57%", "156.38 x 110.16"
+   "hpm_top", "AI", "2026-12-21", "as AG, partition views of run U", "final, GDS, flat timing, feed points, sign-off slack, electrical, make flat-timing", "+55.9", "0", "+10.0", "0", "0", "39,390", "57%", "703.35 x 359.10"
+   "hpm_top", "AJ", "2026-12-21", "as AI, hold margin 9 ps on extracted wires", "final, GDS, flat timing, feed points, sign-off slack, electrical, make flat-timing", "+54.7", "0", "+11.9", "0", "0", "39,619", "57%", "703.35 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run Q is in
@@ -76,7 +88,8 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
 Runs hpm_port-Q and hpm_top-Y were built again from a clean checkout on another machine (20 December, 10:03 to
-10:13), with the same figures in every stage report. Run AB was routed on 4 threads, every other run on 8.
+10:13), with the same figures in every stage report. Run AB and runs AC to AG were routed on 4 threads, every other run on 8. Runs AC to AG read the partition
+views of run Q; run AH reads those of run T.
 
 ``hpm_port-signoff-1.rst`` to ``hpm_port-signoff-4.rst`` record the whole sign-off runs of the partition, and
 ``hpm_top-signoff-1.rst`` to ``hpm_top-signoff-3.rst`` the top's. Run 4 of the partition and run 3 of the top are
