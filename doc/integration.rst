@@ -150,11 +150,14 @@ the hierarchy at SS. The flat check of the last whole sign-off runs gave
 516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
 flat-timing``, ``runs/own_checks.rst``).
 
-On the final layouts (``make flat-timing`` in the release run, and the same
-at 15:36 on partition run 3 and top run 2) the latest clock pin arrives at 464.4, 352.0 and 292.9 ps at SS, TT and
-FF with the late derate, and the spread of arrivals without derates, the
-figure held to 100 ps, is 59.2, 39.5 and 33.5 ps. With both derates, the
-latest late against the earliest early arrival is 100.4 ps at SS.
+On the final layouts of release 1.1 (``make flat-timing`` on partition run
+U and top run AJ) the latest clock pin arrives at 514.4, 388.8 and 319.3 ps
+at SS, TT and FF with the late derate, and the spread of arrivals without
+derates, the figure held to 100 ps, is 68.4, 50.0 and 42.7 ps. With both
+derates, the latest late against the earliest early arrival is 114.0 ps at
+SS. Release 1.0 read 464.4 ps and 59.2 ps at SS. The partition of release
+1.1 reaches its registers about 10 ps later, and the top's tree delays its
+own registers to match.
 
 ``core_clk`` enters in the middle of the south edge because from there the
 farthest partition clock pin is about 490 um away. From the east edge it

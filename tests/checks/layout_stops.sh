@@ -196,6 +196,14 @@ if wanted scan_out_open; then
     stage "$folder" hpm_port/cts.tcl
 fi
 
+# Chains by clock leaf (FLW-0067): a scan input port taken off its chain
+if wanted scan_in_open; then
+  folder=$(new_case scan_in_open 3_place.odb)
+  plant_database "$folder" 3_place.odb scan_in_open
+  expect scan_in_open "$folder/run.log" "FLW-0067] scan chain 5 holds no flop" \
+    stage "$folder" hpm_port/cts.tcl
+fi
+
 # Routing (FLW-0110, 0112, 0113): an input delay of 1500 ps on host_rx_valid, antenna rules that
 # appear after detailed routing, and a detailed router that writes no report
 if wanted late_input; then

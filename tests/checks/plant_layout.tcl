@@ -51,6 +51,9 @@ switch $::env(PLANT_CASE) {
   scan_out_open {
     [$block findBTerm "scan_out\[2\]"] disconnect
   }
+  scan_in_open {
+    [$block findBTerm "scan_in\[5\]"] disconnect
+  }
   default {
     error "plant_layout: no case $::env(PLANT_CASE)"
   }
