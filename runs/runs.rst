@@ -76,8 +76,8 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_top", "AJ", "2026-12-21", "as AI, hold margin 9 ps on extracted wires", "final, GDS, flat timing, feed points, sign-off slack, electrical, make flat-timing", "+54.7", "0", "+11.9", "0", "0", "39,619", "57%", "703.35 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
-``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run Q is in
-``hpm_port-route.png``, and the routed top of run Y in ``hpm_top-route.png``, each from its final DEF.
+``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run U is in
+``hpm_port-route.png``, and the routed top of run AJ in ``hpm_top-route.png``, each from its final DEF.
 
 From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
 both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both
