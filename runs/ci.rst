@@ -324,6 +324,15 @@ A clean clone of commit 9fcd746 (the release records) ran ``.ci/run`` on 14 of t
 empty, from 20:49 on 20 December: every step passed in 955 s, under the aim. The top's mutant check, the long
 pole, took 946 s on its eight pinned cores (4,402 s of CPU).
 
+CI of release 1.1
+-----------------
+
+Two clean clones ran ``.ci/run`` with HOME empty on 21 December. The clone of commit 3e93d40 (the partition
+flow of runs R to T) passed in 1,597 s on seven cores (0 to 6). The clone of commit f023ada, the commit of
+release 1.1, passed in 2,964 s on five cores (10 to 14) at lowered priority, beside the release's own
+``make signoff``; the step ``equiv-placed`` proved the placed partition of the new synthesis equal to the RTL
+in 122 s. Neither run is a measure of the CI machine's time.
+
 Not covered
 -----------
 
