@@ -1454,7 +1454,20 @@ the M7 straps at 10.8 um, that point lay 5.3 um from the joins on either side,
 and the stretch of M6 took about 11 mV of the 25.4 mV that run hpm_top-Y
 read. The M7 straps therefore come in pairs that straddle the centre line, at
 a pitch of 168.264 / 18 = 9.348 um, a divisor of the partitions' column pitch,
-so that all eight partitions see the same pattern. ``flow/hpm_top/pdn.tcl``
+so that all eight partitions see the same pattern.
+
+In silicon a partition draws its current all along its M6 straps, from the
+rails of the cells beneath them, and not from one point on each pin. The
+flow's own estimate (``make ir-top``, ``flow/hpm_top/ir.tcl``) models that:
+it gives each copy the power of the partition's sign-off run and lets the
+solver spread it over the shapes of the copy's supply pins. On the final
+layout of release 1.1 it reads 1.05% on VDD and 1.00% on VSS (release 1.0:
+1.05% and 0.94%), against the 2.0% that the top may take. The drop then sits
+in the M8 and M9 mesh between the bumps, and the stretch of M6 to the nearest
+M7 join, which the point model charges in full, carries only the current of
+the cells beside it. With the spread current the grid therefore uses about
+half of its 2.0% share, and the M7 pairs are what it adds so that the point
+model of sign-off stays inside the share as well. ``flow/hpm_top/pdn.tcl``
 stops if a pair lies more than 0.1 um from where it should. M8 is widened to
 1.6 um and M9 doubled to a strap of each rail every 10.8 um, because M8
 spreads the bump current across the die and M9 carries it along.
