@@ -225,7 +225,7 @@ proc chain_flops {block number} {
     }
     set flop [$scan_input getInst]
     if {[llength $flops] > 2 * $::scan_chain_limit} {
-      utl::error FLW 66 "scan chain $number does not end"
+      utl::error FLW 66 "scan chain $number runs past twice the chain limit of $::scan_chain_limit flops"
     }
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]

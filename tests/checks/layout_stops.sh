@@ -204,6 +204,14 @@ if wanted scan_in_open; then
     stage "$folder" hpm_port/cts.tcl
 fi
 
+# Chains by clock leaf (FLW-0066): a chain limit of 500 flops in the case's copy of the settings
+if wanted chain_limit; then
+  folder=$(new_case chain_limit 3_place.odb)
+  sed -i 's/^set scan_chain_limit .*/set scan_chain_limit 500/' "$folder/flow/common/settings.tcl"
+  expect chain_limit "$folder/run.log" "FLW-0066] scan chain 0 runs past twice the chain limit of 500 flops" \
+    stage "$folder" hpm_port/cts.tcl
+fi
+
 # Routing (FLW-0110, 0112, 0113): an input delay of 1500 ps on host_rx_valid, antenna rules that
 # appear after detailed routing, and a detailed router that writes no report
 if wanted late_input; then
