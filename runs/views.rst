@@ -452,3 +452,56 @@ caught, and since the read-back of these views passes, each now turns a pass int
     views-fail: PASS, the clean case passed and every planted fault was caught
 
 The other 25 cases were not run again on these views; their checks did not change since run 2.
+
+Run 4, release 1.1
+------------------
+
+``make views`` on the layouts of release 1.1 (partition run U, top run AJ), copied from the clean clone of
+commit f023ada once its layouts were built and named through ``VIEWS_PORT_BUILD`` and ``VIEWS_TOP_BUILD``
+(03:05 to 04:20 on 21 December, two sessions at a time on two cores, beside the clone's sign-off). The
+view scripts are those of run 3. Every view was built, and all 110 read-back checks passed::
+
+    views hpm_port: PASS, every check passed
+    views hpm_top: PASS, every check passed
+
+.. list-table:: Models against flat timing, and hand-off SDC against the project SDC, run 4
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Worst setup difference
+     - Worst hold difference
+     - SDC port slacks
+   * - ``hpm_port``
+     - SS
+     - -0.52 ps
+     - -0.28 ps
+     - 0.00 ps at 1,394 port slacks in each mode
+   * - ``hpm_port``
+     - TT
+     - -0.29 ps
+     - -0.21 ps
+     -
+   * - ``hpm_port``
+     - FF
+     - -0.25 ps
+     - -0.15 ps
+     -
+   * - ``hpm_top``
+     - SS
+     - -1.34 ps
+     - +1.51 ps
+     - 0.00 ps at 5,158 (func) and 5,302 (scan) port slacks
+   * - ``hpm_top``
+     - TT
+     - -1.10 ps
+     - +0.95 ps
+     -
+   * - ``hpm_top``
+     - FF
+     - -0.85 ps
+     - +0.68 ps
+     -
+
+The planted cases of ``make views-fail`` were not run again on these views; the checks have not changed
+since run 3.
