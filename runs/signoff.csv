@@ -4,18 +4,18 @@ hpm_port,bench_port_rx_per_kcycle,1000
 hpm_port,bench_port_tx_per_kcycle,1000
 hpm_port,bench_qm_in_per_kcycle,1000
 hpm_port,bench_qm_out_per_kcycle,1000
-hpm_port,cell_area_um2,6849.19
+hpm_port,cell_area_um2,6599.23
 hpm_port,core_area_um2,16656.2
 hpm_port,die_area_um2,17227.3
 hpm_port,excepted_endpoints,0
 hpm_port,exceptions,4
-hpm_port,hold_slack_ns,0.009817
+hpm_port,hold_slack_ns,0.011331
 hpm_port,period_ns,0.943
-hpm_port,power_mw,45.3951
-hpm_port,setup_slack_ns,0.036866
-hpm_port,synth_cells,34214
+hpm_port,power_mw,45.5006
+hpm_port,setup_slack_ns,0.037099
+hpm_port,synth_cells,33274
 hpm_port,timed_endpoints,43434
-hpm_port,wire_length_um,291394
+hpm_port,wire_length_um,296818
 hpm_top,bench_lookup_latency_cycles,8
 hpm_top,bench_port_rx_per_kcycle,1000
 hpm_top,bench_port_tx_per_kcycle,1000
