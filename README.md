@@ -18,21 +18,23 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, commit `b763cb1`) is signed off at both levels.
+Release 1.0 (tag `v1.0`, commit `b763cb1`) is the signed-off release.
 Release 1.1 recovers placed cells with the function, the outlines and every
-target unchanged: the whole design places 327,127 cells against 363,133. Its
-layouts (partition run U, top run AJ, built by commit `f023ada`) have passed
-the sign-off groups named in the table and flat timing. `make signoff` on a
-clean clone of `f023ada`, the run that signs them off, has not ended yet, so
-release 1.1 is not signed off. The figures below come from the runs named
-beside them, on layouts that are byte-equal to that clone's. `runs/runs.rst`
-holds every layout run and `runs/signoff.csv` the recorded sign-off figures
-of release 1.0.
+target but power unchanged: the whole design places 327,127 cells against
+363,133. It is **not signed off yet**. `make signoff` on a clean clone of its
+commit `f023ada` gave SIGNOFF PASS for the partition (28 checks,
+`runs/hpm_port-signoff-5.rst`), and every own check passed, but the machine's
+disk filled while the top's whole run was in its DRC check: 26 of its checks
+had passed, the DRC check ended in an error and the run stopped without a
+verdict (`runs/hpm_top-signoff-4.rst`). The figures below name the runs that
+gave them; every layout run named is byte-equal to the clone's layouts.
+`runs/runs.rst` holds every layout run and `runs/signoff.csv` the recorded
+sign-off figures (the partition's of release 1.1, the top's of release 1.0).
 
 | Target | Specification | Release 1.1 | Run |
 |---|---|---|---|
-| Setup, partition and top | 943 ps at SS, both modes, 5% derates | partition +37.1 ps (1.0: +36.9), top against the partition views +51.1 ps (+77.0) | sign-off `--only` runs of U and AJ |
-| Hold, partition and top | at FF with 8 ps uncertainty, both modes | partition +11.3 ps (1.0: +9.8), top +9.3 ps (+9.2), both modes | sign-off `--only` runs of U and AJ |
+| Setup, partition and top | 943 ps at SS, both modes, 5% derates | partition +37.1 ps (1.0: +36.9), top against the partition views +51.1 ps (+77.0) | partition sign-off run 5, top run AJ (`--only`) |
+| Hold, partition and top | at FF with 8 ps uncertainty, both modes | partition +11.3 ps (1.0: +9.8), top +9.3 ps (+9.2), both modes | partition sign-off run 5, top run AJ (`--only`) |
 | Flat timing across the hierarchy | as above | setup +33.2 ps at SS (1.0: +41.6), hold +1.5 ps at FF (+9.2), both modes | `make flat-timing` |
 | Clock insertion and skew across the hierarchy | 600 ps and 100 ps | insertion 514.4 ps at SS (1.0: 464.4); skew without derates 68.4, 50.0, 42.7 ps at SS, TT, FF (59.2, 39.5, 33.5) | `make flat-timing` |
 | Lookup latency, host input register to QM output register | 10 cycles or fewer | 8 cycles | bench `+test=latency` |
@@ -47,14 +49,17 @@ of release 1.0.
 | Slew on every net, both modes | 0.32 ns at SS | met at both levels | electrical check |
 | Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition; 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` |
 | Unknown control outputs after reset | none | none | `make sim-checks` |
-| Static IR drop | 1.0% partition plus 2.0% top | 1.0: partition 0.57%, top 1.85% VDD and 1.76% VSS; 1.1 not yet run | ir check, `make ir-top` |
-| Power at TT | none given | partition 45.50 mW (1.0: 45.40, the clock tree 0.12 mW above); top not yet run (1.0: 367.7 mW, 363.2 mW of it in the eight partitions) | power check |
-| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | RTL and bench unchanged since 1.0: partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top 99.7% / 99.0%, 27 of 30 and 20 of 20 | bench, mutants checks |
+| Static IR drop | 1.0% partition plus 2.0% top | partition 0.48% (1.0: 0.57%); the top's ir check passed, its figure lost with the run's report (1.0: 1.85%); the flow's own estimate 1.05% and 1.00% | ir checks of the sign-off runs, `make ir-top` |
+| Power at TT | none given | partition 45.50 mW (1.0: 45.40), 0.10 mW more in the clock tree; top 368.3 mW (1.0: 367.7), of which 364.0 mW are the eight partitions at 45.50 mW | power checks of the sign-off runs |
+| Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top coverage and mutants passed, with survivors 3, 8 and 16 as in 1.0 | sign-off runs 5 and 4 |
 
 Open:
-- Release 1.1 is not signed off until its clean-clone `make signoff` and
-  `signoff run --release` at both levels pass.
-- Partition power at TT is 0.1 mW above release 1.0, in the clock tree.
+- Release 1.1 is not signed off: the top's whole run must be repeated to a
+  verdict, and `signoff run --release` must pass at both levels, before the
+  tag `v1.1` is cut.
+- Power at TT is 0.10 mW higher in the partition and 0.6 mW higher at the top
+  than in release 1.0, all of it in the clock trees, whose buffers follow the
+  placement (`runs/hpm_port-signoff-5.rst`); the target was no higher.
 - Flat hold at FF is +1.5 ps, on `qm_in_data` paths whose budget counts from
   the mean arrival of every register (`runs/hpm_top-AJ.rst`).
 - The sign-off DRC deck runs on a sample of windows that the command draws.
@@ -67,7 +72,7 @@ Open:
 
 ## Releases
 
-Release 1.1 is being cut from commit `f023ada`. It changes no RTL and no
+Release 1.1 is being cut from commit `f023ada`; it is not signed off yet (see Status). It changes no RTL and no
 test. Synthesis of the partition takes the free register policy, every
 register still kept by name and polarity; the scan chains are ordered by clock
 leaf once the tree stands; shift paths get a hold repair of their own; the
