@@ -50,7 +50,7 @@ sign-off figures (the partition's of release 1.1, the top's of release 1.0).
 | Scan chains | at most 1,600 flops, one domain each | 8 x 1,302-1,303 per partition; 7 x 1,313-1,314 and 98 at the top; every chain shifts | `make sim-checks` |
 | Unknown control outputs after reset | none | none | `make sim-checks` |
 | Static IR drop | 1.0% partition plus 2.0% top | partition 0.48% (1.0: 0.57%); the top's ir check passed, its figure lost with the run's report (1.0: 1.85%); the flow's own estimate 1.05% and 1.00% | ir checks of the sign-off runs, `make ir-top` |
-| Power at TT | none given | partition 45.50 mW (1.0: 45.40), 0.10 mW more in the clock tree; top 368.3 mW (1.0: 367.7), of which 364.0 mW are the eight partitions at 45.50 mW | power checks of the sign-off runs |
+| Power at TT | none given | partition 45.50 mW (1.0: 45.40), 0.10 mW more in the clock tree; top 368.3 mW by our sum of the power check's report (1.0: 367.7), of which 364.0 mW are the eight partitions at 45.50 mW | power checks of the sign-off runs |
 | Coverage, mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | partition 99.6% / 98.7%, 30 of 30 and 18 of 20; top coverage and mutants passed, with survivors 3, 8 and 16 as in 1.0 | sign-off runs 5 and 4 |
 
 Open:
@@ -58,8 +58,8 @@ Open:
   verdict, and `signoff run --release` must pass at both levels, before the
   tag `v1.1` is cut.
 - Power at TT is 0.10 mW higher in the partition and 0.6 mW higher at the top
-  than in release 1.0, all of it in the clock trees, whose buffers follow the
-  placement (`runs/hpm_port-signoff-5.rst`); the target was no higher.
+  than in release 1.0, all of it in the partitions' clock trees, whose buffers
+  follow the placement (`runs/hpm_port-signoff-5.rst`); the target was no higher.
 - Flat hold at FF is +1.5 ps, on `qm_in_data` paths whose budget counts from
   the mean arrival of every register (`runs/hpm_top-AJ.rst`).
 - The sign-off DRC deck runs on a sample of windows that the command draws.
