@@ -44,8 +44,12 @@ Figures from its report::
     clock_latency_ns=0.421 (core_clk, SS) clock_skew_ns=0.029 port_skew_ns=0.011 clock_slew_ps=34.0
     synth_cells=18323 placed_cells=32685 utilisation_pct=57.5 router_violations=0 drc_violations=0
     die 703.35 x 359.10 um = 252,573 um2 (goal 266,950 or less)
-    power_mw=367.69 (363.16 in the 56 SRAMs) ir_drop VDD 1.848% (12.94 mV), VSS 1.76% (12.3 mV), against 2.0%
+    power_mw=367.69 (363.16 in the eight partitions) ir_drop VDD 1.848% (12.94 mV), VSS 1.76% (12.3 mV), against 2.0%
     lines_percent=99.7 branches_percent=99.0 mutants_percent=90.0 (27 of 30) control_mutants_percent=100.0
+
+The power line was first written with the 363.16 mW "in the 56 SRAMs". It is the eight partitions' power,
+each at its own run's 45.4 mW, as the power check's note says; the 56 SRAMs draw 87.2 mW at the
+specification's figures for IR analysis.
 
 The own checks of the same ``make signoff``, beside the top's run: ``make ir-top`` (the flow's estimate,
 1.05% on VDD and 0.94% on VSS), ``make check-layout`` on both final DEFs, ``make sim-checks`` (scan shift
