@@ -395,12 +395,16 @@ more.
      - 4.21% on ``VDD``, a miss
      - both runs above
 
-On the final layout (top sign-off run 3, ir check) the block draws 367.7 mW at
-TT, 363.2 mW of it in the partitions, which is 525 mA a rail, or 8.2 mA a bump
-on average over the 64 bumps of a rail. The top grid drops 1.85% on ``VDD``
-(12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a partition 0.57% (4.0 mV,
-partition run 4), so the sum from bump to partition cell is 2.42% on ``VDD``
-against 3.0%. The table above holds the figures of the earlier runs.
+On the final layout of release 1.0 (top sign-off run 3, ir check) the block
+drew 367.7 mW at TT, 363.2 mW of it in the partitions, which is 525 mA a
+rail, or 8.2 mA a bump on average over the 64 bumps of a rail. The top grid
+dropped 1.85% on ``VDD`` (12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a
+partition 0.57% (4.0 mV, partition run 4), so the sum from bump to partition
+cell was 2.42% on ``VDD`` against 3.0%. The layout of release 1.1 draws
+about 368.3 mW (the top's own cells 4.3 mW and eight partitions at 45.5 mW),
+its partition drops 0.48% (partition run 5), and the top's ir check passed in
+top run 4, whose figures were lost with its report. The table above holds
+the figures of the earlier runs.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
 2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 10.9 mW a partition and 87.2 mW
