@@ -62,3 +62,17 @@ the difference in the clock tree (4.34 mW against 4.23 mW in a run on layout Q),
 follow the placement; the combinational cells draw 0.11 mW in all, so the 4,116 cells fewer save almost
 nothing at the workload's activity. The DRC deck ran on the 39 of the die's 192 windows that the command
 drew; the other windows were not run. The survivors are those of release 1.0.
+
+Release run
+-----------
+
+The partition's ``signoff run signoff/hpm_port.toml -j 4 --release --out build/signoff-release/hpm_port``
+on the same clone first ran beside the top's whole run and failed its ``gatesim`` check when the disk filled
+(``runs/hpm_top-signoff-4.rst``). Run again from 05:09 to 06:10 with the disk cleared, it ended **SIGNOFF
+PASS** with the release bars applied: 29 checks passed, among them ``lock`` and ``record`` (19 of 19 figures
+within the record's bar), and frozen, antenna, rebuilt, levels and faults had nothing to judge::
+
+    PASS  drc          3 of 3 items passed, 3050 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
