@@ -22,7 +22,8 @@ Release 1.0 (tag `v1.0`, commit `b763cb1`) is the signed-off release.
 Release 1.1 recovers placed cells with the function, the outlines and every
 target but power unchanged: the whole design places 327,127 cells against
 363,133. It is **not signed off yet**. `make signoff` on a clean clone of its
-commit `f023ada` gave SIGNOFF PASS for the partition (28 checks,
+commit `f023ada` gave SIGNOFF PASS for the partition (28 checks, and 29 with
+the release bars in `signoff run --release` on the same clone,
 `runs/hpm_port-signoff-5.rst`), and every own check passed, but the machine's
 disk filled while the top's whole run was in its DRC check: 26 of its checks
 had passed, the DRC check ended in an error and the run stopped without a
@@ -55,8 +56,8 @@ sign-off figures (the partition's of release 1.1, the top's of release 1.0).
 
 Open:
 - Release 1.1 is not signed off: the top's whole run must be repeated to a
-  verdict, and `signoff run --release` must pass at both levels, before the
-  tag `v1.1` is cut.
+  verdict, and `signoff run --release` must pass at the top, before the tag
+  `v1.1` is cut.
 - Power at TT is 0.10 mW higher in the partition and 0.6 mW higher at the top
   than in release 1.0, all of it in the partitions' clock trees, whose buffers
   follow the placement (`runs/hpm_port-signoff-5.rst`); the target was no higher.
