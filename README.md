@@ -27,7 +27,8 @@ the release bars in `signoff run --release` on the same clone,
 `runs/hpm_port-signoff-5.rst`), and every own check passed, but the machine's
 disk filled while the top's whole run was in its DRC check: 26 of its checks
 had passed, the DRC check ended in an error and the run stopped without a
-verdict (`runs/hpm_top-signoff-4.rst`). The figures below name the runs that
+verdict. The DRC check then passed on its own on the same clone, so every top
+check has passed, but not in one whole run (`runs/hpm_top-signoff-4.rst`). The figures below name the runs that
 gave them; every layout run named is byte-equal to the clone's layouts.
 `runs/runs.rst` holds every layout run and `runs/signoff.csv` the recorded
 sign-off figures (the partition's of release 1.1, the top's of release 1.0).
