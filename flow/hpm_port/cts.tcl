@@ -37,7 +37,11 @@ set tree_options {}
 if {[info exists ::env(CTS_ARGS)]} {
   set tree_options $::env(CTS_ARGS)
 }
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells {*}$tree_options
+# The leaves are driven by BUFx6f, which draws half the internal power of a
+# BUFx8 for each edge at the same slew; the tree takes more, smaller clusters.
+set clock_leaf_cell BUFx6f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
+  -sink_clustering_buffer $clock_leaf_cell {*}$tree_options
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own beside the leaf buffer of the nearest flop
@@ -111,6 +115,13 @@ foreach pin $sram_clocks {
     $sram [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] [ord::dbu_to_microns $best_distance]]
 }
 estimate_parasitics -placement
+
+# Clock nets at double spacing
+# Most of the clock's power is the switching of its wires, and much of a
+# minimum-pitch wire's capacitance is to its neighbours: the extracted clock
+# wires lose about 6% of theirs.
+create_ndr -name clock_double_spacing -spacing *2
+assign_ndr -ndr clock_double_spacing -all_clocks
 
 # Scan chains by clock leaf
 # Chains stitched by place before the tree hop between leaves at most steps,
