@@ -74,10 +74,15 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_port", "U", "2026-12-21", "as T, synthesis with the free register policy (33,274 cells)", "final, GDS, views, sign-off slack, rtl, equiv, power", "+28.2", "0", "+13.1", "0", "0", "37,190", "57%", "156.38 x 110.16"
    "hpm_top", "AI", "2026-12-21", "as AG, partition views of run U", "final, GDS, flat timing, feed points, sign-off slack, electrical, make flat-timing", "+55.9", "0", "+10.0", "0", "0", "39,390", "57%", "703.35 x 359.10"
    "hpm_top", "AJ", "2026-12-21", "as AI, hold margin 9 ps on extracted wires", "final, GDS, flat timing, feed points, sign-off slack, electrical, make flat-timing", "+54.7", "0", "+11.9", "0", "0", "39,619", "57%", "703.35 x 359.10"
+   "hpm_port", "V", "2026-12-21", "as U, clock leaves aim at 62.6 ps of slew", "final, GDS, sign-off slack, power", "+39.6", "0", "+12.3", "0", "0", "37,294", "57%", "156.38 x 110.16"
+   "hpm_port", "W", "2026-12-21", "as U, clock leaves on BUFx6f", "final, GDS, sign-off slack and power stopped", "+27.7", "0", "+10.1", "0", "0", "37,349", "57%", "156.38 x 110.16"
+   "hpm_port", "X", "2026-12-21", "as U, clock nets at double spacing", "final, GDS, sign-off slack, power", "+32.7", "0", "+13.1", "0", "0", "37,259", "57%", "156.38 x 110.16"
+   "hpm_port", "Y", "2026-12-21", "as U, W and X together", "final, GDS, views, sign-off slack, power, layout checks", "+34.1", "0", "+11.7", "0", "0", "37,401", "57%", "156.38 x 110.16"
+   "hpm_top", "AK", "2026-12-21", "as AJ, partition views of run Y", "final, GDS, flat timing, feed points, sign-off slack, electrical, power, make flat-timing", "+45.3", "0", "+15.0", "0", "0", "39,584", "57%", "703.35 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
-``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition of run U is in
-``hpm_port-route.png``, and the routed top of run AJ in ``hpm_top-route.png``, each from its final DEF.
+``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition is in
+``hpm_port-route.png`` (run Y), and the routed top in ``hpm_top-route.png`` (run AK), each from its final DEF.
 
 From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
 both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both
@@ -88,7 +93,7 @@ each run whose timing report was kept, cut by ``scripts/timing_excerpt.py``.
 ``synthesis.rst`` records the synthesis runs, ``ci.rst`` the CI runs and ``own_checks.rst`` each of the
 project's own checks with the bad input that it was seen to fail on, or the plain statement that it was not.
 Runs hpm_port-Q and hpm_top-Y were built again from a clean checkout on another machine (20 December, 10:03 to
-10:13), with the same figures in every stage report. Run AB and runs AC to AG were routed on 4 threads, every other run on 8. Runs AC to AG read the partition
+10:13), with the same figures in every stage report. Run AB, runs AC to AG and runs V and W were routed on 4 threads, runs X and Y on 3, and every other run on 8; run Y built again on 8 threads gave a byte-equal final DEF. Runs AC to AG read the partition
 views of run Q; run AH reads those of run T.
 
 ``hpm_port-signoff-1.rst`` to ``hpm_port-signoff-4.rst`` record the whole sign-off runs of the partition, and
