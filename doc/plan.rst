@@ -695,13 +695,15 @@ cells. The classifier (4.45 cells a register), with its BAR and aperture
 compares, and the FLR engine (4.20) are the densest units, and the FIFOs
 (2.46) the lightest.
 
-Layout adds 3,916 cells to the partition in release 1.1, against 7,092 in
-release 1.0: 1,559 repair buffers, 697 port buffers, 508 clock buffers, 419
-hold buffers and 731 inverters and gates of repair among them. The placed
-partition holds 37,190 cells besides its 2,236 tap cells and 7 macros,
-3.57 cells per register (release 1.0: 41,306 and 3.96). Most of the
+Layout adds 4,127 cells to the partition in release 1.1, against 7,092 in
+release 1.0: 1,616 repair buffers, 697 port buffers, 626 clock buffers, 519
+hold buffers and 669 inverters and gates of repair among them. The placed
+partition holds 37,401 cells besides its 2,236 tap cells and 7 macros,
+3.59 cells per register (release 1.0: 41,306 and 3.96). Most of the
 difference is hold padding of scan shift paths, which the chains now avoid
-by following the clock tree's leaves (runs hpm_port-R to hpm_port-U).
+by following the clock tree's leaves (runs hpm_port-R to hpm_port-U). The
+clock tree drives its leaves with BUFx6f, which takes 118 more clock
+buffers than run U but draws less power (runs hpm_port-V to hpm_port-Y).
 
 .. list-table:: hpm_top by RTL unit, written by scripts/unit_sizes.py
    :header-rows: 1
@@ -834,13 +836,13 @@ spine stages load through clock gates and need no enable multiplexer. The
 arbiter is the exception, since picking one of eight 146-bit FIFO heads and
 the skid register takes 4,732 cells behind 338 registers.
 
-Layout adds 11,284 cells to the top in release 1.1, nearly all buffers and
-inverters: 3,173 repair buffers and 2,092 repair inverters, mostly on the
-long spine and return wires, 2,854 port buffers, 1,252 hold buffers, 996
-slew buffers, most of them in the static test trees, and 925 clock buffers
-(run hpm_top-AJ). Release 1.0 added 14,362 (run hpm_top-AB, "Top cell
-count" below). The placed top holds 29,607 cells besides its tap cells and
-the eight partitions, 3.18 cells per register.
+Layout adds 11,249 cells to the top in release 1.1, nearly all buffers and
+inverters: 3,290 repair buffers and 1,892 inverters and gates of repair,
+mostly on the long spine and return wires, 2,854 port buffers, 1,287 hold
+buffers, 1,054 slew buffers, most of them in the static test trees, and 872
+clock buffers (run hpm_top-AK). Release 1.0 added 14,362 (run hpm_top-AB,
+"Top cell count" below). The placed top holds 29,572 cells besides its tap
+cells and the eight partitions, 3.18 cells per register.
 
 .. list-table:: Planned size, restated from the registers
    :header-rows: 1
@@ -857,26 +859,26 @@ the eight partitions, 3.18 cells per register.
      - 10,419
      - 3.19
      - 33,274
-     - 37,190
+     - 37,401
      - 24,000
      - 48,000
    * - Top
      - 9,306
      - 1.97
      - 18,323
-     - 29,607
+     - 29,572
      - 16,000
      - 32,000
    * - Block, eight partitions and the top
      - 92,658
      - 3.07
      - 284,515
-     - 327,127
+     - 328,780
      - about 208,000
      -
 
 Cells are standard cells without taps and fillers. Placed cells are those of
-the layouts of release 1.1 (runs hpm_port-U and hpm_top-AJ); release 1.0
+the layouts of release 1.1 (runs hpm_port-Y and hpm_top-AK); release 1.0
 placed 41,306, 32,685 and 363,133. The 56 SRAM macros (seven in each
 partition: four ``fakeram7_128x64``, one ``fakeram_256x64`` and two
 ``fakeram7_256x32``) are not counted as cells. The ceilings of 48,000 and
@@ -888,7 +890,7 @@ partition registers and 16,000 cells about 5,000 top registers, against the
 10,419 and 9,306 that the structure needs. The requirements' figure cannot be
 met by this structure without removing function, and neither level is padded
 or cut to approach it. The restated plan is therefore about 37,000 placed
-cells in each partition, 30,000 at the top and 327,000 for the block, 57%
+cells in each partition, 30,000 at the top and 329,000 for the block, 58%
 above the requirements' 208,000. The outlines were fixed at RTL freeze from
 the cell area of the release 1.0 netlists (below), so they hold the smaller
 netlists with room to spare.
@@ -1064,8 +1066,8 @@ came from three places:
 Release 1.1 turns the crosstalk cure off at the top, since no limit asks
 for it, orders the scan chains by clock leaf and repairs hold behind the
 tree in two steps (runs hpm_top-AC to hpm_top-AJ). The top of release 1.1
-holds 29,607 cells without taps, against the partition views of run
-hpm_port-U. The port buffers stay, because sign-off wants a buffer at every
+(run hpm_top-AK) holds 29,572 cells without taps, against the partition
+views of run hpm_port-Y. The port buffers stay, because sign-off wants a buffer at every
 port that switches, and a partition pin does not count as one.
 
 Top outline
