@@ -83,3 +83,20 @@ on the same clone and layout (05:09 to 06:23) passed::
 So every check of the top has passed on release 1.1's layout, but in two runs and not in one whole run, so
 levels, goals and record have not been judged and the top is not signed off. The next step is one whole run
 of the top with ``--record`` and then ``--release`` on the same clone, with the disk watched.
+
+Second try on a clean clone of 4ff99d1
+--------------------------------------
+
+``make signoff`` on a clean clone of commit 4ff99d1 (same design files as f023ada; 06:41 on 21 December)
+built the same layouts U and AJ, passed the partition (SIGNOFF PASS, the figures of run 5) and every own
+check, and started this top run beside them. At 07:33 the machine ran out of memory: besides the clone's
+runs, three partition runs of the power experiments (``runs/hpm_port-Y.rst``) were using it, and the kernel
+stopped the top run's process (``make[1]: *** [Makefile:44: signoff-top-built] Killed``). ``make signoff``
+went on and exited 2 (``signoff: failed: signoff-top flat-timing``); flat timing failed because the top's
+sign-off parasitics did not exist, as it should.
+
+The top run was started again with the same target (``make signoff-top-built SIGNOFF_JOBS=8``, 07:33) and
+passed 26 checks, lock to mutants, among them power, ir, clocks, routing and mutants (4,772 s). It was
+stopped at 09:36 in its DRC check, to free memory for the release run of the layouts that replaced U and AJ
+(partition run Y, top run AK; ``runs/hpm_top-signoff-5.rst``). Run AJ's top was therefore never judged in
+one whole run, and is not released.
