@@ -252,10 +252,10 @@ through a sign-off helper that it sources. The hand-off SDC sources nothing.
 It names a register in ``-reference_pin`` on every port delay, the one whose
 arrival lies nearest the mean at SS, so that each delay counts from the clock
 at that register, and it is the register that sign-off picks when it reads
-the project SDC. In views run 4 (the layouts of release 1.1) that register
-is ``g_spine[3].u_down.out_data[12]$_DFF_P_`` for ``core_clk`` and
-``u_ring_ctrl.u_ring_side.request_addr[5]$_DFFE_PP_`` for ``ring_clk`` at
-the top, and ``u_upstream.u_out_queue.storage[7][55]$_DFFE_PP_`` in the
+the project SDC. In views run 5 (the layouts of release 1.1) that register
+is ``g_spine[6].u_down.out_data[80]$_DFF_P_`` for ``core_clk`` and
+``u_ring_ctrl.u_ring_side.ring_rsp_rdata[24]$_DFFE_PP_`` for ``ring_clk`` at
+the top, and ``u_upstream.fence_copy[18]$_DFF_P_`` in the
 partition, the same in both modes. When the chip is timed with the Liberty models, the real
 paths take the place of the budgets. The budgets hold only while the chip's
 clock reaches the neighbours' registers at about the block's mean arrival
@@ -485,11 +485,11 @@ runs 1 and 2). The hand-off SDC is written in sign-off's timer, so it names the
 same reference registers as sign-off's reading of the project SDC in both
 modes (``tools/README.rst``, "Hand-off views").
 
-Views run 4, on the layouts of release 1.1, built every view and passed
-every read-back check at both levels: each model within 1.6 ps of the flat
+Views run 5, on the layouts of release 1.1, built every view and passed
+every read-back check at both levels: each model within 3.1 ps of the flat
 netlist at every port and corner, and each hand-off SDC within 0.00 ps of the
-project SDC at every port in both modes (``runs/views.rst``). Views run 3
-did the same on the layouts of release 1.0.
+project SDC at every port in both modes (``runs/views.rst``). Views runs 4
+and 3 did the same on the earlier layouts U and AJ and on those of release 1.0.
 
 The kit
 -------

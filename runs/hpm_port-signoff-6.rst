@@ -2,29 +2,34 @@ hpm_port whole sign-off run 6 (release 1.1)
 ===========================================
 
 The sixth whole run on the partition is the first step of ``make signoff`` on a clean clone of commit
-64e0ed2 (``signoff run signoff/hpm_port.toml -j 8 --record``; ``make signoff`` started 08:23 on 21 December
-with ``build/`` empty, and this run ended at about 09:20). The layout is run hpm_port-Y, built again from the
-clone, with the clock tree's leaves on BUFx6f and the clock nets at double spacing. The run ended
-**SIGNOFF PASS**: 28 checks passed, and frozen, antenna (the kit has no antenna rules), rebuilt, levels,
-faults and record had nothing to judge. Its ``--record`` wrote the partition's 17 figures to
-``runs/signoff.csv``.
+5a65dfb (``signoff run signoff/hpm_port.toml -j 8 --record``; ``make signoff`` started 10:09 on 21 December
+with ``build/`` empty, and this run ended after 2,037 s, at about 10:46). The layout is run hpm_port-Y, built
+again from the clone (final DEF byte-equal to run Y's), with the clock tree's leaves on BUFx6f and the clock
+nets at double spacing. The run ended **SIGNOFF PASS**: 28 checks passed, and frozen, antenna (the kit has
+no antenna rules), rebuilt, levels, faults and record had nothing to judge. Its ``--record`` wrote the
+partition's 17 figures to ``runs/signoff.csv``.
+
+The same run on a clean clone of commit 64e0ed2, which holds the same design and flow files, had passed
+earlier that morning (08:23 to about 09:20) with the same figures and the same drawn DRC windows, but the
+machine was shut down at about 10:05, before that clone's top run and release runs had ended. Every run of
+the release was then made again from the start on the replacement machine, whose runs are shorter.
 
 Excerpt of the run's output::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  equiv        6 of 6 items passed, 246 s
-    PASS  slack        36 of 36 items passed, 1388 s
-    PASS  routing      6 of 6 items passed, 1515 s
+    PASS  equiv        6 of 6 items passed, 201 s
+    PASS  slack        36 of 36 items passed, 677 s
+    PASS  routing      6 of 6 items passed, 1567 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  drc          3 of 3 items passed, 2126 s
+    PASS  rtl          6 of 6 items passed, 1624 s
+    PASS  power        3 of 3 items passed, 1645 s
+    PASS  drc          3 of 3 items passed, 1726 s
             note: the deck ran on 39 of the die's 192 windows; --seed draws others
             note: 18798 markers lie in 11 rules that stock blocks break too, and are not judged
-    PASS  rtl          6 of 6 items passed, 2162 s
-    PASS  power        3 of 3 items passed, 2960 s
-    PASS  mutants      2 of 2 items passed, 3001 s
+    PASS  ir           2 of 2 items passed, 1835 s
+    PASS  mutants      2 of 2 items passed, 2037 s
             note: survivor 99 (control): rtl/hpm_flr_engine.sv:177: ...
             note: survivor 101 (control): rtl/hpm_downstream.sv:201: ...
-    PASS  ir           2 of 2 items passed, 3104 s
     PASS  goals        2 of 2 items passed, 0 s
     SIGNOFF PASS hpm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

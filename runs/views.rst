@@ -453,10 +453,10 @@ caught, and since the read-back of these views passes, each now turns a pass int
 
 The other 25 cases were not run again on these views; their checks did not change since run 2.
 
-Run 4, release 1.1
-------------------
+Run 4, layouts U and AJ
+-----------------------
 
-``make views`` on the layouts of release 1.1 (partition run U, top run AJ), copied from the clean clone of
+``make views`` on the layouts that release 1.1 was first cut from (partition run U, top run AJ), copied from the clean clone of
 commit f023ada once its layouts were built and named through ``VIEWS_PORT_BUILD`` and ``VIEWS_TOP_BUILD``
 (03:05 to 04:20 on 21 December, two sessions at a time on two cores, beside the clone's sign-off). The
 view scripts are those of run 3. Every view was built, and all 110 read-back checks passed::
@@ -505,3 +505,62 @@ view scripts are those of run 3. Every view was built, and all 110 read-back che
 
 The planted cases of ``make views-fail`` were not run again on these views; the checks have not changed
 since run 3.
+
+Run 5, release 1.1
+------------------
+
+``make views`` on the layouts of release 1.1 (partition run Y, top run AK), copied from the clean clone of
+commit 5a65dfb once its ``make signoff`` had built them (final DEFs byte-equal to runs Y and AK) and named
+through ``VIEWS_PORT_BUILD`` and ``VIEWS_TOP_BUILD``, 10:37 to 11:28 on 21 December, two sessions at a time
+on two cores beside the clone's sign-off. The view scripts are those of runs 3 and 4. Every view was built,
+and all 110 read-back checks passed (partition 586 s, top 2,242 s)::
+
+    views hpm_port: PASS, every check passed
+    views hpm_top: PASS, every check passed
+
+The hand-off SDC names ``u_upstream.fence_copy[18]$_DFF_P_`` as the reference register of the partition's
+port delays, and ``g_spine[6].u_down.out_data[80]$_DFF_P_`` (``core_clk``) and
+``u_ring_ctrl.u_ring_side.ring_rsp_rdata[24]$_DFFE_PP_`` (``ring_clk``) at the top, in both modes.
+
+.. list-table:: Models against flat timing, and hand-off SDC against the project SDC, run 5
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Worst setup difference
+     - Worst hold difference
+     - SDC port slacks
+   * - ``hpm_port``
+     - SS
+     - -0.55 ps
+     - -0.27 ps
+     - 0.00 ps at 1,394 port slacks in each mode
+   * - ``hpm_port``
+     - TT
+     - -0.49 ps
+     - -0.23 ps
+     -
+   * - ``hpm_port``
+     - FF
+     - -0.36 ps
+     - -0.20 ps
+     -
+   * - ``hpm_top``
+     - SS
+     - -3.07 ps
+     - +2.33 ps
+     - 0.00 ps at 5,158 (func) and 5,302 (scan) port slacks
+   * - ``hpm_top``
+     - TT
+     - -2.48 ps
+     - +1.72 ps
+     -
+   * - ``hpm_top``
+     - FF
+     - -1.74 ps
+     - +0.93 ps
+     -
+
+The top's worst setup difference grew from -1.34 ps (run 4) to -3.07 ps at SS, on ``host3_tx_data[88]``,
+within the check's 5 ps. The cause was not traced. The planted cases of ``make views-fail`` were not run
+again on these views; the checks have not changed since run 3.
