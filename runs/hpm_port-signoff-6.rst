@@ -82,6 +82,27 @@ so that spacing is the router's and the extraction's, not a checked figure. The 
 the die's 192 windows that the command drew; the other windows were not run. The survivors are those of
 release 1.0.
 
+Release run
+-----------
+
+``signoff run signoff/hpm_port.toml -j 4 --release --out build/signoff-release/hpm_port`` ran on the same
+clone and build, with the record above in the clone's ``runs/signoff.csv``, from 11:04 to 12:07. It ended
+**SIGNOFF PASS** with the release bars applied (``"release": true`` in its report): 29 checks passed,
+among them ``lock`` and ``record`` (19 of 19 items within the record's bar), and frozen, antenna, rebuilt,
+levels and faults had nothing to judge. Its DRC deck drew the same 39 of 192 windows::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  power        3 of 3 items passed, 2456 s
+    PASS  ir           2 of 2 items passed, 2709 s
+    PASS  drc          3 of 3 items passed, 3134 s
+    PASS  mutants      2 of 2 items passed, 3763 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Earlier runs
+------------
+
 Run 5's layout U was signed off again on a clean clone of commit 4ff99d1 before run Y existed (06:41 to
 07:20): SIGNOFF PASS with the figures of run 5, and its release run passed too (29 checks, 07:21 to 08:48).
 That clone's top run is recorded in ``runs/hpm_top-signoff-4.rst``.
