@@ -14,10 +14,13 @@ specification.
 Figures name the run that gave them. "Views run 1" is the build and read-back
 of the hand-off views recorded in ``runs/views.rst``, made on the layouts of
 both levels routed on 20 December at 10:04 (partition) and 10:13 (top).
-Figures of the final layouts come from the release run, ``make signoff`` on a
+Figures of release 1.0's layouts come from its release run, ``make signoff`` on a
 clean clone of commit b763cb1 (partition sign-off run 4, top sign-off run 3,
 ``runs/``); the layouts are the same as those of the earlier clean-clone run
 of 13:18 (partition run 3, top run 2), and so are the figures.
+Paragraphs on release 1.1 take their figures from its release run, ``make
+signoff`` on a clean clone of commit 5a65dfb (partition sign-off run 6, top
+sign-off run 5, layouts hpm_port-Y and hpm_top-AK), and from views run 5.
 
 Outline and pins
 ----------------
@@ -150,14 +153,15 @@ the hierarchy at SS. The flat check of the last whole sign-off runs gave
 516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
 flat-timing``, ``runs/own_checks.rst``).
 
-On the final layouts of release 1.1 (``make flat-timing`` on partition run
-U and top run AJ) the latest clock pin arrives at 514.4, 388.8 and 319.3 ps
-at SS, TT and FF with the late derate, and the spread of arrivals without
-derates, the figure held to 100 ps, is 68.4, 50.0 and 42.7 ps. With both
-derates, the latest late against the earliest early arrival is 114.0 ps at
-SS. Release 1.0 read 464.4 ps and 59.2 ps at SS. The partition of release
-1.1 reaches its registers about 10 ps later, and the top's tree delays its
-own registers to match.
+On the final layouts of release 1.1 (``make flat-timing`` in the release's
+``make signoff``, on partition run Y and top run AK) the latest clock pin
+arrives at 558.1, 410.2 and 334.8 ps at SS, TT and FF with the late derate,
+and the spread of arrivals without derates, the figure held to 100 ps, is
+72.8, 46.9 and 41.3 ps. With both derates, the latest late against the
+earliest early arrival is 122.3 ps at SS. Release 1.0 read 464.4 ps and
+59.2 ps at SS. The top's tree of run AK reaches the partitions about 55 ps
+later than that of run AJ on the previous partition views, for a cause not
+traced (``runs/hpm_top-AK.rst``).
 
 ``core_clk`` enters in the middle of the south edge because from there the
 farthest partition clock pin is about 490 um away. From the east edge it
@@ -400,10 +404,11 @@ drew 367.7 mW at TT, 363.2 mW of it in the partitions, which is 525 mA a
 rail, or 8.2 mA a bump on average over the 64 bumps of a rail. The top grid
 dropped 1.85% on ``VDD`` (12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a
 partition 0.57% (4.0 mV, partition run 4), so the sum from bump to partition
-cell was 2.42% on ``VDD`` against 3.0%. The layout of release 1.1 draws
-about 368.3 mW (the top's own cells 4.3 mW and eight partitions at 45.5 mW),
-its partition drops 0.48% (partition run 5), and the top's ir check passed in
-top run 4, whose figures were lost with its report. The table above holds
+cell was 2.42% on ``VDD`` against 3.0%. The layout of release 1.1 (top
+sign-off run 5) draws 366.4 mW, 362.3 mW of it in the eight partitions at
+45.29 mW each and 4.12 mW in the top's own cells; the top grid drops 1.84%
+on ``VDD`` (12.9 mV) and 1.76% on ``VSS``, and a partition 0.57% (partition
+run 6), so the sum is again 2.42% on ``VDD``. The table above holds
 the figures of the earlier runs.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
