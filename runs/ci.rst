@@ -333,6 +333,13 @@ release 1.1, passed in 2,964 s on five cores (10 to 14) at lowered priority, bes
 ``make signoff``; the step ``equiv-placed`` proved the placed partition of the new synthesis equal to the RTL
 in 122 s. Neither run is a measure of the CI machine's time.
 
+On the machine that replaced this one (21 December, after 10:05, with ``rumur`` installed from the
+distribution), a clean clone of commit 5253d8f, which holds the design, flow and checks of release 1.1's
+commit 5a65dfb unchanged, ran ``.ci/run`` with HOME empty on seven cores (8 to 14) at lowered priority,
+beside the top's release run, from 12:53: every step passed in 1,520 s (``ci 1520 s, exit 0``). The long
+poles were the partition's bench, coverage and mutants (1,510 s) and the top's mutant check (1,413 s on four
+pinned cores); ``equiv-placed`` took 87 s.
+
 Not covered
 -----------
 
