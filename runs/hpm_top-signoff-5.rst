@@ -107,3 +107,25 @@ Setup at the top fell from +77.0 to +59.4 ps and flat insertion rose from 464.4 
 partition views of the same flow before the leaf change, already read 514.4 ps; run AK's tree reaches the
 partitions about 55 ps later again, for a cause not traced (``hpm_top-AK.rst``). Every figure stays
 inside the specification's limits and release 1.1's targets (+30 ps of setup, hold of 0 or more).
+
+Release run
+-----------
+
+``signoff run signoff/hpm_top.toml -j 6 --release --out build/signoff-release/hpm_top`` ran on the same clone
+and build from 11:47 to 14:16, started while the recording run was in its mutant and DRC checks; its ``record``
+check, which runs last, read ``runs/signoff.csv`` after the recording run had written the top's rows (the
+clone's working tree held commit 5a65dfb plus that record, the file committed with this record). It ended
+**SIGNOFF PASS** with the release bars applied (``"release": true`` in its report): 30 checks passed, among them
+``lock`` and ``record`` (20 of 20 items within the record's bar), and frozen, antenna, rebuilt and faults had
+nothing to judge. Its DRC deck drew the same 512 of 2,556 windows, with the same 526,419 markers in the 16
+rules that are not judged::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 1282 s
+    PASS  ir           2 of 2 items passed, 2954 s
+    PASS  mutants      2 of 2 items passed, 5006 s
+    PASS  drc          3 of 3 items passed, 8888 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hpm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

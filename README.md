@@ -18,13 +18,11 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-Release 1.1 is signed off at both levels, and its tag waits for the top's
-release run. `make signoff` on a clean clone of commit `5a65dfb`, with
-`build/` empty, exited 0 on 21 December: SIGNOFF PASS at both levels with
-`--record`, and every own check and flat timing passed. `signoff run
---release` passed at the partition on the same clone; the top's was running
-when this was written (`runs/hpm_port-signoff-6.rst`,
-`runs/hpm_top-signoff-5.rst`). The release's
+Release 1.1 (tag `v1.1`) is signed off. `make signoff` on a clean clone of
+commit `5a65dfb`, with `build/` empty, exited 0 on 21 December: SIGNOFF PASS
+at both levels with `--record`, every own check and flat timing passed, and
+`signoff run --release` then passed at both levels on the same clone
+(`runs/hpm_port-signoff-6.rst`, `runs/hpm_top-signoff-5.rst`). The release's
 layouts are runs hpm_port-Y and hpm_top-AK, byte-equal to the clone's. The
 tag's commit adds only records and documents to `5a65dfb`. Release 1.0 (tag
 `v1.0`, commit `b763cb1`) stays buildable. The figures below come from those
@@ -65,7 +63,7 @@ Open:
 
 ## Releases
 
-**1.1** changes no RTL and no test. Synthesis of the partition
+**1.1** (tag `v1.1`) changes no RTL and no test. Synthesis of the partition
 takes the free register policy with every register kept by name and
 polarity; the scan chains are ordered by clock leaf once the tree stands and
 shift paths get their own hold repair; the partition's clock leaves are
