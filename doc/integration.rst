@@ -160,8 +160,8 @@ and the spread of arrivals without derates, the figure held to 100 ps, is
 72.8, 46.9 and 41.3 ps. With both derates, the latest late against the
 earliest early arrival is 122.3 ps at SS. Release 1.0 read 464.4 ps and
 59.2 ps at SS. The top's tree of run AK reaches the partitions about 55 ps
-later than that of run AJ on the previous partition views, for a cause not
-traced (``runs/hpm_top-AK.rst``).
+later than that of run AJ on the previous partition views, in a tree shape
+that the tree builder chose for itself (``runs/hpm_top-AK.rst``).
 
 ``core_clk`` enters in the middle of the south edge because from there the
 farthest partition clock pin is about 490 um away. From the east edge it

@@ -63,3 +63,40 @@ The whole design places 8 x 37,401 + 29,572 = 328,780 cells besides taps (run Y 
 target of 330,000. The partition has 211 cells more than run U, mostly its 118 more clock buffers and 100
 more hold buffers. The top has 35 fewer than run AJ: 53 fewer clock buffers and 195 fewer repair inverters
 against 35 more hold, 117 more repair and 58 more slew buffers.
+
+The later tree, traced
+----------------------
+
+Run AJ was built again from commit 4ff99d1 on 21 December (14:25 to 14:33, partition run U and then the top,
+in a scratch build) to compare the tree stages; its partition clock pins after the tree stage are reached at
+301.0 to 310.5 ps late, as recorded for run AJ. The tree builder's own summary (``logs/4_cts.log``) differs
+between the two runs in the tree's shape, not in its inputs other than the partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk`` at the tree stage
+     - Run AJ (views of U)
+     - Run AK (views of Y)
+   * - Clock buffers, leaf buffers
+     - 918, 697
+     - 859, 685
+   * - Path depth
+     - 6 to 15
+     - 7 to 14
+   * - Latency at the sinks (partition pins with their models' insertion)
+     - 286.7 to 519.0 ps
+     - 348.7 to 573.3 ps
+   * - Partition clock pins, early (SS)
+     - 170.1 to 183.1 ps
+     - 201.8 to 207.6 ps
+   * - Builder's note
+     - CTS-0995: the tree is deep, so cells that lie far apart are joined in twos to fours
+     - none
+
+For run AJ the builder found the tree deep and built it with cells that lie far apart joined in twos to
+fours, which by its note loses less on long paths; for run AK, on views whose insertion is about 10 ps
+shorter, it did not, and the shallowest paths to the partitions came out about 30 ps later at the pins and
+the whole tree about 55 to 60 ps later. The choice is the builder's own, with no option that sets it in its
+help (``clock_tree_synthesis``), so the tree was left as built: flat insertion of 558.1 ps stays under the
+specification's 600 ps, and setup and hold at every level meet release 1.1's targets.

@@ -105,7 +105,7 @@ These equal the working build's flat timing of run AK (``hpm_top-AK.rst``).
 
 Setup at the top fell from +77.0 to +59.4 ps and flat insertion rose from 464.4 to 558.1 ps. Run AJ, on
 partition views of the same flow before the leaf change, already read 514.4 ps; run AK's tree reaches the
-partitions about 55 ps later again, for a cause not traced (``hpm_top-AK.rst``). Every figure stays
+partitions about 55 ps later again, in a tree shape that the builder chose for itself (``hpm_top-AK.rst``). Every figure stays
 inside the specification's limits and release 1.1's targets (+30 ps of setup, hold of 0 or more).
 
 Release run

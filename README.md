@@ -50,7 +50,9 @@ another run; `runs/signoff.csv` holds the recorded figures of release 1.1 and
 Open:
 - The partition's static drop rose from 0.48% (layout U) to 0.57% (layout Y);
   the cause was not traced. The top's tree reaches the partitions about 55 ps
-  later than in run AJ, also untraced (`runs/hpm_top-AK.rst`).
+  later than in run AJ, because the tree builder chose a different tree shape
+  on the new partition views, with no option that sets it; flat insertion is
+  558.1 ps against 600 (`runs/hpm_top-AK.rst`).
 - The DRC deck runs on a sample of windows that sign-off draws, and the
   routing check holds clock nets to the LEF's spacing, not to their
   double-spacing rule.
