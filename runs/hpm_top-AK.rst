@@ -91,7 +91,7 @@ between the two runs in the tree's shape, not in its inputs other than the parti
      - 170.1 to 183.1 ps
      - 201.8 to 207.6 ps
    * - Builder's note
-     - CTS-0995: the tree is deep, so cells that lie far apart are joined in twos to fours
+     - the tree is deep, so cells that lie far apart are joined in twos to fours
      - none
 
 For run AJ the builder found the tree deep and built it with cells that lie far apart joined in twos to
