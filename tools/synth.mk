@@ -101,9 +101,14 @@ define prepare_eqcheck
 	sed -e "s|@LIBS@|$(quoted_libs)|" $(2) > $(1)/job.yaml
 endef
 
+# A job that outlives EQUIV_TIMEOUT seconds is ended (exit 124) and fails; make stops-fail shortens it
+# to see that happen.
+EQUIV_TIMEOUT ?= 900
+
 define run_eqcheck
-	cd "$$(readlink -f $(1))" && { timeout 900 $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd "$$(readlink -f $(1))" && { timeout $(EQUIV_TIMEOUT) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep "Verdict" run.log | tail -1; \
+	  if [ $$status -eq 124 ]; then printf 'eqcheck: no verdict within %s s, ended (exit 124), not a pass (log in %s)\n' $(EQUIV_TIMEOUT) $(1); exit 1; fi; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not a pass (log in $(1))"; exit 1; fi; }
 	touch $(1)/pass
 endef
