@@ -1,6 +1,8 @@
 #!/bin/bash
-# Planted netlists for the cell count and for the port removal of the placed equivalence job
-# Usage: netlist_stops.sh OUT   (PORT_REMOVAL is the command that takes ports off a netlist copy)
+# Planted netlists for the cell count and for the port removal of the placed equivalence job, and an
+# equivalence job that outlives its time-out
+# Usage: netlist_stops.sh OUT   (PORT_REMOVAL is the command that takes ports off a netlist copy,
+# SYN_FROM the synthesis folder of a finished flow, MAKE the make program)
 set -u
 out=$(realpath -m "$1")
 here=$(cd "$(dirname "$0")" && pwd)
@@ -43,5 +45,17 @@ endmodule
 VERILOG
 expect removal_not_output "$out/removal_not_output.log" "no output declaration of scan_out" \
   "${port_removal[@]}" --top chk_port --port scan_out "$out/input_port.v" "$out/input_port.copy.v"
+
+# Equivalence time-out: the synthesized partition's job, copied, against a limit of 3 s. The proof
+# takes about a minute, so make must end it and fail.
+syn_from=${SYN_FROM:?SYN_FROM must name the synthesis folder of a finished flow}
+make_program=$(command -v "${MAKE:-make}")
+if [ -f "$syn_from/hpm_port/hpm_port.v" ]; then
+  mkdir -p "$out/syn"
+  cp -r "$syn_from/hpm_port" "$out/syn/hpm_port"
+  rm -rf "$out/syn/hpm_port/eq_synth" "$out/syn/hpm_port/eq_placed"
+fi
+expect equiv_timeout "$out/equiv_timeout.log" "no verdict within 3 s" \
+  "$make_program" --no-print-directory -C "$project" equiv-synth SYN="$out/syn" EQUIV_TIMEOUT=3
 
 finish "netlist stops"
