@@ -74,10 +74,8 @@ Excerpt of the run's output::
      - 99.6% / 98.7%, 30 of 30 and 18 of 20
 
 Power at TT is 0.11 mW lower than in release 1.0 and 0.21 mW lower than run 5, all of it in the clock
-tree (``runs/hpm_port-Y.rst``). The static drop rose from 0.48% to 0.57%, the figure of release 1.0, under
-the 1.0% that the partition is given. The check reports only the worst point, and the cause of the rise
-was not traced; a likely one is the 118 more leaf buffers, which sit in the rows with the flops that they
-clock. The routing check held the clock nets to the LEF's spacing, not to their own rule's double spacing,
+tree (``runs/hpm_port-Y.rst``). The static drop rose from 0.48% to 0.57%, the figure of release 1.0, under the 1.0% that the partition is
+given; the section "Static drop traced" below finds the cause in the solver's mesh, not in the layout. The routing check held the clock nets to the LEF's spacing, not to their own rule's double spacing,
 so that spacing is the router's and the extraction's, not a checked figure. The DRC deck ran on the 39 of
 the die's 192 windows that the command drew; the other windows were not run. The survivors are those of
 release 1.0.
@@ -106,3 +104,56 @@ Earlier runs
 Run 5's layout U was signed off again on a clean clone of commit 4ff99d1 before run Y existed (06:41 to
 07:20): SIGNOFF PASS with the figures of run 5, and its release run passed too (29 checks, 07:21 to 08:48).
 That clone's top run is recorded in ``runs/hpm_top-signoff-4.rst``.
+
+Static drop traced
+------------------
+
+Run 6's ``ir`` check put the worst VDD point at SRAM ``u_function_table.u_d1.u_macro`` (0.475%) and the worst
+VSS point, the 0.574% of the record, at ``u_function_table.u_u0.u_macro_clock_buffer3607`` (19.278, 51.84):
+the buffer that clocks that SRAM from the register tree (``flow/hpm_port/cts.tcl``). To see where run 5's
+0.48% had been, layout U (commit 4ff99d1, built again on 21 December at 14:25 for the top's run AJ) was judged
+again by ``signoff run signoff/hpm_port.toml -j 4 --only ir --out build/signoff-ir/hpm_port`` (15:12 to 15:28,
+excerpt ``runs/excerpts/hpm_port-U-ir.txt``). It gave VDD 0.475% at the same SRAM and VSS 0.473% (3.31 mV) at
+the same buffer, 54 nm further right.
+
+The place is the same in both layouts, and so is the grid there. The SRAM's top right corner is at (17.80,
+51.84), and behind its 1 um halo the row's VSS rail (M1 and M2, 18 nm wide, joined by a V1 array along its
+whole length) starts at x 18.90, 50 nm past the M5 VSS strap at x 18.73 to 18.85, so the rail's first via
+stack to M5 is at x 24.19. The
+buffer sits at the rail's left end, 4.9 um from that stack, and its current runs the whole way. The
+partition's grid shapes and vias over x 18.5 to 24.6 on that rail are identical in the two databases. The
+buffer is a BUFx8 in U (17.10 uW in its sign-off power) and a BUFx6f in Y (16.35 uW), so the later layout
+draws less there.
+
+The difference is the solver's mesh. ``scripts/ir_point.py`` reads a run's ``ir`` folder (voltages, resistor
+currents and instance powers) and sums the currents that cross a cut through the rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst VSS point
+     - Current across x 21.0, by resistor
+     - Drop from the stack to the buffer
+   * - U (run 5)
+     - 3.31 mV, buffer 17.10 uW
+     - 24.43 uA: M1 7.49, M2 11.42, an M1-to-M2 via resistor 5.52
+     - 2.52 mV (3.31 less 0.79 at x 24.14)
+   * - Y (run 6)
+     - 4.02 mV, buffer 16.35 uW
+     - 23.35 uA: M1 9.25, M2 14.10
+     - 3.24 mV (4.02 less 0.78 at x 24.14)
+
+In Y the M1 and M2 nodes of the rail fall at the same x, the vias between them carry nothing, and the current
+divides between the two rails by their sheet resistance (1.268 and 0.832 ohm a square): 28 ohm a micrometre
+in all, or 137 ohm over the 4.9 um, which with 23.35 uA gives the 3.2 mV above. That is how two rails joined
+along their whole length conduct. In U the solver put the M1 nodes 36 nm off the M2 nodes, so each via
+resistor joins an M1 node to an M2 node 0.18 um away and carries current along the rail as a third path (5.52
+uA at every cut), and the rail reads about a quarter less resistive than it is. U's buffer current on Y's
+mesh would give about 136 ohm x 24.43 uA = 3.3 mV along the rail, and about 4.1 mV (0.59%) at the point; that
+figure is an estimate from the two reports, not a run. So the rise from 0.48% to 0.57% is the analysis, not
+the layout, and the point reads about 4 mV in both.
+
+The rail end could be fed by a via stack inside the halo or by keeping the SRAM's clock buffer 5 um from the
+halo; neither is in this release, whose drop is 0.57% against 1.0%.
+

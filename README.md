@@ -24,7 +24,9 @@ at both levels with `--record`, every own check and flat timing passed, and
 `signoff run --release` then passed at both levels on the same clone
 (`runs/hpm_port-signoff-6.rst`, `runs/hpm_top-signoff-5.rst`). The release's
 layouts are runs hpm_port-Y and hpm_top-AK, byte-equal to the clone's. The
-tag's commit adds only records and documents to `5a65dfb`. Release 1.0 (tag
+tag's commit adds only records and documents to `5a65dfb`; the commits after it
+change no input of synthesis, layout or sign-off, and add a planted stop for the equivalence rule's
+time-out and the trace of the partition's static drop. Release 1.0 (tag
 `v1.0`, commit `b763cb1`) stays buildable. The figures below come from those
 two sign-off runs and the clone's `make flat-timing` unless a row names
 another run; `runs/signoff.csv` holds the recorded figures of release 1.1 and
@@ -48,8 +50,11 @@ another run; `runs/signoff.csv` holds the recorded figures of release 1.1 and
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | partition 99.6% / 98.7%, 30 of 30, 18 of 20; top 99.7% / 99.0%, 27 of 30, 20 of 20 (as 1.0) | sign-off runs |
 
 Open:
-- The partition's static drop rose from 0.48% (layout U) to 0.57% (layout Y);
-  the cause was not traced. The top's tree reaches the partitions about 55 ps
+- The partition's static drop reads 0.57% (layout Y) where layout U read
+  0.48%, at the same SRAM clock buffer on the same grid: the analysis meshed
+  U's rail more leniently (`runs/hpm_port-signoff-6.rst`, "Static drop
+  traced"). That rail end, 4.9 um from its via stack, is not yet fed closer.
+  The top's tree reaches the partitions about 55 ps
   later than in run AJ, because the tree builder chose a different tree shape
   on the new partition views, with no option that sets it; flat insertion is
   558.1 ps against 600 (`runs/hpm_top-AK.rst`).
@@ -58,8 +63,7 @@ Open:
   double-spacing rule.
 - The whole design is 58% above the requirements' 208,000 placed cells, which
   the structure's registers cannot meet (`doc/plan.rst`, "Planned size").
-- Bench survivors and weaknesses are in `runs/bench.rst`; the equivalence
-  rule's 900 s time-out has not been seen to fire.
+- Bench survivors and weaknesses are in `runs/bench.rst`.
 - The SRAM views are typical-only, so SRAM timing and power are estimates
   (derated 10%), and the SRAM layout is not in the kit.
 
