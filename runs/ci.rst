@@ -340,6 +340,11 @@ beside the top's release run, from 12:53: every step passed in 1,520 s (``ci 152
 poles were the partition's bench, coverage and mutants (1,510 s) and the top's mutant check (1,413 s on four
 pinned cores); ``equiv-placed`` took 87 s.
 
+A clean clone of commit eb9bfcc, whose equivalence rule takes its time-out from ``EQUIV_TIMEOUT``, ran
+``.ci/run`` the same way on seven cores (8 to 14) from 15:18, beside a sign-off ``ir`` run on four others:
+every step passed in 1,151 s (``ci 1151 s, exit 0``), with ``equiv-placed`` in 56 s and the top's mutant check
+(1,145 s) the longest step.
+
 Not covered
 -----------
 
