@@ -1,9 +1,8 @@
 Solwezi-HPM integration notes
 =============================
 
-Solwezi-HPM is delivered as one hard block, ``hpm_top``, of 743.364 x 359.10 um
-on ASAP7 in views run 1. The final layout narrows the east region from 80 to
-40 um, which gives a die of about 703.35 x 359.10 um. It holds eight placed copies of the hardened partition ``hpm_port``
+Solwezi-HPM is delivered as one hard block, ``hpm_top``, of 703.35 x 359.10 um
+on ASAP7. It holds eight placed copies of the hardened partition ``hpm_port``
 (``u_port0`` to ``u_port7``, each 156.384 x 110.16 um), the spine, the
 arbiter, the completion return and the ring controller, and 56 SRAM macros
 inside the partitions. It runs on ``core_clk`` at 1.06 GHz (943 ps) at SS,
@@ -11,16 +10,13 @@ inside the partitions. It runs on ``core_clk`` at 1.06 GHz (943 ps) at SS,
 at every port and register is stated in the Solwezi-HPM interface
 specification.
 
-Figures name the run that gave them. "Views run 1" is the build and read-back
-of the hand-off views recorded in ``runs/views.rst``, made on the layouts of
-both levels routed on 20 December at 10:04 (partition) and 10:13 (top).
-Figures of release 1.0's layouts come from its release run, ``make signoff`` on a
-clean clone of commit b763cb1 (partition sign-off run 4, top sign-off run 3,
-``runs/``); the layouts are the same as those of the earlier clean-clone run
-of 13:18 (partition run 3, top run 2), and so are the figures.
-Paragraphs on release 1.1 take their figures from its release run, ``make
-signoff`` on a clean clone of commit 5a65dfb (partition sign-off run 6, top
-sign-off run 5, layouts hpm_port-Y and hpm_top-AK), and from views run 5.
+Figures name the run that gave them, and describe release 1.1 unless they
+say otherwise. Its release run is ``make signoff`` on a clean clone of commit
+5a65dfb (partition sign-off run 6, top sign-off run 5, layouts hpm_port-Y and
+hpm_top-AK, records in ``runs/``). "Views run 5" is the build and read-back
+of the hand-off views of those layouts (``runs/views.rst``). Release 1.0's
+figures come from its release run on a clean clone of commit b763cb1
+(partition sign-off run 4, top sign-off run 3).
 
 Outline and pins
 ----------------
@@ -35,7 +31,7 @@ Outline and pins
      - Supply layers
      - Obstructed in the LEF
    * - ``hpm_top``
-     - 743.364 x 359.10 in views run 1, about 703.35 x 359.10 at the end
+     - 703.35 x 359.10
      - M1 to M7
      - M1 rails, M5 to M9, pins on M9
      - M1 to M9, whole die
@@ -48,8 +44,8 @@ Outline and pins
 The block has pins on three edges and none on the west edge. Chip wires
 route around it, because it obstructs every metal up to M9. Pins on the north
 and south edges are on M5, and pins on the east edge on M4 and M6. The table
-gives the x range of each host port's pins at the top, measured in views
-run 1 from the top's abstract. Each port's pins sit straight out from the
+gives the x range of each host port's pins at the top, measured in the top's
+LEF of views run 5. Each port's pins sit straight out from the
 partition behind it.
 
 .. list-table:: ``hpm_top`` pins by edge
@@ -61,15 +57,15 @@ partition behind it.
      - Place
    * - South
      - ``host0_*`` to ``host3_*``
-     - x = 37.2 to 155.4, 205.5 to 323.7, 373.7 to 492.0 and 542.0 to
+     - x = 34.1 to 155.4, 202.4 to 323.7, 370.6 to 492.0 and 538.9 to
        660.3 um, beside ``u_port0`` to ``u_port3``
    * -
      - ``core_clk``
      - x = 331.7 um, in the channel between ``u_port1`` and ``u_port2``
    * - North
      - ``host4_*`` to ``host7_*``
-     - x = 3.1 to 121.4, 171.4 to 289.6, 339.7 to 457.9 and 507.9 to
-       626.2 um, beside ``u_port4`` to ``u_port7``
+     - x = 3.1 to 124.5, 171.4 to 292.7, 339.7 to 461.0 and 507.9 to
+       629.2 um, beside ``u_port4`` to ``u_port7``
    * - East
      - ``qm_out_*``, ``qm_in_*``, ``ring_req_*``, ``ring_rsp_*``,
        ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``test_mode``,
@@ -118,12 +114,12 @@ Clocks and resets
 
 The insertion below is the clock arrival at the registers behind the pin,
 with the SDC's 5% derates, from the flat netlist of each level with its SPEF
-in sta (views run 1). "Mean" is the mean over the registers of the arrival
+in sta, without the SDC's driving cell on the clock pin (views run 5). "Mean" is the mean over the registers of the arrival
 midway between early and late. At the top, the registers of both levels
 count, because the partitions hang on the top's tree through their clock
 pins.
 
-.. list-table:: ``core_clk`` insertion, views run 1
+.. list-table:: ``core_clk`` insertion, views run 5
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -132,29 +128,26 @@ pins.
      - TT
      - FF
    * - ``hpm_top``, latest register
-     - 505.7 ps
-     - 377.2 ps
-     - 307.1 ps
+     - 537.4 ps
+     - 396.7 ps
+     - 322.9 ps
    * - ``hpm_top``, mean
-     - 449.1 ps
-     - 336.6 ps
-     - 272.9 ps
+     - 469.0 ps
+     - 353.1 ps
+     - 287.5 ps
    * - ``hpm_port``, latest register
-     - 212.0 ps
-     - 157.4 ps
-     - 128.2 ps
+     - 213.7 ps
+     - 159.4 ps
+     - 130.4 ps
    * - ``hpm_port``, mean
-     - 180.5 ps
-     - 134.5 ps
-     - 108.6 ps
+     - 178.7 ps
+     - 133.8 ps
+     - 108.8 ps
 
 The specification's limits are 600 ps of insertion and 100 ps of skew across
-the hierarchy at SS. The flat check of the last whole sign-off runs gave
-516.6 ps for the latest clock pin and 45.1 ps of skew at SS (``make
-flat-timing``, ``runs/own_checks.rst``).
-
-On the final layouts of release 1.1 (``make flat-timing`` in the release's
-``make signoff``, on partition run Y and top run AK) the latest clock pin
+the hierarchy at SS. In the flat check of release 1.1 (``make flat-timing``
+in the release's ``make signoff``, on partition run Y and top run AK), which
+drives the clock pin through the SDC's driving cell, the latest clock pin
 arrives at 558.1, 410.2 and 334.8 ps at SS, TT and FF with the late derate,
 and the spread of arrivals without derates, the figure held to 100 ps, is
 72.8, 46.9 and 41.3 ps. With both derates, the latest late against the
@@ -167,8 +160,8 @@ that the tree builder chose for itself (``runs/hpm_top-AK.rst``).
 farthest partition clock pin is about 490 um away. From the east edge it
 would be about 720 um away, which puts the insertion above the 600 ps limit.
 ``ring_clk`` has a small tree of its own in the east region and reaches its
-106 registers within 109.7, 85.9 and 72.0 ps at SS, TT and FF (mean 96.4,
-75.2 and 62.8 ps, views run 1).
+106 registers within 86.3, 65.4 and 53.8 ps at SS, TT and FF (mean 79.0,
+59.5 and 48.6 ps, views run 5).
 
 Port budgets
 ------------
@@ -318,17 +311,12 @@ shifts. In ``func`` both pins are 0.
      - 98
 
 The lengths come from ``make sim-scan-port`` and ``make sim-scan-top``, which
-shift a pattern through every chain of the final netlists of the last
-sign-off runs. Every flop is on a chain except the reset synchronizer flops
-at the top. The final netlists of views run 1 hold 10,419 scan flops in each
+shift a pattern through every chain of the final netlists; in the release
+run (``make sim-checks`` in its ``make signoff``) every chain shifted its
+pattern through. Every flop is on a chain except the reset synchronizer flops
+at the top. The final netlists of views run 5 hold 10,419 scan flops in each
 partition and 9,290 at the top, with 16 synchronizer flops off the chains and
 no other plain flop.
-
-In the final netlists (``make sim-checks`` in the ``make signoff`` run of 13:18)
-each partition's eight chains hold 1,302 or 1,303 flops. The top's own
-chains are seven of 1,313 or 1,314 flops on ``core_clk`` and one of 98 on
-``ring_clk``.
-Every chain shifts its pattern through.
 
 ``scan_out`` carries the last flop of each chain, which outside the ``scan``
 mode can be a data register without reset, so it is not among the outputs
@@ -339,77 +327,66 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. The block's main grid is on M8 and M9,
 and M7 straps join the partitions' M6 straps to M8 by stacked vias, with
-light straps on M5 to M7 in the channels and the east region. In views run 1
-M8 had 1.2 um straps at 5.4 um pitch, M9 1.6 um vertical straps at 21.6 um and
-M7 0.544 um straps at 10.8 um. From run hpm_top-AA on, M8 has 1.6 um straps at
-5.4 um, M9 a 1.6 um strap of each rail every 10.8 um, and M7 0.544 um straps
-in pairs at 9.348 um, ``VDD`` 0.6 um west and ``VSS`` 0.6 um east of each
-partition's vertical centre line, because sign-off's grid analysis draws a
-partition's current from its M6 pins at that line.
+light straps on M5 to M7 in the channels and the east region. M8 has 1.6 um
+straps at 5.4 um, M9 a 1.6 um strap of each rail every 10.8 um, and M7
+0.544 um straps in pairs at 9.348 um, ``VDD`` 0.6 um west and ``VSS`` 0.6 um
+east of each partition's vertical centre line, because sign-off's grid
+analysis draws a partition's current from its M6 pins at that line
+(``flow/hpm_top/pdn.tcl``; ``doc/plan.rst`` gives the grid's figures with the
+current spread along the pins).
 
 A partition keeps its supply on M6 and below, with M1 rails and M5 and M6
 straps, and its LEF gives its M6 straps as its supply pins.
 
-The block is fed from bumps on its M9 straps. In views run 1 the bumps sat on
-a square grid of 43.2 um, 17 columns from x = 22.68 um and 8 rows from
-y = 28.35 um, and alternate ``VDD`` and ``VSS`` like a checkerboard (``VDD``
-where column plus row is even, counted from the south-west corner), 68 of
-each. Each 16 um pad covers one strap of its own rail 5.4 um from its centre,
-and is fed there at five points 3.2 um apart, 340 points a rail
-(``signoff/hpm_top.bumps.toml``, written by ``make final-top``). Chip
-integration must confirm the pitch and the pad.
-
-On the final die of 703.35 x 359.10 um (run hpm_top-AB) the array has 16
-columns from x = 28.08 um and 8 rows from y = 28.35 um, 64 bumps of each rail,
-and each pad covers one strap of its own rail 2.7 um from its centre, with 320
-feed points a rail.
+The block is fed from bumps on its M9 straps, on a square grid of 43.2 um:
+16 columns from x = 28.08 um and 8 rows from y = 28.35 um, alternating
+``VDD`` and ``VSS`` like a checkerboard (``VDD`` where column plus row is
+even, counted from the south-west corner), 64 of each. Each 16 um pad covers
+one strap of its own rail 2.7 um from its centre and is fed there at five
+points 3.2 um apart, 320 points a rail (``signoff/hpm_top.bumps.toml``,
+written by ``make final-top``). Chip integration must confirm the pitch and
+the pad.
 
 The static IR drop limit of 3% counts from those feed points and is shared
 between the levels, 1.0% inside a partition and 2.0% in the top grid. The
 current per bump below is the block's sign-off power at TT (0.7 V) spread
-evenly over the 68 bumps of a rail, so a bump near a busy partition carries
+evenly over the 64 bumps of a rail, so a bump near a busy partition carries
 more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 16 28 22
 
    * - Figure
      - Limit
-     - Last sign-off runs
+     - Release 1.1 (1.0)
      - Run
    * - Power of the block at TT
      -
-     - 367.4 mW (363.2 mW in the partitions)
-     - top sign-off run 1
+     - 366.4 mW (367.7): 362.3 mW in the eight partitions at 45.29 mW
+       each, 4.12 mW in the top's own cells
+     - top sign-off run 5 (3)
    * - Current per bump, mean
      -
-     - 7.7 mA (0.525 A a rail)
+     - 8.2 mA (0.523 A a rail)
      - from the power above
    * - IR drop in a partition
      - 1.0%
-     - 0.57% (4.0 mV)
-     - partition sign-off run 2
+     - 0.57% (4.0 mV; 0.57%)
+     - partition sign-off run 6 (4)
    * - IR drop in the top grid
      - 2.0%
-     - 3.64% on ``VDD`` (25.4 mV), 3.03% on ``VSS``, a miss
-     - top sign-off run 1
+     - 1.84% on ``VDD`` (12.9 mV), 1.76% on ``VSS`` (12.3 mV); 1.85% and
+       1.76%
+     - top sign-off run 5 (3)
    * - IR drop in sum, bump to partition cell
      - 3.0%
-     - 4.21% on ``VDD``, a miss
+     - 2.42% on ``VDD`` (2.42%)
      - both runs above
 
-On the final layout of release 1.0 (top sign-off run 3, ir check) the block
-drew 367.7 mW at TT, 363.2 mW of it in the partitions, which is 525 mA a
-rail, or 8.2 mA a bump on average over the 64 bumps of a rail. The top grid
-dropped 1.85% on ``VDD`` (12.9 mV) and 1.76% on ``VSS`` (12.3 mV), and a
-partition 0.57% (4.0 mV, partition run 4), so the sum from bump to partition
-cell was 2.42% on ``VDD`` against 3.0%. The layout of release 1.1 (top
-sign-off run 5) draws 366.4 mW, 362.3 mW of it in the eight partitions at
-45.29 mW each and 4.12 mW in the top's own cells; the top grid drops 1.84%
-on ``VDD`` (12.9 mV) and 1.76% on ``VSS``, and a partition 0.57% (partition
-run 6), so the sum is again 2.42% on ``VDD``. The table above holds
-the figures of the earlier runs.
+Sign-off's power check names the 362.3 mW of the eight partitions
+``macro_power_mw``, because the command calls every hardened block a macro;
+no SRAM sits at the top. The 56 SRAMs inside the partitions are given below.
 
 For IR analysis each ``fakeram7_128x64`` draws 1.5 mW, each ``fakeram_256x64``
 2.5 mW and each ``fakeram7_256x32`` 1.2 mW, 10.9 mW a partition and 87.2 mW

@@ -1574,9 +1574,11 @@ has so far been run on the synthesized netlists only.
 Targets
 -------
 
-The table gives each target, the result on the frozen RTL and the run that
-gave it. The bench figures come from the sign-off bench checks of 20
-December, in which all twelve testbench runs passed.
+The table gives each target, the result of release 1.1 on the frozen RTL and
+the run that gave it: its release run, ``make signoff`` on a clean clone of
+commit 5a65dfb (partition sign-off run 6, top sign-off run 5, layouts
+hpm_port-Y and hpm_top-AK, flat timing of both). The bench check of each
+sign-off run passed every one of its twelve testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -1588,15 +1590,15 @@ December, in which all twelve testbench runs passed.
      - Run
    * - Setup and hold, partition
      - 943 ps at SS, hold also at FF, both modes
-     - Setup +36.9 ps, hold +9.8 ps
-     - Partition sign-off run 2
+     - Setup +41.9 ps, hold +11.8 ps
+     - Partition sign-off run 6
    * - Setup and hold, top against the partition views
      - As above
-     - Met in both modes at every corner (see the top's sign-off record)
-     - Top sign-off run 1
+     - Setup +59.4 ps, hold +13.9 ps
+     - Top sign-off run 5
    * - Flat timing across the hierarchy
      - As above
-     - Setup +42.4 ps at SS, hold +7.6 ps at FF, in both modes
+     - Setup +41.5 ps at SS, hold +10.6 ps at FF, in both modes
      - ``make flat-timing`` on both sign-off runs
    * - Lookup-to-issue latency
      - 10 cycles or fewer, uncontended
@@ -1611,39 +1613,40 @@ December, in which all twelve testbench runs passed.
      - 1000 on ``host_rx``, 1000 on ``host_tx``
      - ``+test=one_port``
    * - Partition cells
-     - about 24,000 in the requirements, ceiling 48,000; about 41,000
-       placed in the restated plan
-     - 34,214 at synthesis, 41,306 placed after routing
-     - Partition sign-off run 2
+     - about 24,000 in the requirements, ceiling 48,000 at synthesis;
+       about 41,000 placed in the restated plan
+     - 33,274 at synthesis, 37,401 placed after routing
+     - Partition sign-off run 6, run hpm_port-Y
    * - Top cells
-     - 16,000 in the requirements, ceiling 32,000; about 30,000 placed in
-       the restated plan
-     - 18,323 at synthesis, 30,310 placed after routing, without taps and
+     - 16,000 in the requirements, ceiling 32,000 on the synthesis cells;
+       about 30,000 placed in the restated plan
+     - 18,323 at synthesis, 29,572 placed after routing, without taps and
        partitions
-     - Top sign-off run 1
+     - Top sign-off run 5, run hpm_top-AK
    * - Block cells
      - about 208,000 placed in the requirements; about 361,000 placed in
        the restated plan
-     - 292,035 at synthesis, 360,758 placed after routing, and 56 SRAM
-       macros; 73% above the requirements
-     - Partition sign-off run 2 and top sign-off run 1
+     - 284,515 at synthesis, 328,780 placed after routing, and 56 SRAM
+       macros; 58% above the requirements
+     - Both sign-off runs
    * - Partition utilization
      - 54%, outline fixed at RTL freeze
-     - Core 154.224 x 108 um, 54.5% at the floorplan, 58.6% after routing
-     - Run hpm_port-Q, ``make check-layout``
+     - Core 154.224 x 108 um, unchanged since RTL freeze; 57.2% after
+       routing
+     - Partition sign-off run 6
    * - Plain channels
      - 12 um or less
      - 11.856 to 11.904 um
-     - ``make check-layout`` on run hpm_top-Y
+     - ``make check-layout`` on run hpm_top-AK
    * - Clock insertion
      - 600 ps or less
-     - 516.6 ps latest late arrival at SS
+     - 558.1 ps latest late arrival at SS
      - ``make flat-timing``
    * - Skew
      - 100 ps or less across the hierarchy
-     - 45.1 ps at SS, midway between early and late arrivals (47.2 ps for
-       the late arrivals alone, 111.0 ps for the latest late against the
-       earliest early, which counts both 5% derates as skew)
+     - 72.8 ps at SS without derates (46.9 ps at TT, 41.3 ps at FF); the
+       latest late against the earliest early arrival, which counts both 5%
+       derates as skew, is 122.3 ps, a bound that is not judged
      - ``make flat-timing``
    * - SLVT share
      - 28% or less at each level
@@ -1655,14 +1658,12 @@ December, in which all twelve testbench runs passed.
      - ``make check-layout``, sign-off routing check
    * - Static IR drop
      - 1.0% in a partition, 2.0% in the top grid
-     - Partition 0.57%; top 3.64% on VDD and 3.03% on VSS, a miss
+     - Partition 0.57%; top 1.84% on VDD and 1.76% on VSS
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each
      - Partition 1,302 to 1,303, top 1,313 to 1,314 and 98
-     - ``make check-floorplan`` (run hpm_port-K) and ``make
-       check-floorplan-top`` (run hpm_top-M), and the scan shift runs on
-       the routed netlists (run hpm_top-U)
+     - ``make sim-checks`` on the final netlists of the release run
 
 Risks
 -----
@@ -1680,14 +1681,17 @@ Risks
      - The pin is in the middle of the south edge, the trunk runs on wide
        upper metal with large buffers, and the first clock tree is built
        early.
-     - Flat timing of both sign-off runs: 516.6 ps latest arrival at SS,
-       45.1 ps skew (``make flat-timing``).
+     - Flat timing of release 1.1: 558.1 ps latest arrival at SS, 72.8 ps
+       skew without derates (``make flat-timing``). The top's tree of run
+       hpm_top-AK reaches the partitions about 55 ps later than that of run
+       hpm_top-AJ, in a shape that the tree builder chose.
    * - Top timing rests on a partition view without a clock tree. The view's
        clock pin shows the unbuffered clock net (3.6 pF).
      - New views are written once the partition has its tree, and the top is
        placed again on them.
-     - Runs hpm_top-O to hpm_top-Y read the routed partition's views, and
-       flat timing of both routed levels agrees with them.
+     - Runs hpm_top-O to hpm_top-AK read the routed partition's views,
+       written one corner a session, and flat timing of both routed levels
+       agrees with them.
    * - Bank mux pin crowding. Four macros face one channel, and their read
        data and the mux must fit one cycle.
      - Mirrored left column, muxes in the 14.04 um channel, R3 right after
@@ -1721,24 +1725,28 @@ Risks
      - The outline followed the cell area until RTL freeze, and is now
        fixed at a core of 154.224 x 108 um; the top's sizes follow from the
        partition's LEF.
-     - Run hpm_port-Q at 58.6% after routing, hold buffers included.
+     - Run hpm_port-Y at 57.2% after routing, hold buffers included
+       (run hpm_port-Q of release 1.0: 58.6%).
    * - Reset reach. The partition reset has 613 ps from the east region to
        pins about 610 to 670 um away.
      - The partition registers its reset pin first, so only the top's wire
        has to fit the 613 ps.
-     - Run hpm_top-M met at placement, and flat timing of both sign-off
-       runs meets setup with +42.4 ps at SS.
+     - Run hpm_top-M met at placement, and flat timing of release 1.1
+       meets setup with +41.5 ps at SS.
    * - Top size. The top's synthesis gives 18,323 cells against its 16,000
-       estimate, and the placed top holds 30,310 cells besides its 11,084
-       tap cells, against the ceiling of 32,000.
-     - The FIFO, spine and skid registers stay behind clock gates. The
-       clock tree and hold repair had to fit in about 3,000 cells.
-     - Cell count at each top run: 30,310 without taps and partitions in
-       top sign-off run 1 (layout run hpm_top-Y), 1,690 under the ceiling.
+       estimate and the ceiling of 32,000, which is on the synthesis cells
+       as sign-off counts them. Placement, the clock tree, repair and hold
+       buffers add to them (section "Top cell count").
+     - The FIFO, spine and skid registers stay behind clock gates. Port
+       buffers, repair and hold buffers are traced by cause at each top
+       run (``runs/hpm_top-AC.rst`` to ``runs/hpm_top-AK.rst``).
+     - 18,323 synthesis cells; 29,572 placed without taps and partitions in
+       top sign-off run 5 (layout run hpm_top-AK), against 32,685 in
+       release 1.0.
    * - Block size. The structure needs 92,658 registers, and the block
        comes to about 361,000 placed cells against the requirements' 208,000.
      - The plan is restated from the registers ("Planned size"). Nothing is
        padded or cut to move the count, and both levels stay under their
        ceilings.
-     - Open against the requirements' figure; 360,758 placed cells in the
-       sign-off runs of both levels.
+     - Open against the requirements' figure; 328,780 placed cells in the
+       sign-off runs of release 1.1 (363,133 in release 1.0).
