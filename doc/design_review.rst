@@ -7,11 +7,12 @@ severity, the fix now in the design (or the reason for none) and the runs
 that check it. A fault found more than once is listed once. Rows N1 to N8 are
 the minor notes.
 
-Testbench runs are named by their ``+test`` value. All eleven of them
+Testbench runs are named by their ``+test`` value. All twelve of them
 (``workload``, ``one_port``, ``latency``, ``host_stall``, ``random_stall``,
-``flr_vf``, ``flr_pf``, ``timeout``, ``resets``, ``registers`` and
-``cases``) passed in the sign-off bench check of ``hpm_top`` on 20 December,
-and the partition is tested there as it stands (``u_port0``). Layout runs
+``flr_vf``, ``flr_pf``, ``timeout``, ``resets``, ``registers``,
+``reset_access`` and ``cases``) passed in the sign-off bench checks of both
+levels of release 1.1 (partition sign-off run 6, top sign-off run 5), and
+the partition is tested at the top as it stands (``u_port0``). Layout runs
 are named as in ``runs/runs.rst``, which holds their results. A check that
 has not been run yet is marked as planned, with the run that will make it.
 
@@ -44,8 +45,9 @@ has not been run yet is marked as planned, with the run that will make it.
        in a credit-only word. ``qm_in_ready`` is registered and falls only in
        reset.
      - ``host_stall`` (host 3 stalled while the other seven keep full
-       rate). Planned: the sign-off timing of the top after routing, to show
-       no path from a top input to a top output.
+       rate). The Liberty models of release 1.1 (views run 5) hold only
+       register arcs at both levels, none from an input to an output, and
+       top sign-off run 5 passed its timing after routing.
    * - 3
      - PCIe deadlock. Host 0 withholds non-posted credit, a DMA read blocks
        port 0's upstream head, MMIO read completions wait behind it, the QM
@@ -125,8 +127,8 @@ has not been run yet is marked as planned, with the run that will make it.
      - ``core_clk`` enters in the middle of the south edge. The farthest
        partition clock pin is then about 490 um away at the outline of run
        hpm_top-M (430 um on the first outline).
-     - Planned: a flat timing run of our own for insertion and skew after
-       the first clock tree of both levels. No clock tree is built yet.
+     - ``make flat-timing`` on the routed layouts of release 1.1: 558.1 ps
+       of insertion and 72.8 ps of skew at SS, against 600 and 100.
    * - 10
      - The ring hop from ``u_port3`` to ``u_port4`` was about 656 um, with
        about 255 ps left for the wire.
@@ -135,7 +137,8 @@ has not been run yet is marked as planned, with the run that will make it.
        the x axis, so the ring snakes and no hop is longer than the crossing
        of the spine channel.
      - Run hpm_top-M met setup on every path at placement (worst +61.5 ps,
-       ideal clocks). Planned: timing after routing.
+       ideal clocks). After routing, top sign-off run 5 and flat timing of
+       release 1.1 met setup (+59.4 and +41.5 ps at SS).
    * - 11
      - A spine channel of 100 um gives about 2,520 usable tracks against
        about 2,800 wires at its east end.
@@ -143,8 +146,9 @@ has not been run yet is marked as planned, with the run that will make it.
      - Channel of about 116 um, 116.64 um at the supply pitch, and a top of
        741.64 x 359.10 um.
      - Global-route estimate after placement without overflow in run
-       hpm_top-M (tightest gcell 120%). Planned: detailed routing of the
-       top.
+       hpm_top-M (tightest gcell 120%). Detailed routing of the top without
+       violations from run hpm_top-Q on; top sign-off run 5 passed its
+       routing check.
    * - 12
      - The top's structure alone (spine flops, FIFOs, QM registers, 2,592
        port buffers and read muxes) is about 13,000 cells before the tree and
@@ -185,7 +189,8 @@ has not been run yet is marked as planned, with the run that will make it.
      - minor
      - Every clock-gate enable includes the reset.
      - ``resets`` (classifier, tracker and fence registers read back after a
-       core reset). Planned: a four-state simulation after reset.
+       core reset). The four-state runs of ``make sim-checks`` on the final
+       netlists of both levels passed in the release run of 1.1.
    * - N4
      - A completion whose tag is at or above the entry count indexes past
        the tracker. With 48 entries, tags above 31 need extended tags.
@@ -213,18 +218,17 @@ has not been run yet is marked as planned, with the run that will make it.
        estimate.
      - minor
      - A 2.16 um strip in front of each macro's pin edge leaves room for
-       them. They are not in the cell counts yet, because hold repair has not
-       been run.
-     - Planned: the partition's cell count after hold repair, and hold at FF
-       in the sign-off run of the partition
+       them.
+     - Run hpm_port-Y placed 37,401 cells after hold repair, 519 of them hold
+       buffers; partition sign-off run 6 met hold at FF with +11.8 ps.
    * - N8
      - A mirrored partition's M6 straps miss the top's M8 straps, so the
        stacked vias do not land and that copy is unpowered.
      - minor
      - The partition's M6 straps are symmetric about both centre lines and
        share the M8 pitch.
-     - Planned: the power-grid and IR checks in the sign-off run of the top,
-       after routing
+     - Top sign-off run 5 passed its grid and IR checks after routing
+       (1.84% on VDD, 1.76% on VSS, against 2.0%).
 
 Changes after the first review
 ------------------------------
@@ -253,7 +257,9 @@ requirements, the plan and the change alone.
        flops, against 10,419 at 24 entries and 11,004 at 32.
      - ``make check-floorplan`` in run hpm_port-K (eight chains of 1,302 to
        1,303 flops) and ``make check-floorplan-top`` in run hpm_top-M (9,286
-       flops on chains 64 to 71). Planned: a scan shift simulation.
+       flops on chains 64 to 71). The scan shift runs of ``make sim-checks``
+       shifted through every chain of the final netlists in the release run
+       of 1.1.
 
 Second review of the plan
 -------------------------

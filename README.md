@@ -25,8 +25,9 @@ at both levels with `--record`, every own check and flat timing passed, and
 (`runs/hpm_port-signoff-6.rst`, `runs/hpm_top-signoff-5.rst`). The release's
 layouts are runs hpm_port-Y and hpm_top-AK, byte-equal to the clone's. The
 tag's commit adds only records and documents to `5a65dfb`; the commits after it
-change no input of synthesis, layout or sign-off, and add a planted stop for the equivalence rule's
-time-out and the trace of the partition's static drop. Release 1.0 (tag
+change no input of synthesis, layout or sign-off: they add a planted stop for
+the equivalence rule's time-out and the trace of the partition's static drop,
+and bring `doc/` to release 1.1's figures. Release 1.0 (tag
 `v1.0`, commit `b763cb1`) stays buildable. The figures below come from those
 two sign-off runs and the clone's `make flat-timing` unless a row names
 another run; `runs/signoff.csv` holds the recorded figures of release 1.1 and
