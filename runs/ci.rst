@@ -345,6 +345,10 @@ A clean clone of commit eb9bfcc, whose equivalence rule takes its time-out from 
 every step passed in 1,151 s (``ci 1151 s, exit 0``), with ``equiv-placed`` in 56 s and the top's mutant check
 (1,145 s) the longest step.
 
+A clean clone of commit ae77038, which changes only documents after eb9bfcc, ran ``.ci/run`` with HOME
+empty on all fifteen cores at lowered priority from 15:56, with nothing else running: every step passed in
+825 s (``ci 825 s, exit 0``), the top's mutant check (817 s on nine pinned cores) the longest step.
+
 Not covered
 -----------
 
