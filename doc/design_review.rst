@@ -70,8 +70,9 @@ has not been run yet is marked as planned, with the run that will make it.
        the read arrives (and is dropped) or the quarantine time passes. The
        protocol models showed that ending it on the first part of a split
        completion is not enough. Every entry starts in quarantine after a
-       core reset. Completions are checked against the entry's routing ID
-       and function.
+       core reset, and that quarantine counts no tick until firmware has
+       written TICK and QUARANTINE. Completions are checked against the
+       entry's routing ID and function.
      - ``flr_vf`` and ``timeout`` (late completions after tag reuse),
        ``resets`` (core reset in mid-traffic), ``cases``
        (``tests/cases/late_split_completion.rst``)

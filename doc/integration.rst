@@ -273,7 +273,9 @@ requires of them. In short:
   ``qm_in_ready`` as the end of every read that it has outstanding
   ("Resets").
 * Firmware aligns the VF BARs as stated ("Functions"), sets QUARANTINE x
-  TICK above the hosts' longest completion latency ("Tag tracker"), writes a
+  TICK above the hosts' longest completion latency and writes both again
+  after every core reset, before which no tag credit comes back ("Tag
+  tracker"), writes a
   table entry's low doubleword before its high one, changes a PF's decode
   only while the PF is disabled ("Register ring"), and rewrites a function's
   table entries before it clears the fence, after FLR_DONE ("Function-level

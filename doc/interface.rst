@@ -243,7 +243,7 @@ or NumVFs at 0 a PF decodes no VF, and a VF beyond NumVFs decodes nothing.
 The routing ID of VF ``pf,n`` is ``PF RID + First VF Offset + (n-1) x VF
 Stride`` (16-bit sum), with the stride 1, 2, 4 or 8. Each PF has two memory
 BARs and two VF BARs. A PF BAR of size ``2^s`` decodes the addresses whose bits
-above ``s`` equal the base's. A VF BAR of per-VF size ``2^s`` decodes VF
+63:s equal the base's. A VF BAR of per-VF size ``2^s`` decodes VF
 ``pf,n`` at ``base + (n-1) x 2^s``. The classifier needs the VF BAR base
 aligned to ``2^(s+6)``, so that the VF number is address bits ``[s+5:s]`` plus
 one, and firmware places the apertures so. BAR sizes run from ``2^12`` to
@@ -258,13 +258,14 @@ arrival, with the partition's own headers (below) placed between them.
 
 Classification:
 
-* Memory requests (Type 00000, any Fmt) are matched against the enabled PF
-  BARs and VF BAR apertures of the four PFs. A PF BAR matches only with the
-  PF enabled. A match gives the function, the BAR number and the offset from
-  the BAR's or the VF's base.
+* Memory requests (Type 00000, any Fmt) are matched against the PF BARs and,
+  with VF Enable set, the VF BAR apertures of the four PFs. A match gives the
+  function, the BAR number and the offset from the BAR's or the VF's base.
 * Configuration requests of type 0 (Type 00100) and messages routed by ID
-  (Type 10010) are matched by the target routing ID against each enabled PF's
-  RID and, with VF Enable set, its VFs' routing IDs.
+  (Type 10010) are matched by the target routing ID against each PF's RID
+  and, with VF Enable set, its VFs' routing IDs.
+* Every BAR and routing ID of a PF and of its VFs matches only while that PF
+  is enabled (PF_CTRL bit 0), whatever VF Enable holds.
 * Completions (Type 01010) go to the tag tracker.
 * Any other type goes to the QM with status UNMATCHED.
 
@@ -366,7 +367,10 @@ completion for an entry in quarantine is dropped, and one that is not the
 last leaves the quarantine as it is, because the rest of a split read may
 still follow. Any last completion whose tag names an entry in quarantine
 ends it, whatever its requester ID. After a core reset every entry starts in
-quarantine. An entry ended by its last completion is free at once. A write
+quarantine, and these quarantines count no tick until firmware has written
+both TICK and QUARANTINE. They then end on the QUARANTINE-th tick like any
+other, so no reset value has to cover the hosts' completion latency. An entry
+ended by its last completion is free at once. A write
 to TICK restarts the tick counter, and the ticks that the entries have already
 counted stay. A write to TIMEOUT or QUARANTINE applies at once to every entry.
 The ticks that an entry has counted since its allocation, or since its
@@ -374,14 +378,15 @@ quarantine began, are held against the new value, so a lower value can end
 entries within a few cycles of the write. An entry counts at most 15 ticks.
 
 The TIMEOUT header is made within 25 cycles of the tick that ends the read
-when no other timeout or FLR discard is waiting, and within 25 more cycles
-for each one that is.
-The tracker ends one read per cycle, and completions take that slot first.
-When a timeout or FLR discard has waited 16 cycles for it, the tracker keeps
-``host{h}_rx_ready`` low for one cycle to make room. Among the timeouts and
-FLR discards that wait together, the lowest entry index goes first. An entry
-that has both timed out and been covered by an FLR when the tracker takes it
-ends with FLR_DISCARD.
+when no other timeout, FLR discard or end of quarantine is waiting, and
+within 25 more cycles for each one that is.
+The tracker ends or frees one entry per cycle, and completions take that
+slot first. A timeout, an FLR discard and an end of quarantine by its tick
+wait for the slot alike. When one has waited 16 cycles, the tracker keeps
+``host{h}_rx_ready`` low for one cycle to make room. Among those that wait
+together, the lowest entry index goes first. An entry that has both timed
+out and been covered by an FLR when the tracker takes it ends with
+FLR_DISCARD.
 
 A completion, a timeout and an FLR discard that meet on one entry in the same
 cycle or in neighbouring cycles end the read once: whichever the tracker takes
@@ -428,8 +433,9 @@ waited there. The ordering of FLR_DONE stated above holds in every case.
 FENCE_CLEAR takes effect at once, also while an FLR of the same function is
 running. That FLR still ends with FLR_DONE, and its discard step ends every
 read of the covered functions that is busy when the step runs, including
-reads accepted after the clear. Firmware therefore clears a fence only after
-FLR_DONE.
+reads accepted after the clear. A read that takes an entry in the last cycle
+of the step stays busy until its completion or its timeout. Firmware
+therefore clears a fence only after FLR_DONE.
 
 The partition's own headers
 ---------------------------
@@ -472,15 +478,16 @@ issued.
 ``qm_in_ready`` is 1 except in a core reset. While it is 0 the QM sets its
 credit counts for the block to zero. After the reset the block returns 8
 FIFO credits for each port, and one tag credit for each entry as it leaves its
-quarantine.
+quarantine, which is only after firmware has written the port's TICK and
+QUARANTINE.
 
 ``host{h}_tx_ready`` may be 0 only for a bounded time, because the host
 controller keeps its own queue for each class. With these rules the block
 never deadlocks. ``host{h}_rx_ready`` falls only in a reset, for own headers,
 for ring accesses to the port's downstream tables, for one cycle when a
-timeout or FLR discard has waited 16 cycles for the tracker, and while the
-port's
-traffic towards the QM is held up by ``qm_out_ready``.
+timeout, FLR discard or end of quarantine has waited 16 cycles for the
+tracker, and while the port's traffic towards the QM is held up by
+``qm_out_ready`` or by the other ports' share of ``qm_out``.
 
 At full rate each port accepts one word per cycle on ``host{h}_rx`` and
 delivers one per cycle on ``host{h}_tx``, and the QM side carries one word per
@@ -699,11 +706,15 @@ internal core reset asserts until the core side is out of reset again. After a
 core reset the core side takes no ring request until the ring side has seen
 that reset and left it, so an access that the reset interrupted never starts
 again. A ring
-request that was taken before the core reset is answered with
-``ring_rsp_error``. The tables keep their contents, and the classifier,
+request that the core reset interrupted is answered with ``ring_rsp_error``,
+and one whose access the core side had finished when the reset asserted is
+answered normally. The tables keep their contents, and the classifier,
 tracker and fence registers return to their reset values. Reads outstanding
 at a core reset end without a final header, and the QM takes the fall of
-``qm_in_ready`` as their end.
+``qm_in_ready`` as their end. The hosts are not reset with the core and may
+still answer those reads, so every tracker entry stays in quarantine until
+firmware has written the port's TICK and QUARANTINE and the quarantine has
+then run its QUARANTINE ticks.
 
 A ring reset alone clears the ring side of the ring controller. Its pin is
 synchronized to ``ring_clk`` in the same way, and each side of the ring

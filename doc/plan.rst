@@ -287,12 +287,19 @@ the queue stalls, and ``host{h}_rx_ready`` falls for those cycles.
 A tracker entry ends in one place only, stage R4. The timer and the FLR
 engine post their ends into the R4 slot when it is free, and R4 forwards its
 write to every copy of the entry in flight (R1, R2, the SRAM stage and R3).
+The candidates for a posted end are registered for timing, so each is posted
+only if its reason still holds in the cycle of the post: a discard while the
+scan runs, an expiry unless TIMEOUT or QUARANTINE was written at the last
+edge.
 A completion, a timeout and an FLR discard therefore cannot both end the
 same read. An entry ended by a timeout or an FLR discard stays in quarantine
 until the last completion of its read arrives or the quarantine time passes,
 because the host may still return the old tag. An earlier part of a split
 completion is dropped and leaves the quarantine as it is. After a core reset
-every entry starts in quarantine.
+every entry starts in quarantine, and that quarantine counts no tick until
+firmware has written TICK and QUARANTINE again, because the hosts still
+answer the reads that the reset ended and only firmware knows how long they
+take.
 
 An FLR sets the fence of the functions it covers, drains the pipelines and
 the tracker of them, and sends FLR done to the QM. The fence is a registered

@@ -323,7 +323,7 @@ module hpm_classifier (
         // The aperture base has no bits below s + 6, and region_hit clears
         // every bit above, so the XOR is the offset into the aperture.
         assign in_range = (r0_address[53:12] ^ bar_base[pf][b][53:12]) < vf_limit[pf][b - 2];
-        assign bar_hit[pf][b] = r0_memory && region_hit && vf_enable[pf] && in_range;
+        assign bar_hit[pf][b] = r0_memory && region_hit && pf_enable[pf] && vf_enable[pf] && in_range;
       end
     end
 
@@ -333,7 +333,7 @@ module hpm_classifier (
     assign stride_aligned = (vf_distance & ~(16'hFFFF << stride_log2[pf])) == 16'd0;
 
     assign pf_rid_hit[pf] = r0_id_routed && pf_enable[pf] && (r0_target == pf_rid[pf]);
-    assign vf_rid_hit[pf] = r0_id_routed && vf_enable[pf] && stride_aligned
+    assign vf_rid_hit[pf] = r0_id_routed && pf_enable[pf] && vf_enable[pf] && stride_aligned
                             && (vf_step < {10'd0, num_vfs[pf]});
     assign vf_rid_slot[pf] = vf_step[5:0];
   end

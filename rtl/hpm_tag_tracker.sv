@@ -92,6 +92,11 @@ module hpm_tag_tracker
   logic        tick;
   logic [5:0]  busy_count;
   logic [5:0]  quarantine_count;
+  logic [2:0]  reg_select;
+  logic        reg_known;
+
+  assign reg_select = reg_offset[4:2];
+  assign reg_known = reg_offset[15:5] == 11'h0 && reg_select <= 3'd4;
 
   // completion copies in R1, R2, the SRAM stage and R3
   logic               stage_valid [1:4];
@@ -232,11 +237,13 @@ module hpm_tag_tracker
   // candidates for a posted end, one cycle old
   logic [ENTRIES-1:0] expired;
   logic [ENTRIES-1:0] discard_match;
-  logic [ENTRIES-1:0] candidates;
+  logic [ENTRIES-1:0] expired_candidates;
+  logic [ENTRIES-1:0] discard_candidates;
   logic [ENTRIES-1:0] candidates_now;
   logic [ENTRIES-1:0] write_onehot;
   logic [3:0] timeout_limit;
   logic [3:0] quarantine_limit;
+  logic       limit_written;
 
   assign timeout_limit = (timeout_ticks == 4'd0) ? 4'd1 : timeout_ticks;
   assign quarantine_limit = (quarantine_ticks == 4'd0) ? 4'd1 : quarantine_ticks;
@@ -255,15 +262,22 @@ module hpm_tag_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      candidates <= '0;
+      expired_candidates <= '0;
+      discard_candidates <= '0;
     end else begin
-      candidates <= expired | (busy & discard_match);
+      expired_candidates <= expired;
+      discard_candidates <= busy & discard_match;
     end
   end
 
-  // An entry written at the last edge may no longer qualify, and the write
-  // record names it, so it is masked. A busy entry needs the header register.
-  assign candidates_now = candidates & ~write_onehot & ~(busy & {ENTRIES{own_valid}});
+  // A candidate is posted only while its reason still holds. Ticks only grow,
+  // so an expiry is lost only by a write to TIMEOUT or QUARANTINE at the last
+  // edge, and a discard only by the end of the scan, whose function stays
+  // fixed while it runs. The entry written at the last edge is masked, and a
+  // busy entry needs the header register.
+  assign candidates_now = ((expired_candidates & {ENTRIES{!limit_written}})
+                           | (discard_candidates & {ENTRIES{discard_valid}}))
+                          & ~write_onehot & ~(busy & {ENTRIES{own_valid}});
 
   logic [ENTRIES-1:0] post_onehot;
   logic               post;
@@ -333,12 +347,35 @@ module hpm_tag_tracker
     write_quarantined <= !decide_write && post_busy;
   end
 
+  // The quarantine that every entry starts in after a core reset counts no
+  // tick until firmware has written TICK and QUARANTINE again, because the
+  // reset values are shorter than a host's completion latency.
+  logic tick_written;
+  logic quarantine_written;
+  logic ticks_enabled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_written <= 1'b0;
+      quarantine_written <= 1'b0;
+    end else if (reg_valid && reg_write && reg_known) begin
+      if (reg_select == 3'd0) begin
+        tick_written <= 1'b1;
+      end
+      if (reg_select == 3'd2) begin
+        quarantine_written <= 1'b1;
+      end
+    end
+  end
+
+  assign ticks_enabled = tick_written && quarantine_written;
+
   // ticks since allocation or since the quarantine began
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (!rst_n || decide_onehot[e] || (post && post_onehot[e]) || alloc_onehot[e]) begin
         ticks[e] <= 4'd0;
-      end else if (tick && (busy[e] || quarantined[e]) && ticks[e] != 4'd15) begin
+      end else if (tick && ticks_enabled && (busy[e] || quarantined[e]) && ticks[e] != 4'd15) begin
         ticks[e] <= ticks[e] + 4'd1;
       end
     end
@@ -519,12 +556,6 @@ module hpm_tag_tracker
   end
 
   // registers
-  logic [2:0] reg_select;
-  logic       reg_known;
-
-  assign reg_select = reg_offset[4:2];
-  assign reg_known = reg_offset[15:5] == 11'h0 && reg_select <= 3'd4;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_cycles <= TICK_RESET;
@@ -537,6 +568,14 @@ module hpm_tag_tracker
         3'd2: quarantine_ticks <= reg_wdata[3:0];
         default: ;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      limit_written <= 1'b0;
+    end else begin
+      limit_written <= reg_valid && reg_write && reg_known && (reg_select == 3'd1 || reg_select == 3'd2);
     end
   end
 
