@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
 # Scan shift and the test bypasses are off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and opens the clock gates, so it must be low here.
+# Test mode holds every internal reset inactive and opens the clock gates, so it must be low here.
 set_case_analysis 0 [get_ports test_mode]
 
 # On-chip variation

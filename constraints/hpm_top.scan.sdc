@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
 # Shift with the clock gates held open, as the tester runs it.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers and opens every clock gate through its test input.
+# Test mode holds every internal reset inactive and opens every clock gate through its test input.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -70,9 +70,9 @@ set_output_delay {*}$ring_outside -max 4000 $ring_scan_output
 set_output_delay {*}$ring_outside -min 0 $ring_scan_output
 
 # Asynchronous resets
-# Both reset pins assert asynchronously and are released through the synchronizers, so only their
-# assertion reaches registers unclocked. It is bounded to one core period, which every register
-# sees well inside the reset pulse, and hold is left out because the release is timed on the clock.
+# Both reset pins reach only the asynchronous clears of the synchronizers' first two stages, in
+# this mode as in functional mode. The pin paths are bounded to one core period, and hold is left
+# out because the release is timed on the clock.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Hold on the reset pins is covered by the release path through the synchronizers.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
