@@ -122,9 +122,26 @@ reason = "the partitions' chain inputs: in this mode scan_en holds every scan fl
 
 [[crossing]]
 scheme = "static"
-from = ["u_port*.host_tx_data"]
-to = ["host*_tx_data"]
-reason = "sideband bits of the host word that the specification fixes at 0, tied off inside the partition, whose view gives them a constant and no arc"
+from = ["u_port*.host_tx_data[128]", "u_port*.host_tx_data[129]", "u_port*.host_tx_data[130]",
+  "u_port*.host_tx_data[131]", "u_port*.host_tx_data[132]", "u_port*.host_tx_data[133]",
+  "u_port*.host_tx_data[134]", "u_port*.host_tx_data[135]", "u_port*.host_tx_data[136]",
+  "u_port*.host_tx_data[137]", "u_port*.host_tx_data[138]", "u_port*.host_tx_data[139]",
+  "u_port*.host_tx_data[140]", "u_port*.host_tx_data[141]", "u_port*.host_tx_data[142]",
+  "u_port*.host_tx_data[143]", "u_port*.host_tx_data[144]", "u_port*.host_tx_data[145]",
+  "u_port*.host_tx_data[146]", "u_port*.host_tx_data[147]", "u_port*.host_tx_data[148]",
+  "u_port*.host_tx_data[149]", "u_port*.host_tx_data[150]", "u_port*.host_tx_data[151]",
+  "u_port*.host_tx_data[152]", "u_port*.host_tx_data[153]", "u_port*.host_tx_data[154]",
+  "u_port*.host_tx_data[155]", "u_port*.host_tx_data[156]", "u_port*.host_tx_data[157]",
+  "u_port*.host_tx_data[158]"]
+to = ["host*_tx_data[128]", "host*_tx_data[129]", "host*_tx_data[130]", "host*_tx_data[131]",
+  "host*_tx_data[132]", "host*_tx_data[133]", "host*_tx_data[134]", "host*_tx_data[135]",
+  "host*_tx_data[136]", "host*_tx_data[137]", "host*_tx_data[138]", "host*_tx_data[139]",
+  "host*_tx_data[140]", "host*_tx_data[141]", "host*_tx_data[142]", "host*_tx_data[143]",
+  "host*_tx_data[144]", "host*_tx_data[145]", "host*_tx_data[146]", "host*_tx_data[147]",
+  "host*_tx_data[148]", "host*_tx_data[149]", "host*_tx_data[150]", "host*_tx_data[151]",
+  "host*_tx_data[152]", "host*_tx_data[153]", "host*_tx_data[154]", "host*_tx_data[155]",
+  "host*_tx_data[156]", "host*_tx_data[157]", "host*_tx_data[158]"]
+reason = "sideband bits 158:128 of the host word, which the specification fixes at 0, tied off inside the partition, whose view gives them a constant and no arc"
 
 # Resets
 [[crossing]]
