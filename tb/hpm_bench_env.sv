@@ -556,7 +556,14 @@ package hpm_bench_env_pkg;
       ring_write(reg_address(port, UNIT_REMAP, 4 * 511), 32'h5A00_01FF);
     endfunction
 
+    // After a core reset no entry leaves its quarantine until TICK and QUARANTINE are written
+    function void tracker_after_reset();
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h00), 32'd64);
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h08), 32'd4);
+    endfunction
+
     task configure_standard();
+      tracker_after_reset();
       configure_classifier(-1);
       configure_tables(-1);
       ring_sync();
@@ -644,11 +651,19 @@ package hpm_bench_env_pkg;
     // so the loop conditions call functions instead
     task wait_credits();
       int guard = 0;
+      while (!sb.all_ticks_enabled() && guard < 20000) begin
+        wait_core(8);
+        guard += 8;
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (!sb.ticks_enabled[p])
+          bench_log::fail($sformatf("port %0d: TICK and QUARANTINE not both written since the core reset", p));
       if (!tracker_entries_known) begin
-        while (cycle < reset_release_edge + 4 * 64 + RESET_SLACK + 64)
+        while (sb.all_ticks_enabled() && cycle < sb.reset_quarantine_latest() + PORTS * MAX_ENTRIES)
           wait_core(8);
         learn_entries();
       end
+      guard = 0;
       while (!credits_home() && guard < 4000) begin
         wait_core(8);
         guard += 8;
@@ -1364,7 +1379,8 @@ package hpm_bench_env_pkg;
       ring_check(reg_address(5, UNIT_TABLE_U, 8 * 'h40 + 4));
       classifier_check_all(0);
 
-      bench_log::note("the tables survived, only the classifier needs writing again");
+      bench_log::note("the tables survived, the classifier and tracker registers need writing again");
+      tracker_after_reset();
       configure_classifier(-1);
       ring_sync();
       wait_core(500);
@@ -1935,17 +1951,26 @@ package hpm_bench_env_pkg;
         if (qm.fifo_returned[p] != FIFO_SLOTS || qm.tag_returned[p] != 0)
           bench_log::fail($sformatf("case core_reset_credits: port %0d returned %0d FIFO and %0d tag credits soon after the reset",
                                     p, qm.fifo_returned[p], qm.tag_returned[p]));
+
+      // The reset values would end the quarantine 4 x 64 cycles after the release
+      wait_core(4 * 64 + RESET_SLACK + 100 - (8 * FIFO_SLOTS + 40));
+      for (int p = 0; p < PORTS; p++)
+        if (qm.tag_returned[p] != 0)
+          bench_log::fail($sformatf("case core_reset_credits: port %0d returned %0d tag credits before TICK and QUARANTINE were written",
+                                    p, qm.tag_returned[p]));
+      tracker_after_reset();
+      ring_sync();
       guard = 0;
-      while (qm.tag_returned[port] == 0 && guard < 600) begin
+      while (qm.tag_returned[port] == 0 && guard < 4 * 64 + 400) begin
         wait_core(1);
         guard++;
       end
       qm.directed.push_back(qm_memory(port, 'h00, 0, 64'h0000_0000_4400_0000, 4));
-      bench_log::note($sformatf("case core_reset_credits: released at edge %0d, first tag credit at edge %0d",
-                                reset_release_edge, qm.first_tag_credit[port]));
-      if (qm.first_tag_credit[port] < reset_release_edge + 4 * 64 - 8
-          || qm.first_tag_credit[port] > reset_release_edge + 4 * 64 + RESET_SLACK)
-        bench_log::fail("case core_reset_credits: first tag credit outside the fourth tick after the reset");
+      bench_log::note($sformatf("case core_reset_credits: released at edge %0d, QUARANTINE written between edges %0d and %0d, first tag credit at edge %0d",
+                                reset_release_edge, sb.enable_low[port], sb.enable_high[port], qm.first_tag_credit[port]));
+      if (qm.first_tag_credit[port] < sb.enable_low[port] + 3 * 64 - 8
+          || qm.first_tag_credit[port] > sb.enable_high[port] + 4 * 64 + RESET_SLACK)
+        bench_log::fail("case core_reset_credits: first tag credit outside the fourth tick after the TICK and QUARANTINE writes");
       wait_until_reads(port, case_base + 11);
       wait_credits();
       for (int p = 0; p < PORTS; p++)
@@ -1992,6 +2017,7 @@ package hpm_bench_env_pkg;
       end else begin
         wait_core(cycles);
         core_reset(8, offset);
+        tracker_after_reset();
       end
       ring_wait(write_high);
       read_low = ring_post(0, reg_address(port, UNIT_TABLE_D, 8 * CASE_ENTRY), 0);
@@ -2053,6 +2079,7 @@ package hpm_bench_env_pkg;
                                   reset_fall_time - access_time, k < 3 ? "TICK" : "FLR"));
         ring_check(reg_address(6, UNIT_TRACKER, 'h00));
         ring_check(reg_address(6, UNIT_FLR, 'h48));
+        tracker_after_reset();
         ring_sync();
         wait_core(200);
       end

@@ -5,7 +5,8 @@ package hpm_bench_pkg;
   // because a full queue of the partition's own headers stalls the tracker.
   localparam int TIMEOUT_LATE = 2000;
 
-  // Internal reset release and tick start after the pin, in cycles
+  // Allowance past the QUARANTINE-th tick for the reset quarantines to end, in cycles. Every entry
+  // of a port ends on the same tick and takes the tracker's slot one cycle at a time.
   localparam int RESET_SLACK = 24;
 
   // Tracker entries of a port: the most the specification allows until the QM has counted the

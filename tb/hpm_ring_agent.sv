@@ -81,7 +81,7 @@ package hpm_ring_agent_pkg;
           current.prediction.error_known = 0;
           current.prediction.data_known = 0;
         end
-        sb.ring_end(current.prediction, rsp_error, rsp_rdata);
+        sb.ring_end(current.prediction, rsp_error, rsp_rdata, core_edge);
         current = null;
       end
       if (current == null && queue.size() > 0)

@@ -26,8 +26,8 @@ package hpm_scoreboard_pkg;
   class tracker_entry;
     entry_state_t state = ENTRY_QUARANTINE;
     read_record   read;
-    int           quarantine_low;
-    int           quarantine_high;
+    int           quarantine_low = 32'h7FFF_FFFF;
+    int           quarantine_high = 32'h7FFF_FFFF;
   endclass
 
   // A host word on its way to qm_out, or a completion that may be dropped. A dropped completion
@@ -71,6 +71,8 @@ package hpm_scoreboard_pkg;
     bit        write;
     bit [23:0] address;
     bit [31:0] wdata;
+    register_t kind;
+    int        begin_edge;
     bit        error_known = 1;
     bit        error;
     bit        data_known;
@@ -102,6 +104,13 @@ package hpm_scoreboard_pkg;
     int           own_header_edge[PORTS] = '{default: 0};
     int           discards_seen = 0;
 
+    // TICK and QUARANTINE writes since the last core reset, and the ring edges of the later one
+    bit           tick_written[PORTS] = '{default: 0};
+    bit           quarantine_written[PORTS] = '{default: 0};
+    bit           ticks_enabled[PORTS] = '{default: 0};
+    int           enable_low[PORTS] = '{default: 0};
+    int           enable_high[PORTS] = '{default: 0};
+
     function new();
       for (int p = 0; p < PORTS; p++) begin
         cfg[p] = new();
@@ -129,6 +138,9 @@ package hpm_scoreboard_pkg;
         between_cfg[p] = null;
         flr[p].active = 0;
         dropped[p] = 0;
+        tick_written[p] = 0;
+        quarantine_written[p] = 0;
+        ticks_enabled[p] = 0;
         for (int k = 0; k < MAX_ENTRIES; k++) begin
           entries[p][k].state = ENTRY_QUARANTINE;
           entries[p][k].read = null;
@@ -138,13 +150,54 @@ package hpm_scoreboard_pkg;
       end
     endfunction
 
-    // Every entry starts in quarantine, timed by the reset tick of 64 cycles and four ticks
+    // Every entry starts in quarantine, and no tick counts until firmware has written TICK and
+    // QUARANTINE of the port
     function void core_reset_end(int release_edge);
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
+        tick_written[p] = 0;
+        quarantine_written[p] = 0;
+        ticks_enabled[p] = 0;
         for (int k = 0; k < MAX_ENTRIES; k++) begin
-          entries[p][k].quarantine_low = release_edge + 3 * 64 - 8;
-          entries[p][k].quarantine_high = release_edge + 4 * 64 + RESET_SLACK;
+          entries[p][k].quarantine_low = 32'h7FFF_FFFF;
+          entries[p][k].quarantine_high = 32'h7FFF_FFFF;
         end
+      end
+    endfunction
+
+    // The later of the two writes took effect between the ring taking it (low) and its response
+    // (high). If it was QUARANTINE, the tick phase is arbitrary, so the QUARANTINE-th tick comes
+    // between (QUARANTINE - 1) x TICK and QUARANTINE x TICK after it.
+    function void reset_quarantine_timed(int p, int low, int high);
+      int ticks = cfg[p].quarantine_ticks();
+      int period = cfg[p].tick_cycles();
+      ticks_enabled[p] = 1;
+      enable_low[p] = low;
+      enable_high[p] = high;
+      for (int k = 0; k < MAX_ENTRIES; k++)
+        if (entries[p][k].state == ENTRY_QUARANTINE && entries[p][k].read == null) begin
+          entries[p][k].quarantine_low = low + (ticks - 1) * period - 8;
+          entries[p][k].quarantine_high = high + ticks * period + RESET_SLACK;
+        end
+    endfunction
+
+    function bit all_ticks_enabled();
+      for (int p = 0; p < PORTS; p++)
+        if (!ticks_enabled[p])
+          return 0;
+      return 1;
+    endfunction
+
+    // Latest end of the quarantines that follow the reset
+    function int reset_quarantine_latest();
+      int latest = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int end_edge = enable_high[p] + cfg[p].quarantine_ticks() * cfg[p].tick_cycles() + RESET_SLACK;
+        if (!ticks_enabled[p])
+          return 32'h7FFF_FFFF;
+        if (end_edge > latest)
+          latest = end_edge;
+      end
+      return latest;
     endfunction
 
     // Downstream
@@ -814,6 +867,8 @@ package hpm_scoreboard_pkg;
       r.write = write;
       r.address = address;
       r.wdata = wdata;
+      r.kind = d.kind;
+      r.begin_edge = now;
       r.error = 0;
       r.data = '0;
       r.data_known = !write;
@@ -906,7 +961,7 @@ package hpm_scoreboard_pkg;
       return r;
     endfunction
 
-    function void ring_end(ring_expect r, bit error, bit [31:0] rdata);
+    function void ring_end(ring_expect r, bit error, bit [31:0] rdata, int now);
       string what = $sformatf("ring %s %06h", r.write ? "write" : "read", r.address);
       if (r.error_known && error != r.error)
         bench_log::fail($sformatf("%s: error %0d, expected %0d", what, error, r.error));
@@ -923,6 +978,12 @@ package hpm_scoreboard_pkg;
           cfg[p] = next_cfg[p];
           if (r.clears_dropped)
             dropped[p] = 0;
+          if (r.kind == REG_TICK)
+            tick_written[p] = 1;
+          if (r.kind == REG_QUARANTINE)
+            quarantine_written[p] = 1;
+          if (tick_written[p] && quarantine_written[p] && !ticks_enabled[p])
+            reset_quarantine_timed(p, r.begin_edge, now);
         end
         next_cfg[p] = null;
         between_cfg[p] = null;
