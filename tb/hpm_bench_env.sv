@@ -253,7 +253,7 @@ package hpm_bench_env_pkg;
       end
       if (qm_in_valid && qm_in_ready === 1'b1) begin
         sb.on_qm_in(qm_in_data, edge_next);
-        qm.in_moved();
+        qm.in_moved(edge_next);
         if (measuring)
           qm_in_words++;
       end
@@ -858,9 +858,9 @@ package hpm_bench_env_pkg;
       qm.enabled = 0;
     endtask
 
-    function word_t host_memory(bit write, bit [63:0] address, int length);
+    function word_t host_memory(bit write, bit [63:0] address, int length, bit long_form = 0);
       word_t w = rng.bits160();
-      bit four = address[63:32] != 0;
+      bit four = address[63:32] != 0 || long_form;
       w[31:29] = {1'b0, write, four};
       w[28:24] = TYPE_MEMORY;
       w[9:0] = 10'(length);
@@ -1980,6 +1980,55 @@ package hpm_bench_env_pkg;
       wait_quiet(1000);
     endtask
 
+    // disabled_pf_vfs.rst: with PF enable clear, a PF's VFs decode neither by BAR nor by routing ID
+    task case_disabled_pf_vfs();
+      int port = 1;
+      word_t words[3];
+      int functions[3] = '{'h41, 'h42, 'h41};
+      bit [15:0] queue_sets[3] = '{16'h0777, 16'h0778, 16'h0777};
+      bench_log::note("case disabled_pf_vfs");
+      // long enough for the ring side to see the reset before the writes below are offered
+      core_reset(40);
+      tracker_after_reset();
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h44), 32'h0010_0200);
+      bar_write(port, 1, 0, PF1_BAR0, 13);
+      bar_write(port, 1, 1, PF1_BAR1, 32);
+      bar_write(port, 1, 2, 64'h0000_0000_4000_0000, 14);
+      bar_write(port, 1, 3, PF1_VF_BAR1, 20);
+      ring_write(reg_address(port, UNIT_CLASSIFIER, 'h40), 32'h0000_0202);
+      table_write(port, UNIT_TABLE_D, 'h41, d_entry(1, 1, 16'h0777));
+      table_write(port, UNIT_TABLE_D, 'h42, d_entry(1, 1, 16'h0778));
+      ring_sync();
+      wait_credits();
+
+      for (int enabled = 0; enabled < 2; enabled++) begin
+        words[0] = host_memory(0, 64'h0000_0000_4000_0000, 1);
+        words[1] = host_memory(1, 64'h0000_0000_4000_4010, 2, 1);
+        words[2] = host_routed(TYPE_CONFIG0, 3'b000, 16'h0210);
+        foreach (words[i]) begin
+          word_t seen;
+          hosts[port].directed.push_back(words[i]);
+          wait_quiet(400);
+          seen = sb.last_down[port];
+          if (enabled == 0 && (status_of(seen) != STATUS_UNMATCHED || function_of(seen) != 8'h00
+                               || seen[127:0] != words[i][127:0]))
+            bench_log::fail($sformatf("case disabled_pf_vfs: word %0d with PF 1 disabled left as %s", i, sb.hex(seen)));
+          if (enabled == 1 && (status_of(seen) != STATUS_OK || function_of(seen) != 8'(functions[i])
+                               || seen[95:80] != queue_sets[i]))
+            bench_log::fail($sformatf("case disabled_pf_vfs: word %0d with PF 1 enabled left as %s", i, sb.hex(seen)));
+        end
+        if (enabled == 0) begin
+          ring_write(reg_address(port, UNIT_CLASSIFIER, 'h40), 32'h0000_0203);
+          ring_sync();
+        end
+      end
+
+      configure_classifier(-1);
+      table_write(port, UNIT_TABLE_D, 'h41, standard_d('h41));
+      table_write(port, UNIT_TABLE_D, 'h42, standard_d('h42));
+      ring_sync();
+    endtask
+
     // reset_table_write.rst: resets that fall inside a cycle while a D table write is on its way
     localparam int CASE_ENTRY = 'h20;
 
@@ -2117,6 +2166,7 @@ package hpm_bench_env_pkg;
       case_late_completions_four();
       case_dropped_payload();
       case_core_reset_credits();
+      case_disabled_pf_vfs();
       case_reset_table_write();
       case_ring_reset_response();
       finish_checks();

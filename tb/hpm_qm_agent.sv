@@ -44,6 +44,13 @@ package hpm_qm_agent_pkg;
     word_t       host_answers[PORTS][$];
     word_t       directed[$];
     int          last_port = 0;
+
+    // where each QM tag's last read went and how it ended
+    int          read_in_edge[PORTS][256];
+    int          final_edge[PORTS][256];
+    bit [2:0]    final_kind[PORTS][256];
+    bit [2:0]    final_status[PORTS][256];
+
     bit          in_valid = 0;
     word_t       in_data = '0;
     int          sent;
@@ -270,9 +277,19 @@ package hpm_qm_agent_pkg;
       return 1;
     endfunction
 
-    function void in_moved();
+    function void in_moved(int now);
+      if (kind_of(in_data) == KIND_REQUEST && is_memory_read(in_data)) begin
+        read_in_edge[port_of(in_data)][in_data[47:40]] = now;
+        final_edge[port_of(in_data)][in_data[47:40]] = -1;
+      end
       in_valid = 0;
       sent++;
+    endfunction
+
+    function void record_final(int p, bit [7:0] tag, bit [2:0] kind, bit [2:0] status, int now);
+      final_edge[p][tag] = now;
+      final_kind[p][tag] = kind;
+      final_status[p][tag] = status;
     endfunction
 
     function bit out_ready();
@@ -318,10 +335,13 @@ package hpm_qm_agent_pkg;
       end
       if (w[SB_FINAL]) begin
         if (kind == KIND_COMPLETION || (kind == KIND_ERROR
-            && (status_of(w) == STATUS_TIMEOUT || status_of(w) == STATUS_FLR_DISCARD)))
+            && (status_of(w) == STATUS_TIMEOUT || status_of(w) == STATUS_FLR_DISCARD))) begin
           release_tag(p, w[79:72]);
-        else if (kind == KIND_ERROR)
+          record_final(p, w[79:72], kind, status_of(w), now);
+        end else if (kind == KIND_ERROR) begin
           release_tag(p, w[47:40]);
+          record_final(p, w[47:40], kind, status_of(w), now);
+        end
       end
       if (kind == KIND_REQUEST && status_of(w) == STATUS_OK
           && (is_memory_read(w) || (type_of(w) == TYPE_CONFIG0))) begin

@@ -102,6 +102,7 @@ package hpm_scoreboard_pkg;
     int           drops_seen = 0;
     int           fenced_vf_seen[PORTS] = '{default: 0};
     int           own_header_edge[PORTS] = '{default: 0};
+    word_t        last_down[PORTS];
     int           discards_seen = 0;
 
     // TICK and QUARANTINE writes since the last core reset, and the ring edges of the later one
@@ -382,6 +383,7 @@ package hpm_scoreboard_pkg;
         end
         if (matched) begin
           void'(down[p].pop_front());
+          last_down[p] = masked;
           if (discarded)
             discards_seen++;
           resolve_down(p, item, !discarded, now);
