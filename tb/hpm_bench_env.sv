@@ -99,6 +99,8 @@ package hpm_bench_env_pkg;
     int           case_base;
     int           case_mark;
     int           case_count[2];
+    int           case_entries[4];
+    int           case_edge[2];
     bit           outcome_new;
     realtime      access_time;
     realtime      reset_fall_time;
@@ -1999,7 +2001,6 @@ package hpm_bench_env_pkg;
       table_write(port, UNIT_TABLE_D, 'h41, d_entry(1, 1, 16'h0777));
       table_write(port, UNIT_TABLE_D, 'h42, d_entry(1, 1, 16'h0778));
       ring_sync();
-      wait_credits();
 
       for (int enabled = 0; enabled < 2; enabled++) begin
         words[0] = host_memory(0, 64'h0000_0000_4000_0000, 1);
@@ -2023,10 +2024,92 @@ package hpm_bench_env_pkg;
         end
       end
 
-      configure_classifier(-1);
+      // the core resets of reset_table_write clear the classifier again
       table_write(port, UNIT_TABLE_D, 'h41, standard_d('h41));
       table_write(port, UNIT_TABLE_D, 'h42, standard_d('h42));
       ring_sync();
+    endtask
+
+    // discard_last_cycle.rst: reads of a VF whose fence was cleared while its FLR waits behind a full
+    // own queue. The scan ends one cycle later for each read it discards, and the new reads arrive a
+    // cycle later for each cycle of delay, so that some round has a read take its entry in the
+    // scan's last cycle.
+    task case_discard_last_cycle();
+      int port = 2;
+      int f = 'h01;
+      int old_tags[$];
+      int new_tags[4];
+      int done_before;
+      int guard;
+      bench_log::note("case discard_last_cycle");
+      case_count = '{0, 0};
+      set_tracker(port, 64, 15, 4);
+      hosts[port].completion_delay_low = 100;
+      hosts[port].completion_delay_high = 100;
+      for (int round = 0; round < 16; round++) begin
+        int busy_reads = 2 + round / 4;
+        int delay = round % 4;
+        hosts[port].answer_reads = 0;
+        case_base = hosts[port].reads_seen;
+        old_tags.delete();
+        for (int i = 0; i < busy_reads; i++) begin
+          old_tags.push_back(qm.free_tag(port));
+          qm.directed.push_back(qm_memory(port, f, 0, window_address(f, i), 2, old_tags[i]));
+        end
+        wait_until_reads(port, case_base + busy_reads);
+
+        // ten WINDOW errors: four fill the own queue and the rest hold the input FIFO
+        qm.out_mode = 2;
+        for (int i = 0; i < 10; i++)
+          qm.directed.push_back(qm_msix(port, f, 2 + i % 8));
+        guard = 0;
+        case_mark = 0;
+        while (case_mark < 16 && guard < 400) begin
+          wait_core(1);
+          case_mark = fifo_held(port) ? case_mark + 1 : 0;
+          guard++;
+        end
+        if (!fifo_held(port))
+          bench_log::fail("case discard_last_cycle: the input FIFO never filled");
+        done_before = sb.flr[port].done_count;
+        ring_write(reg_address(port, UNIT_FLR, 'h00), 32'(f));
+        ring_write(reg_address(port, UNIT_FLR, 'h04), 32'(f));
+        ring_sync();
+
+        hosts[port].answer_reads = 1;
+        qm.out_mode = 0;
+        wait_core(delay);
+        for (int i = 0; i < 4; i++) begin
+          new_tags[i] = qm.free_tag(port);
+          qm.directed.push_back(qm_memory(port, f, 0, window_address(f, 10 + i), 2, new_tags[i]));
+        end
+        wait_flr_done(port, done_before + 1);
+        wait_quiet(2000);
+
+        foreach (old_tags[i])
+          if (qm.final_kind[port][old_tags[i]] != KIND_ERROR || qm.final_status[port][old_tags[i]] != STATUS_FLR_DISCARD)
+            bench_log::fail($sformatf("case discard_last_cycle: round %0d, read %02h busy at the FLR write did not end with FLR_DISCARD",
+                                      round, old_tags[i]));
+        foreach (new_tags[i]) begin
+          int tag = new_tags[i];
+          int age = qm.final_edge[port][tag] - qm.read_in_edge[port][tag];
+          if (qm.final_edge[port][tag] < 0)
+            bench_log::fail($sformatf("case discard_last_cycle: round %0d, read %02h has no final header", round, tag));
+          else if (qm.final_kind[port][tag] == KIND_COMPLETION)
+            case_count[1]++;
+          else if (qm.final_status[port][tag] == STATUS_FLR_DISCARD && qm.final_edge[port][tag] < sb.flr[port].done_edge)
+            case_count[0]++;
+          else
+            bench_log::fail($sformatf("case discard_last_cycle: round %0d, read %02h ended with status %0d %0d cycles after it moved on qm_in",
+                                      round, tag, qm.final_status[port][tag], age));
+        end
+      end
+      bench_log::note($sformatf("case discard_last_cycle: of the reads sent after the fence clear, %0d discarded and %0d answered",
+                                case_count[0], case_count[1]));
+      if (case_count[0] == 0 || case_count[1] == 0)
+        bench_log::fail("case discard_last_cycle: the rounds never crossed the end of the discard scan");
+      hosts[port].completion_delay_low = 8;
+      hosts[port].completion_delay_high = 120;
     endtask
 
     // reset_table_write.rst: resets that fall inside a cycle while a D table write is on its way
@@ -2165,6 +2248,7 @@ package hpm_bench_env_pkg;
       case_tracker_forwarding();
       case_late_completions_four();
       case_dropped_payload();
+      case_discard_last_cycle();
       case_core_reset_credits();
       case_disabled_pf_vfs();
       case_reset_table_write();

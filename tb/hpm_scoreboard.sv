@@ -15,6 +15,7 @@ package hpm_scoreboard_pkg;
     int        alloc_low;
     int        alloc_high;
     int        flr_edge = -1;
+    bit        after_clear;
     bit        open = 1;
     bit        detached;
     int        racing_items;
@@ -65,6 +66,7 @@ package hpm_scoreboard_pkg;
     bit [7:0] target = 0;
     int       cutoff_edge = 0;
     int       done_count = 0;
+    int       done_edge = -1;
   endclass
 
   class ring_expect;
@@ -383,7 +385,6 @@ package hpm_scoreboard_pkg;
         end
         if (matched) begin
           void'(down[p].pop_front());
-          last_down[p] = masked;
           if (discarded)
             discards_seen++;
           resolve_down(p, item, !discarded, now);
@@ -602,8 +603,13 @@ package hpm_scoreboard_pkg;
       r.function_index = function_of(item.received);
       r.alloc_low = item.in_edge;
       r.alloc_high = first_seen;
-      if (flr[p].active && covers(flr[p].target, r.function_index))
+      // A read that passed a fence cleared while the FLR runs may be discarded by the scan, or stay
+      // busy when it took its entry in the scan's last cycle
+      if (flr[p].active && covers(flr[p].target, r.function_index)) begin
         r.flr_edge = flr[p].cutoff_edge;
+        r.after_clear = !cfg[p].fence[r.function_index]
+                        || (next_cfg[p] != null && !next_cfg[p].fence[r.function_index]);
+      end
       e.state = ENTRY_BUSY;
       e.read = r;
       if (item.early_end != 3'd0) begin
@@ -779,9 +785,12 @@ package hpm_scoreboard_pkg;
         read_record list[$];
         open_reads(p, list);
         foreach (list[i])
-          if (covers(flr[p].target, list[i].function_index))
-            bench_log::fail($sformatf("port %0d FLR_DONE before the final header of QM tag %02h (function %02h)",
-                                      p, list[i].qm_tag, list[i].function_index));
+          if (covers(flr[p].target, list[i].function_index)) begin
+            if (!list[i].after_clear)
+              bench_log::fail($sformatf("port %0d FLR_DONE before the final header of QM tag %02h (function %02h)",
+                                        p, list[i].qm_tag, list[i].function_index));
+            list[i].flr_edge = -1;
+          end
       end
       for (int i = 0; i < down[p].size(); i++)
         if (down[p][i].rx_edge < flr[p].cutoff_edge && down[p][i].function_index >= 0
@@ -790,7 +799,8 @@ package hpm_scoreboard_pkg;
       for (int i = 0; i < up[p].size(); i++) begin
         up_item item = up[p][i];
         upstream_t kept[$];
-        if (item.host_done || item.early_end != 0 || !covers(flr[p].target, function_of(item.received)))
+        if (item.host_done || item.early_end != 0 || !covers(flr[p].target, function_of(item.received))
+            || !cfg[p].fence[function_of(item.received)])
           continue;
         foreach (item.options[j])
           if (!(item.options[j].accepted && item.options[j].is_read))
@@ -803,6 +813,7 @@ package hpm_scoreboard_pkg;
       end
       flr[p].active = 0;
       flr[p].done_count++;
+      flr[p].done_edge = now;
     endfunction
 
     // qm_out
@@ -821,8 +832,10 @@ package hpm_scoreboard_pkg;
           if (!w[SB_FIFO_CREDIT] && !w[SB_TAG_CREDIT])
             bench_log::fail($sformatf("CREDIT word without a credit: %s", hex(w)));
         end
-        KIND_REQUEST, KIND_COMPLETION:
+        KIND_REQUEST, KIND_COMPLETION: begin
+          last_down[p] = w & ~CREDIT_MASK;
           down_observed(p, w, first_seen, now);
+        end
         KIND_ERROR: begin
           own_headers_seen[status_of(w)]++;
           own_header_edge[p] = first_seen;
