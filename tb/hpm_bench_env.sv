@@ -2112,6 +2112,88 @@ package hpm_bench_env_pkg;
       hosts[port].completion_delay_high = 120;
     endtask
 
+    // reset_owed_completions.rst: the host answers four reads of before a core reset long after it,
+    // and those completions must not reach the reads that the QM sends after the reset
+    task case_reset_owed_completions();
+      int port = 0;
+      int new_tags[4] = '{'h71, 'h72, 'h73, 'h74};
+      ring_request dropped_read;
+      bench_log::note("case reset_owed_completions");
+      wait_credits();
+      ring_write(reg_address(port, UNIT_TRACKER, 'h04), 32'd15);
+      ring_write(reg_address(port, UNIT_TRACKER, 'h08), 32'd15);
+      ring_write(reg_address(port, UNIT_TRACKER, 'h00), 32'd100);
+      ring_sync();
+      hosts[port].answer_reads = 0;
+      case_base = hosts[port].reads_seen;
+      for (int i = 0; i < 4; i++)
+        qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, 20 + i), 1, 'h61 + i));
+      for (int i = 0; i < 4; i++) begin
+        wait_read_edge(port, case_base + i + 1);
+        case_entries[i] = int'(hosts[port].last_read[47:40]);
+      end
+      case_edge[0] = hosts[port].last_read_edge;
+      bench_log::note($sformatf("case reset_owed_completions: reads out on entries %0d, %0d, %0d and %0d at edge %0d",
+                                case_entries[0], case_entries[1], case_entries[2], case_entries[3], case_edge[0]));
+      while (cycle < case_edge[0] + 20)
+        wait_core(1);
+      core_reset(3);
+
+      // new reads wait at the QM for tag credits
+      while (qm.fifo_credits[port] == 0)
+        wait_core(1);
+      hosts[port].answer_reads = 1;
+      hosts[port].completion_delay_low = 800;
+      hosts[port].completion_delay_high = 800;
+      foreach (new_tags[i])
+        qm.directed.push_back(qm_memory(port, 'h00, 0, window_address('h00, 30 + i), 1, new_tags[i]));
+
+      while (cycle < reset_release_edge + 300)
+        wait_core(1);
+      for (int p = 0; p < PORTS; p++)
+        if (qm.tag_returned[p] != 0)
+          bench_log::fail($sformatf("case reset_owed_completions: port %0d returned %0d tag credits before TICK and QUARANTINE were written",
+                                    p, qm.tag_returned[p]));
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h04), 32'd15);
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h08), 32'd15);
+      ring_write(reg_address(-1, UNIT_TRACKER, 'h00), 32'd100);
+      ring_sync();
+
+      while (cycle < case_edge[0] + 900)
+        wait_core(1);
+      case_mark = sb.drops_seen;
+      foreach (case_entries[i]) begin
+        word_t w = host_completion(16'h0100, case_entries[i], 1, 4);
+        w[31:29] = 3'b000;
+        hosts[port].directed.push_back(w);
+      end
+      case_edge[1] = cycle;
+      wait_core(60);
+      dropped_read = ring_post(0, reg_address(port, UNIT_TRACKER, 'h0C), 0);
+      ring_sync();
+      case_count[0] = sb.drops_seen - case_mark;
+      wait_until_reads(port, case_base + 8);
+      wait_quiet(2000);
+
+      bench_log::note($sformatf("case reset_owed_completions: TICK written between edges %0d and %0d, old completions sent at edge %0d, first tag credit at edge %0d, %0d dropped",
+                                sb.enable_low[port], sb.enable_high[port], case_edge[1], qm.first_tag_credit[port], dropped_read.rdata));
+      if (case_count[0] != 4 || dropped_read.rdata != 4)
+        bench_log::fail($sformatf("case reset_owed_completions: DROPPED reads %0d after the old completions (bench count %0d), expected 4",
+                                  dropped_read.rdata, case_count[0]));
+      foreach (new_tags[i]) begin
+        int tag = new_tags[i];
+        if (qm.final_edge[port][tag] < 0 || qm.final_kind[port][tag] != KIND_COMPLETION
+            || qm.final_edge[port][tag] < case_edge[1] + 800)
+          bench_log::fail($sformatf("case reset_owed_completions: new read %02h ended at edge %0d (kind %0d, status %0d), not by its own completion after edge %0d",
+                                    tag, qm.final_edge[port][tag], qm.final_kind[port][tag], qm.final_status[port][tag],
+                                    case_edge[1] + 800));
+      end
+      wait_credits();
+      set_tracker(-1, 64, 15, 4);
+      hosts[port].completion_delay_low = 8;
+      hosts[port].completion_delay_high = 120;
+    endtask
+
     // reset_table_write.rst: resets that fall inside a cycle while a D table write is on its way
     localparam int CASE_ENTRY = 'h20;
 
@@ -2250,6 +2332,7 @@ package hpm_bench_env_pkg;
       case_dropped_payload();
       case_discard_last_cycle();
       case_core_reset_credits();
+      case_reset_owed_completions();
       case_disabled_pf_vfs();
       case_reset_table_write();
       case_ring_reset_response();

@@ -18,14 +18,15 @@ package hpm_bench_pkg;
     static int errors = 0;
     static int cycle = 0;
     static int shown = 0;
+    static int limit = 40;
 
     static function void fail(string message);
       errors++;
-      if (shown < 40) begin
+      if (shown < limit) begin
         $display("ERROR cycle %0d: %s", cycle, message);
         shown++;
       end
-      if (shown == 40) begin
+      if (shown == limit) begin
         $display("ERROR further errors not shown");
         shown++;
       end

@@ -217,6 +217,7 @@ module hpm_tb;
     period = 0.943;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("errors_shown=%d", bench_log::limit));
     if ($value$plusargs("period_ns=%s", period_text))
       period = period_text.atoreal();
     core_high = real'(int'(period * 500.0)) / 1000.0;
