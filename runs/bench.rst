@@ -6,6 +6,200 @@ firmware on the register ring, and a scoreboard that predicts every output word 
 (model/hpm_ref_model.sv). It has twelve runs, which pass in Verilator (``make bench``) and in the simulator
 (``make bench-sim``). The sign-off command runs them at both levels for its bench, coverage and mutant checks.
 
+Round of 22 December, after the repairs of 9e85187
+--------------------------------------------------
+
+Commit 9e85187 repaired three defects of the classifier and the tracker and changed the specification with
+them. Every BAR and routing ID of a PF and of its VFs now matches only while the PF is enabled. A read that
+takes its tracker entry in the last cycle of an FLR's discard step stays busy. After a core reset the entries'
+quarantine counts no tick until firmware has written TICK and QUARANTINE of the port. On the repaired RTL all
+twelve runs failed at once, because no bench code wrote those registers after a reset, so no tag credit came
+back (``0 tag credits after the reset, outside 24 to 48``, then ``port 0: QM holds 8 FIFO and 0 tag credits
+of 8 and 48``).
+
+The bench's firmware now writes TICK = 64 and QUARANTINE = 4 to every port after every core reset: at the start
+of the standard configuration, after the core reset of the resets run, and after each core reset of
+reset_access and reset_table_write. The scoreboard keeps every entry in quarantine after a reset until both
+registers of the port have been written, and then times the quarantine from the later write. Its end lies
+between (QUARANTINE - 1) x TICK - 8 cycles after the ring took that write and QUARANTINE x TICK + 24 cycles
+after the write's response, because the tick phase is arbitrary when QUARANTINE is written last. A tag credit
+before that is an error of the credit bound. ``wait_credits`` fails when a port's registers were never
+written. core_reset_credits now waits 380 cycles after the release with the registers untouched and requires
+no tag credit by then, and it requires the first tag credit within the fourth tick after the writes. The
+reference model already gated every VF BAR and VF routing ID by PF enable, and it was not changed.
+
+Three cases were added to the cases run, one for each defect, each written up in tests/cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Defect
+     - What it checks
+   * - disabled_pf_vfs
+     - VFs of a PF with PF enable clear still decoded
+     - After a core reset, PF 1 of port 1 with PF_CTRL 0x0000_0202, VF BAR0 at 0x4000_0000 (s = 14) and
+       routing ID 0x0200 with First VF Offset 0x10. A 3DW read of 0x4000_0000, a 4DW write of 0x4000_4010
+       and a configuration read of 0x0210 must leave UNMATCHED with function 0 and the header as received,
+       and after PF_CTRL 0x0000_0203 as OK with functions 0x41, 0x42, 0x41 and queue sets 0x0777, 0x0778,
+       0x0777.
+   * - discard_last_cycle
+     - a read accepted in the discard step's last cycle ended with TIMEOUT at once
+     - Port 2, VF 0,1. Reads busy at the FLR, ten WINDOW errors filling the own queue with ``qm_out_ready``
+       low, FLR and FENCE_CLEAR written, then four new reads. Sixteen rounds with 2 to 5 busy reads and a
+       delay of 0 to 3 cycles move the new reads across the end of the scan. Each new read must end with
+       FLR_DISCARD before FLR_DONE or with its own completion, and the rounds must give both outcomes.
+   * - reset_owed_completions
+     - a completion owed from before a core reset reached a new read
+     - Port 0 with TICK 100 and QUARANTINE 15. Four reads out, a core reset of 3 cycles 20 cycles later,
+       the registers written again 300 cycles after the release, the old completions sent 900 cycles after
+       the reads. No tag credit may come before the writes, DROPPED must read 4, and the four reads sent
+       after the reset must end with their own completions, 800 cycles after they left.
+
+The discard case needed two changes of the scoreboard. A read that passes a fence cleared while the FLR of its
+function still runs may now stay busy past FLR_DONE, and from FLR_DONE on it must end like any other read. A
+QM read still queued at FLR_DONE no longer has to meet the fence when the fence is clear by then. The first is
+a looser check than the specification: a read accepted after the clear but before the scan must be
+discarded, and the scoreboard also lets it stay busy, because it cannot see when the scan runs. The case
+checks those reads itself.
+
+Results on the design before and after the repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of this round was built once against the RTL of f5419eb (a scratch copy of that commit with this
+branch's tb/, tests/cases/ and model/, ``make bench-build``) and run with ``Vhpm_tb +test=cases
++period_ns=0.943 +errors_shown=100000``. The run ended BENCH FAIL with 884 errors. The first ones come at
+cycle 339, before any case, because the old tracker returns its tag credits 256 cycles after the release
+(``port 3: QM holds 1 tag credits while 48 entries are still in use``). Each case then failed on its own
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failure on f5419eb
+   * - discard_last_cycle
+     - ``port 2 QM tag 25 timed out at edge 27566, before edge 28450`` and ``case discard_last_cycle: round 4,
+       read 25 ended with status 6 13 cycles after it moved on qm_in``, the same in rounds 5 to 7 (three busy
+       reads, every delay)
+   * - core_reset_credits
+     - ``case core_reset_credits: port 0 returned 15 tag credits before TICK and QUARANTINE were written``, on
+       every port, then ``first tag credit outside the fourth tick after the TICK and QUARANTINE writes``
+   * - reset_owed_completions
+     - ``port 0 read got tag 0 during the entry's quarantine`` (tags 0 to 3), ``port 0 returned 5 tag credits
+       before TICK and QUARANTINE were written``, ``DROPPED reads 0 after the old completions (bench count 0),
+       expected 4`` and ``new read 71 ended at edge 33075 (kind 2, status 0), not by its own completion after
+       edge 33865`` (reads 71 to 74)
+   * - disabled_pf_vfs
+     - ``port 1 qm_out word 0000904900000000077700006deedfc420ea8801, expected
+       00010009aa315bd0400000036deedfc400ea8801``: the read left as OK, function 0x41, queue set 0x0777 and
+       rewritten to 4DW, where UNMATCHED with the header as received was due. Then ``case disabled_pf_vfs:
+       word 0 with PF 1 disabled left as ...``, the same for words 1 and 2
+
+On the repaired RTL (commit 82a3b61) ``make bench BUILD=/var/cache/tb-wt`` passed every run in Verilator
+5.046, 31.3 s in all, and ``make bench-sim BUILD=/var/cache/tb-wt BENCH_THREADS=3`` passed them in the
+simulator as well (17.1 s). The wall times below are Verilator's, taken with layout runs loading the machine's
+other cores, and simulated time is the run's ``$finish`` time, rounded to the microsecond. The column before is
+the committed bench of f5419eb on its own RTL, where it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time
+     - Simulated, before
+     - Simulated, now
+   * - workload
+     - BENCH PASS
+     - 1.8 s
+     - 13 us
+     - 14 us
+   * - one_port
+     - BENCH PASS
+     - 1.8 s
+     - 13 us
+     - 13 us
+   * - latency
+     - BENCH PASS
+     - 1.8 s
+     - 14 us
+     - 14 us
+   * - host_stall
+     - BENCH PASS
+     - 1.7 s
+     - 13 us
+     - 13 us
+   * - random_stall
+     - BENCH PASS
+     - 2.4 s
+     - 16 us
+     - 16 us
+   * - flr_vf
+     - BENCH PASS
+     - 1.8 s
+     - 13 us
+     - 13 us
+   * - flr_pf
+     - BENCH PASS
+     - 3.0 s
+     - 21 us
+     - 21 us
+   * - timeout
+     - BENCH PASS
+     - 2.6 s
+     - 20 us
+     - 20 us
+   * - resets
+     - BENCH PASS
+     - 3.1 s
+     - 21 us
+     - 21 us
+   * - registers
+     - BENCH PASS
+     - 3.3 s
+     - 24 us
+     - 25 us
+   * - reset_access
+     - BENCH PASS
+     - 1.8 s
+     - 13 us
+     - 14 us
+   * - cases
+     - BENCH PASS
+     - 6.2 s
+     - 33 us
+     - 43 us
+
+The twelve runs simulate 227 us against 214 us before. The cases run grew by 10 us, of which
+discard_last_cycle takes about 5 us, and no other run grew by more than 1 us. In the cases run the first tag credit after the reset of core_reset_credits came at edge 31991, 254 cycles
+after the ring took the QUARANTINE write (edges 31737 to 31822), discard_last_cycle ended 32 new reads with
+FLR_DISCARD and answered 32. The scoreboard accepts a VF header that leaves FENCED when it meets a PF FLR write
+(the state between the two halves of the FLR, round after ef8637a below), and flr_pf's
+``pf_flr_meets_vf_headers`` fails unless at least one does. In this round's flr_pf run 12 did.
+
+Each new check was seen to fail once, on the old RTL as above or, for the checks that the old RTL passes, on a
+throwaway copy of the bench with a bad input (not committed, ``+test=cases``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure
+   * - disabled_pf_vfs with PF 1 enabled
+     - PF_CTRL 0x0000_0203 never written
+     - ``case disabled_pf_vfs: word 0 with PF 1 enabled left as 00010009c731...``, cycle 41079
+   * - discard_last_cycle, reads busy at the FLR
+     - the host answers them in round 0
+     - ``case discard_last_cycle: round 0, read 0b busy at the FLR write did not end with FLR_DISCARD``
+   * - discard_last_cycle, both outcomes
+     - the new reads sent 300 cycles later
+     - ``case discard_last_cycle: the rounds never crossed the end of the discard scan``
+   * - TICK and QUARANTINE written after a reset
+     - a broadcast TICK write offered right after a core reset of 8 cycles, answered with an error
+     - ``port 0: TICK and QUARANTINE not both written since the core reset``, on every port
+
 Round of 20 December, own queues under load
 -------------------------------------------
 
@@ -434,6 +628,24 @@ cases run. Top 3, listed here before, moved to the table above.
 Weaknesses seen on the way
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A PF FLR written while host traffic to that PF's VFs is in flight can give status FENCED for a VF header. In the RTL the fence loads at the FLR write and VF Enable clears one cycle later (``clear_vf_enable`` is registered in hpm_flr_engine.sv), so for a cycle or two a VF still decodes and is already fenced. The scoreboard accepts only the configuration before the write or after it, so such a header fails the run (seen in a trial of flr_pf with host traffic on during the PF FLRs, port 5, function 0x43, cycle 15994). The specification now states that such a header may leave FENCED, but the scoreboard does not accept that outcome yet. The new PF FLRs therefore run with the hosts idle. The same state made the partition's gate-level run fail (``hpm_port-signoff-1.rst``). The existing PF FLR of flr_pf runs under full traffic and may meet this.
-* In a trial of flr_pf with QM reads on during the broadcast FLRs, the scoreboard reported "port 1 read got tag 3 during the entry's quarantine" (cycle 14891) and the same for port 7 (cycle 15730). The likely cause is a last completion that raced the FLR discard, was dropped by the DUT and ended the quarantine, which the scoreboard does not follow for a racing completion. This was not investigated further, and the new FLR steps run after a drain with QM traffic off.
+* A trial of flr_pf with QM reads on during the broadcast FLRs (not committed) failed with "port 1 read got tag
+  3 during the entry's quarantine" at cycle 14891 and the same for port 7 at cycle 15730. No fault in the
+  design has been shown there. The suspected cause lies in the scoreboard: a last completion that raced the
+  FLR discard, was dropped by the design and ended the quarantine, which the scoreboard does not follow for a
+  racing completion. It was not investigated, and the broadcast FLRs of flr_pf run after a drain with QM
+  traffic off, so QM reads across a broadcast FLR stay unchecked.
+* The scoreboard times a quarantine when it begins, from the TICK and QUARANTINE of that moment, and does not
+  follow a later write that shortens it. The runs pass with their present writes, but a new step that lowers
+  QUARANTINE while quarantines run can fail on the tag credit bound without a fault in the design.
+* A read that passes a fence cleared during its FLR may stay busy past FLR_DONE in the scoreboard even when
+  it took its entry before the discard scan, which the specification does not allow. Only
+  discard_last_cycle checks such reads, with its own checks.
+* That discard_last_cycle reaches the last cycle of the scan is shown by the old RTL, which fails in the
+  rounds with three busy reads. The ports do not show which round hits that cycle on the repaired RTL, so a
+  later change of the pipeline could move the hit out of the sixteen rounds while the case still passes.
+* The ring agent predicts no error for a request that the ring side takes after a core reset of a few cycles
+  but before it has seen that reset. The design answers such a request with ``ring_rsp_error``, as the
+  specification allows for an interrupted request. disabled_pf_vfs therefore holds its core reset for 40
+  cycles. After the other short core resets of the runs the first access waits behind the interrupted one or
+  comes a few hundred cycles later.
 * The upper end of the timeout window is not checked in the random runs, where the scoreboard still allows 2000 cycles (``TIMEOUT_LATE``).
