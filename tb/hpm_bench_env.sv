@@ -2058,7 +2058,7 @@ package hpm_bench_env_pkg;
         end
         wait_until_reads(port, case_base + busy_reads);
 
-        // ten WINDOW errors: four fill the own queue and the rest hold the input FIFO
+        // ten WINDOW errors fill the own queue and hold the input FIFO
         qm.out_mode = 2;
         for (int i = 0; i < 10; i++)
           qm.directed.push_back(qm_msix(port, f, 2 + i % 8));
