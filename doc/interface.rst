@@ -367,10 +367,12 @@ completion for an entry in quarantine is dropped, and one that is not the
 last leaves the quarantine as it is, because the rest of a split read may
 still follow. Any last completion whose tag names an entry in quarantine
 ends it, whatever its requester ID. After a core reset every entry starts in
-quarantine, and these quarantines count no tick until firmware has written
-both TICK and QUARANTINE. They then end on the QUARANTINE-th tick like any
-other, so no reset value has to cover the hosts' completion latency. An entry
-ended by its last completion is free at once. A write
+quarantine, and the tracker counts no tick at all until firmware has written
+both TICK and QUARANTINE, so no reset value has to cover the hosts'
+completion latency. The quarantines then end on the QUARANTINE-th tick like
+any other, or earlier by a last completion. A read that takes an entry freed
+by a last completion before those writes cannot time out until they are
+made. An entry ended by its last completion is free at once. A write
 to TICK restarts the tick counter, and the ticks that the entries have already
 counted stay. A write to TIMEOUT or QUARANTINE applies at once to every entry.
 The ticks that an entry has counted since its allocation, or since its
@@ -415,7 +417,7 @@ VF alone. The engine then
 
 FLR_DONE reaches the QM after every header of the covered functions that the
 host sent before the FLR write, and after the final header of each of their
-reads. Requests that the QM sends for a fenced function, before or after
+reads that the QM sent before the FLR write. Requests that the QM sends for a fenced function, before or after
 FLR_DONE, are rejected with FENCED. The fence stays set until firmware clears
 it through the FENCE_CLEAR register. Firmware rewrites the function's table
 entries before it clears the fence. A write to FLR while the engine is busy is
@@ -433,9 +435,10 @@ waited there. The ordering of FLR_DONE stated above holds in every case.
 FENCE_CLEAR takes effect at once, also while an FLR of the same function is
 running. That FLR still ends with FLR_DONE, and its discard step ends every
 read of the covered functions that is busy when the step runs, including
-reads accepted after the clear. A read that takes an entry in the last cycle
-of the step stays busy until its completion or its timeout. Firmware
-therefore clears a fence only after FLR_DONE.
+reads accepted after the clear. Such a read therefore ends with
+FLR_DISCARD ahead of FLR_DONE, or, if it takes its entry as the step ends,
+stays busy until its completion or timeout. Firmware therefore clears a
+fence only after FLR_DONE.
 
 The partition's own headers
 ---------------------------
@@ -478,7 +481,8 @@ issued.
 ``qm_in_ready`` is 1 except in a core reset. While it is 0 the QM sets its
 credit counts for the block to zero. After the reset the block returns 8
 FIFO credits for each port, and one tag credit for each entry as it leaves its
-quarantine, which is only after firmware has written the port's TICK and
+quarantine ("Tag tracker"). Except for an entry that a late last completion
+frees, that is only after firmware has written the port's TICK and
 QUARANTINE.
 
 ``host{h}_tx_ready`` may be 0 only for a bounded time, because the host
@@ -708,13 +712,15 @@ that reset and left it, so an access that the reset interrupted never starts
 again. A ring
 request that the core reset interrupted is answered with ``ring_rsp_error``,
 and one whose access the core side had finished when the reset asserted is
-answered normally. The tables keep their contents, and the classifier,
+answered normally. A request taken after the internal core reset asserted,
+before ``ring_req_ready`` fell, counts as interrupted, which a short core
+reset can cause. The tables keep their contents, and the classifier,
 tracker and fence registers return to their reset values. Reads outstanding
 at a core reset end without a final header, and the QM takes the fall of
 ``qm_in_ready`` as their end. The hosts are not reset with the core and may
 still answer those reads, so every tracker entry stays in quarantine until
-firmware has written the port's TICK and QUARANTINE and the quarantine has
-then run its QUARANTINE ticks.
+its last completion arrives or, after firmware has written the port's TICK
+and QUARANTINE, for QUARANTINE ticks.
 
 A ring reset alone clears the ring side of the ring controller. Its pin is
 synchronized to ``ring_clk`` in the same way, and each side of the ring
