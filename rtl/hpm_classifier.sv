@@ -282,15 +282,15 @@ module hpm_classifier (
   end
 
   // R1 compares
-  logic [3:0] bar_hit [4];
-  logic       pf_rid_hit [4];
-  logic       vf_rid_hit [4];
-  logic [5:0] vf_rid_slot [4];
+  logic [3:0][3:0] bar_hit;
+  logic [3:0]      pf_rid_hit;
+  logic [3:0]      vf_rid_hit;
+  logic [3:0][5:0] vf_rid_slot;
 
-  logic [3:0] r1_bar_hit [4];
-  logic       r1_pf_rid_hit [4];
-  logic       r1_vf_rid_hit [4];
-  logic [5:0] r1_vf_rid_slot [4];
+  logic [3:0][3:0] r1_bar_hit;
+  logic [3:0]      r1_pf_rid_hit;
+  logic [3:0]      r1_vf_rid_hit;
+  logic [3:0][5:0] r1_vf_rid_slot;
 
   for (genvar pf = 0; pf < 4; pf++) begin : g_compare
     logic [15:0] vf_distance;
