@@ -131,7 +131,8 @@ TOP_LAYOUT_HOOKS := tools/layout_hooks_top.tcl
 top_variables = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) PORT_LEF=$(TOP_PORT_LEF) \
   PORT_LIB=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib \
   BLOCK_LIB_SS=$(TOP_PORT_BUILD)/routed/hpm_port_SS.lib BLOCK_LIB_FF=$(TOP_PORT_BUILD)/routed/hpm_port_FF.lib
-top_stage_common := $(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/corners.tcl flow/common/scan_stitch.tcl flow/hpm_top/clock_reports.tcl
+top_stage_common := $(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/corners.tcl flow/common/scan_stitch.tcl flow/common/static_nets.tcl \
+  flow/hpm_top/clock_reports.tcl
 
 $(TOP_DIR)/stamps/floorplan: FORCE $(LAYOUT_KIT)/MANIFEST $(TOP_NETLIST)
 	$(call stamp,$(LAYOUT_COMMON) $(TOP_LAYOUT_HOOKS) flow/common/scan_swap.tcl flow/hpm_top/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_VIEWS))
@@ -158,7 +159,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
-top_route_common := $(top_stage_common) flow/common/static_nets.tcl flow/hpm_top/route_checks.tcl
+top_route_common := $(top_stage_common) flow/hpm_top/route_checks.tcl
 $(TOP_DIR)/stamps/route: FORCE $(TOP_DIR)/4_cts.odb
 	$(call stamp,$(top_route_common) flow/hpm_top/route.tcl $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(TOP_PORT_VIEWS))
 $(TOP_DIR)/5_3_route.odb: $(TOP_DIR)/stamps/route

@@ -24,9 +24,18 @@ proc repair_extracted_hold {margin rules drc_report} {
   detailed_route -check_only -output_drc $drc_report
 }
 
-# One round of repair of the static test nets on extracted wires, with the
+# One round of repair of the given nets on extracted wires, with the
 # router's own rerouting, then its own check of the routed result. Every
 # other net is held, and hold is left to the round before.
+proc repair_routed_slew_nets {nets rules drc_report} {
+  set held [hold_other_nets $nets]
+  repair_routed_timing -skip_hold -rounds 1 -extract_args [list -ext_model_file $rules]
+  release_nets $held
+  file delete -force $drc_report
+  detailed_route -check_only -output_drc $drc_report
+}
+
+# The same for the static test nets, whose case analysis is lifted meanwhile.
 proc repair_routed_static_nets {ports rules drc_report} {
   set held [hold_other_nets [static_nets $ports]]
   unset_case_analysis [get_ports $ports]
