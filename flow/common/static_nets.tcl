@@ -121,3 +121,31 @@ proc require_static_slew {ports slew_margin stage estimate} {
     utl::error FLW 124 "$stage: $violators pins of the static nets over the slew limit less $slew_margin%"
   }
 }
+
+# Signal nets with a pin over the slew limit less a margin, by name
+# Case analysis hides the static nets' slew, so they are left to the procs
+# above, and clock nets are left to the tree.
+proc slew_violator_nets {slew_margin} {
+  set limit [expr {$::max_slew_ps * (1.0 - $slew_margin / 100.0)}]
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+
+proc require_slew {stage} {
+  set nets [slew_violator_nets 0]
+  if {[dict size $nets] > 0} {
+    utl::error FLW 127 "$stage: [dict size $nets] nets over the slew limit, first [lindex [dict keys $nets] 0]"
+  }
+}

@@ -35,6 +35,21 @@ if {$misses > 0} {
   read_extraction $rules $results_dir/5_eco.spef
   require_static_slew $static_ports 0 5_eco ""
 }
+
+# Other nets on extracted wires
+# Scan chains are stitched by clock leaf after placement, and a hop between
+# two leaves can cross half the top (257 um in run AL) with nothing to
+# buffer it, since timing repair leaves slew alone. Whatever misses the slew
+# limit here gets one round of repair with rerouting, every other net held.
+set slew_nets [slew_violator_nets 0]
+utl::info FLW 125 "5_eco_before: [dict size $slew_nets] nets over the slew limit"
+if {[dict size $slew_nets] > 0} {
+  set drc_report $reports_dir/5_eco_slew_drc.rpt
+  repair_routed_slew_nets $slew_nets $rules $drc_report
+  require_clean_route $drc_report
+  read_extraction $rules $results_dir/5_eco.spef
+}
+require_slew 5_eco
 report_corner_summary 5_eco 1
 
 require_legal_macros
