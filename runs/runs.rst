@@ -79,6 +79,10 @@ that of the global route itself, DRC the router's own count of violations, and c
    "hpm_port", "X", "2026-12-21", "as U, clock nets at double spacing", "final, GDS, sign-off slack, power", "+32.7", "0", "+13.1", "0", "0", "37,259", "57%", "156.38 x 110.16"
    "hpm_port", "Y", "2026-12-21", "as U, W and X together", "final, GDS, views, sign-off slack, power, layout checks", "+34.1", "0", "+11.7", "0", "0", "37,401", "57%", "156.38 x 110.16"
    "hpm_top", "AK", "2026-12-21", "as AJ, partition views of run Y", "final, GDS, flat timing, feed points, sign-off slack, electrical, power, make flat-timing", "+45.3", "0", "+15.0", "0", "0", "39,584", "57%", "703.35 x 359.10"
+   "hpm_port", "Z", "2026-12-21", "as Y, repaired classifier and tracker", "final, GDS, views, sign-off without the bench (rtl failed)", "+26.6", "0", "+13.2", "0", "0", "37,412", "57%", "156.38 x 110.16"
+   "hpm_top", "AL", "2026-12-21", "as AK, partition views of run Z", "final, GDS, flat timing, feed points, sign-off crossings", "+91.0", "0", "+12.8", "0", "0", "not kept", "57%", "703.35 x 359.10"
+   "hpm_port", "AA", "2026-12-22", "as Z, packed compare registers", "final, GDS, views, whole sign-off", "+21.7", "0", "+13.1", "0", "0", "37,323", "57%", "156.38 x 110.16"
+   "hpm_top", "AM", "2026-12-22", "as AL, partition views of run AA, slew repair in the ECO stage", "final, GDS, flat timing, feed points, whole sign-off", "+90.0", "0", "+13.8", "0", "0", "30,254", "57%", "703.35 x 359.10"
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition is in
