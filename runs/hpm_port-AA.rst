@@ -38,10 +38,10 @@ The whole sign-off of run AA in the working build (``signoff run signoff/hpm_por
      - Run Y (release 1.1)
      - Run Z
      - Run AA
-   * - Synthesis cells (the flow's count)
+   * - Synthesis cells (sign-off's count)
      - 33,274
-     - 33,188
-     - 33,188
+     - 33,181
+     - 33,181
    * - Placed cells (sign-off's count)
      - 37,401
      - 37,412
