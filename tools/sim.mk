@@ -77,8 +77,8 @@ SIM_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MACROS := $(sort $(wildcard model/macros/*.sv))
 
 # Chain lengths of the plan (chains:flops)
-SCAN_PLAN_PORT ?= 0-7:1302-1303
-SCAN_PLAN_TOP ?= 0-63:1302-1303 64-70:1313-1314 71:98
+SCAN_PLAN_PORT ?= 0-7:1305-1306
+SCAN_PLAN_TOP ?= 0-63:1305-1306 64-70:1313-1314 71:98
 
 # The planted faults: one flop left out of partition chain 3 and of top chain 66, and host_rx_ready driven
 # from an open input
