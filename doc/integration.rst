@@ -302,7 +302,7 @@ shifts. In ``func`` both pins are 0.
    * - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
      - eight in ``u_port{p}``
      - ``core_clk``
-     - 1,302 or 1,303
+     - 1,305 or 1,306
    * - ``scan_in[70:64]``, ``scan_out[70:64]``
      - seven at the top
      - ``core_clk``

@@ -351,7 +351,7 @@ floorplan and stitched by location after the first global placement.
    * - 8p to 8p+7
      - ``u_port{p}``
      - ``core_clk``, eight chains per partition
-     - 1,302 to 1,303 (run hpm_port-K)
+     - 1,305 to 1,306 (run hpm_port-AA)
    * - 64 to 70
      - top
      - ``core_clk``
@@ -1669,7 +1669,7 @@ sign-off run passed every one of its twelve testbench runs.
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each
-     - Partition 1,302 to 1,303, top 1,313 to 1,314 and 98
+     - Partition 1,305 to 1,306, top 1,313 to 1,314 and 98
      - ``make sim-checks`` on the final netlists of the release run
 
 Risks
