@@ -96,8 +96,8 @@ checks:
        rewritten to 4DW, where UNMATCHED with the header as received was due. Then ``case disabled_pf_vfs:
        word 0 with PF 1 disabled left as ...``, the same for words 1 and 2
 
-On the repaired RTL (commit 82a3b61) ``make bench BUILD=/var/cache/tb-wt`` passed every run in Verilator
-5.046, 31.3 s in all, and ``make bench-sim BUILD=/var/cache/tb-wt BENCH_THREADS=3`` passed them in the
+On the repaired RTL (commit 5973312) ``make bench`` passed every run in Verilator
+5.046, 31.3 s in all, and ``make bench-sim BENCH_THREADS=3`` passed them in the
 simulator as well (17.1 s). The wall times below are Verilator's, taken with layout runs loading the machine's
 other cores, and simulated time is the run's ``$finish`` time, rounded to the microsecond. The column before is
 the committed bench of f5419eb on its own RTL, where it passed.
@@ -199,6 +199,17 @@ throwaway copy of the bench with a bad input (not committed, ``+test=cases``):
    * - TICK and QUARANTINE written after a reset
      - a broadcast TICK write offered right after a core reset of 8 cycles, answered with an error
      - ``port 0: TICK and QUARANTINE not both written since the core reset``, on every port
+
+Mutants of this round
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command draws its mutants from the RTL, so the repaired RTL gave new draws. The whole runs on
+layouts hpm_port-AA and hpm_top-AM (``runs/hpm_port-AA.rst``, ``runs/hpm_top-AM.rst``) caught 30 of 30 and
+18 of 20 in the partition, with lines at 99.6% and branches at 98.5%, and 28 of 30 and 20 of 20 at the top,
+with lines at 99.7% and branches at 98.8%. The survivors are port 98 and 100 (control) and top 3 and 16
+(all). Port 98 and 100 are the mutants that were port 99 and 101 in the earlier draws, and top 3 and 16 are
+the same as before (table below). The hop-index mutant that survived as top 8 in earlier draws was not a
+survivor in this one.
 
 Round of 20 December, own queues under load
 -------------------------------------------
@@ -603,19 +614,19 @@ Survivors without a check
    * - Mutant
      - Change
      - Why no check
-   * - port 99 (control)
+   * - port 98 (control)
      - ``group_clear[3]`` stuck at 1 as the condition of the ``n = 0`` test in ``group_next``
      - No difference at any port. The group register loads only on a set, a clear or a reset. On a set, clearing bit n (or the whole group for n = 0) before setting the same bit (or the whole group) gives the same value.
    * - top 3
      - the SAMPLE arm of ``u_port4.u_flr_engine`` never taken, so ``remaining`` is not loaded
      - No difference that the specification rules on. The discard scan starts one cycle early, at the edge at which the last read checked against the old fence takes its entry, so it still discards that read, and FLR_DISCARD and FLR_DONE leave one cycle earlier (round of the own queues above).
-   * - top 8
+   * - top 8 (draws before the round of 22 December)
      - ``u_port7.u_ring_node.hop_index[1]`` stuck at 1
      - No difference at any port. The controller sends every flit with hop 0 (``flit_went_round`` asserts it), so every flit reaches the eighth node, u_port7, with hop 7 and ``hop_index`` is already 7.
    * - top 16
      - first stage of the ring-side synchronizer of the core reset stuck at 1
      - Assertion is still at once, because the second stage clears asynchronously. The ring side only sees the core reset end one ring cycle earlier. The specification bounds ``ring_req_ready`` after a reset only by "both sides out of reset and the core side idle", and the core side's idle level comes through its own synchronizer, so no output differs by a rule that the bench could check.
-   * - port 101 (control)
+   * - port 100 (control)
      - the hold value of ``ring_active`` inverted
      - ``ring_active`` then toggles while idle, and a D-table ring access can miss the cycle that its bubble opened and wait for a later cycle without a D read. The only effect at the ports is a longer ring response while host 0 streams at full rate. The specification gives no bound on ring response time, so no check was added.
 
