@@ -52,7 +52,7 @@ with release 1.1's figures in ``runs/signoff.csv``::
    * - Figure
      - Run AK (release 1.1)
      - Run AM
-   * - Placed cells (sign-off's count, with the eight partitions)
+   * - Placed cells besides taps and partitions (sign-off's count)
      - 29,572
      - 30,254
    * - Setup SS, hold FF (flow's final report)
