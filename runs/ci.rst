@@ -349,6 +349,12 @@ A clean clone of commit ae77038, which changes only documents after eb9bfcc, ran
 empty on all fifteen cores at lowered priority from 15:56, with nothing else running: every step passed in
 825 s (``ci 825 s, exit 0``), the top's mutant check (817 s on nine pinned cores) the longest step.
 
+A clean clone of commit 94b5082, with the repaired tracker and classifier, the bench's three new cases and
+the TICK and QUARANTINE writes after every core reset, ran ``.ci/run`` with HOME empty on four cores (11 to
+14) from 02:25 on 22 December, beside the release's ``make signoff`` on the other cores: every step passed in
+1,729 s (``ci 1729 s, exit 0``). The longest steps were the top's mutant check (1,725 s on two pinned cores)
+and the partition's bench, coverage and mutants (1,637 s); ``equiv-placed`` took 54 s.
+
 Not covered
 -----------
 
