@@ -86,7 +86,7 @@ that of the global route itself, DRC the router's own count of violations, and c
 
 The latest placements are pictured in ``hpm_port-place.png`` (run O) and ``hpm_top-place.png`` (run N), drawn by
 ``make pictures`` from the placed DEF and reduced by ``make run-pictures``. The routed partition is in
-``hpm_port-route.png`` (run Y), and the routed top in ``hpm_top-route.png`` (run AK), each from its final DEF.
+``hpm_port-route.png`` (run AA), and the routed top in ``hpm_top-route.png`` (run AM), each from its final DEF.
 
 From run O on, the top reads the routed partition views and is timed like the partition, behind its tree at
 both corners. Its WNS is that of the top against the partition's timing view, and the flat timing of both

@@ -14,7 +14,7 @@ SRAM macros) is hardened once and placed eight times as `u_port0` to `u_port7`
 under the top `hpm_top`, which holds the 8:1 arbiter, the completion return,
 the spine stages and the register-ring controller.
 
-![Top level after routing, run AK](runs/hpm_top-route.png)
+![Top level after routing, run AM](runs/hpm_top-route.png)
 
 ## Status
 
