@@ -1581,10 +1581,10 @@ has so far been run on the synthesized netlists only.
 Targets
 -------
 
-The table gives each target, the result of release 1.1 on the frozen RTL and
-the run that gave it: its release run, ``make signoff`` on a clean clone of
-commit 5a65dfb (partition sign-off run 6, top sign-off run 5, layouts
-hpm_port-Y and hpm_top-AK, flat timing of both). The bench check of each
+The table gives each target, the result of release 1.2 and the run that
+gave it: its release run, ``make signoff`` on a clean clone of commit
+3161d7a (partition sign-off run 7, top sign-off run 6, layouts hpm_port-AA and
+hpm_top-AM, flat timing of both). The bench check of each
 sign-off run passed every one of its twelve testbench runs.
 
 .. list-table::
@@ -1597,15 +1597,15 @@ sign-off run passed every one of its twelve testbench runs.
      - Run
    * - Setup and hold, partition
      - 943 ps at SS, hold also at FF, both modes
-     - Setup +41.9 ps, hold +11.8 ps
-     - Partition sign-off run 6
+     - Setup +32.9 ps, hold +11.9 ps
+     - Partition sign-off run 7
    * - Setup and hold, top against the partition views
      - As above
-     - Setup +59.4 ps, hold +13.9 ps
-     - Top sign-off run 5
+     - Setup +91.7 ps, hold +11.7 ps
+     - Top sign-off run 6
    * - Flat timing across the hierarchy
      - As above
-     - Setup +41.5 ps at SS, hold +10.6 ps at FF, in both modes
+     - Setup +5.3 ps at SS, hold +11.7 ps at FF, in both modes
      - ``make flat-timing`` on both sign-off runs
    * - Lookup-to-issue latency
      - 10 cycles or fewer, uncontended
@@ -1622,38 +1622,38 @@ sign-off run passed every one of its twelve testbench runs.
    * - Partition cells
      - about 24,000 in the requirements, ceiling 48,000 at synthesis;
        about 41,000 placed in the restated plan
-     - 33,274 at synthesis, 37,401 placed after routing
-     - Partition sign-off run 6, run hpm_port-Y
+     - 33,181 at synthesis, 37,323 placed after routing
+     - Partition sign-off run 7, run hpm_port-AA
    * - Top cells
      - 16,000 in the requirements, ceiling 32,000 on the synthesis cells;
        about 30,000 placed in the restated plan
-     - 18,323 at synthesis, 29,572 placed after routing, without taps and
+     - 18,323 at synthesis, 30,254 placed after routing, without taps and
        partitions
-     - Top sign-off run 5, run hpm_top-AK
+     - Top sign-off run 6, run hpm_top-AM
    * - Block cells
      - about 208,000 placed in the requirements; about 361,000 placed in
        the restated plan
-     - 284,515 at synthesis, 328,780 placed after routing, and 56 SRAM
+     - 283,771 at synthesis, 328,838 placed after routing, and 56 SRAM
        macros; 58% above the requirements
      - Both sign-off runs
    * - Partition utilization
      - 54%, outline fixed at RTL freeze
-     - Core 154.224 x 108 um, unchanged since RTL freeze; 57.2% after
+     - Core 154.224 x 108 um, unchanged since RTL freeze; 57.3% after
        routing
-     - Partition sign-off run 6
+     - Partition sign-off run 7
    * - Plain channels
      - 12 um or less
      - 11.856 to 11.904 um
-     - ``make check-layout`` on run hpm_top-AK
+     - ``make check-layout`` on run hpm_top-AM
    * - Clock insertion
      - 600 ps or less
-     - 558.1 ps latest late arrival at SS
+     - 449.0 ps latest late arrival at SS
      - ``make flat-timing``
    * - Skew
      - 100 ps or less across the hierarchy
-     - 72.8 ps at SS without derates (46.9 ps at TT, 41.3 ps at FF); the
+     - 66.1 ps at SS without derates (54.5 ps at TT, 49.0 ps at FF); the
        latest late against the earliest early arrival, which counts both 5%
-       derates as skew, is 122.3 ps, a bound that is not judged
+       derates as skew, is 105.6 ps, a bound that is not judged
      - ``make flat-timing``
    * - SLVT share
      - 28% or less at each level
@@ -1665,7 +1665,7 @@ sign-off run passed every one of its twelve testbench runs.
      - ``make check-layout``, sign-off routing check
    * - Static IR drop
      - 1.0% in a partition, 2.0% in the top grid
-     - Partition 0.57%; top 1.84% on VDD and 1.76% on VSS
+     - Partition 0.58%; top 1.84% on VDD and 1.76% on VSS
      - Sign-off run of each level
    * - Scan chains
      - 1,600 flops or fewer, one clock domain each

@@ -100,11 +100,13 @@ Runs hpm_port-Q and hpm_top-Y were built again from a clean checkout on another 
 10:13), with the same figures in every stage report. Run AB, runs AC to AG and runs V and W were routed on 4 threads, runs X and Y on 3, and every other run on 8; run Y built again on 8 threads gave a byte-equal final DEF. Runs AC to AG read the partition
 views of run Q; run AH reads those of run T.
 
-``hpm_port-signoff-1.rst`` to ``hpm_port-signoff-6.rst`` record the whole sign-off runs of the partition, and
-``hpm_top-signoff-1.rst`` to ``hpm_top-signoff-5.rst`` the top's. Run 4 of the partition and run 3 of the top are
+``hpm_port-signoff-1.rst`` to ``hpm_port-signoff-7.rst`` record the whole sign-off runs of the partition, and
+``hpm_top-signoff-1.rst`` to ``hpm_top-signoff-6.rst`` the top's. Run 4 of the partition and run 3 of the top are
 release 1.0's: ``make signoff`` on a clean clone of commit b763cb1, both SIGNOFF PASS, on layouts hpm_port-Q and
 hpm_top-AB built again there. Run 6 of the partition and run 5 of the top are release 1.1's: ``make signoff`` on a
 clean clone of commit 5a65dfb, both SIGNOFF PASS, on layouts hpm_port-Y and hpm_top-AK built again there, with
-the release runs on the same clone. ``views.rst`` records the hand-off views, run 3 on release 1.0's layouts and
+the release runs on the same clone. Run 7 of the partition and run 6 of the top are release 1.2's: ``make
+signoff`` on a clean clone of commit 3161d7a, both SIGNOFF PASS, on layouts hpm_port-AA and hpm_top-AM built
+again there, with the release runs on the same clone. ``views.rst`` records the hand-off views, run 3 on release 1.0's layouts and
 run 5 on release 1.1's.
 ``bench.rst`` records the testbench and mutant runs, with the survivors left and the bench's known weaknesses.
