@@ -564,3 +564,79 @@ port delays, and ``g_spine[6].u_down.out_data[80]$_DFF_P_`` (``core_clk``) and
 The top's worst setup difference grew from -1.34 ps (run 4) to -3.07 ps at SS, on ``host3_tx_data[88]``,
 within the check's 5 ps. The cause was not traced. The planted cases of ``make views-fail`` were not run
 again on these views; the checks have not changed since run 3.
+
+Run 6, release 1.2
+------------------
+
+``make views`` in the clean clone of commit 3161d7a, on the layouts of release 1.2 (partition run AA, top
+run AM) that the clone's ``make signoff`` had built, 03:38 to 04:04 on 22 December with ``VIEWS_CPUS=8-14``,
+beside the top's release run. The view scripts are those of runs 3 to 5. Every view was built, and all 110
+read-back checks passed (partition 309 s, top 1,055 s)::
+
+    views hpm_port: PASS, every check passed
+    views hpm_top: PASS, every check passed
+    views: PASS, every view built and read back
+
+The hand-off SDC names ``u_flr_engine.g_fence[3].group[22]$_SDFF_PP0_`` as the reference register of the
+partition's port delays, and ``g_spine[2].u_up.out_data[22]$_DFF_P_`` (``core_clk``) and
+``u_ring_ctrl.u_ring_side.u_idle_sync.sync_out$_DFF_P_`` (``ring_clk``) at the top, in both modes. The
+register nearest the mean arrival moves with every layout.
+
+.. list-table:: Models against flat timing, and hand-off SDC against the project SDC, run 6
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Worst setup difference
+     - Worst hold difference
+     - SDC port slacks
+   * - ``hpm_port``
+     - SS
+     - -0.61 ps
+     - -0.28 ps
+     - 0.00 ps at 1,394 port slacks in each mode
+   * - ``hpm_port``
+     - TT
+     - -0.29 ps
+     - -0.25 ps
+     -
+   * - ``hpm_port``
+     - FF
+     - -0.30 ps
+     - -0.22 ps
+     -
+   * - ``hpm_top``
+     - SS
+     - -1.48 ps
+     - +2.21 ps
+     - 0.00 ps at 5,158 (func) and 5,302 (scan) port slacks
+   * - ``hpm_top``
+     - TT
+     - -1.19 ps
+     - +1.00 ps
+     -
+   * - ``hpm_top``
+     - FF
+     - -0.90 ps
+     - +0.70 ps
+     -
+
+.. list-table:: ``core_clk`` arrival at the registers in the check's flat sessions, run 6
+   :header-rows: 1
+
+   * - Level
+     - SS latest, mean
+     - TT latest, mean
+     - FF latest, mean
+   * - ``hpm_top`` (92,824 registers of both levels)
+     - 436.9, 383.2 ps
+     - 338.5, 295.3 ps
+     - 283.9, 246.0 ps
+   * - ``hpm_port`` (10,453 registers and SRAM clocks)
+     - 212.3, 180.2 ps
+     - 158.7, 133.6 ps
+     - 128.8, 107.5 ps
+
+``ring_clk`` reaches its 106 registers within 88.1, 66.8 and 55.3 ps at SS, TT and FF (mean 79.9, 60.5 and
+49.7 ps). The planted cases of ``make views-fail`` were not run again on these views; the checks have not
+changed since run 3.
