@@ -10,13 +10,14 @@ inside the partitions. It runs on ``core_clk`` at 1.06 GHz (943 ps) at SS,
 at every port and register is stated in the Solwezi-HPM interface
 specification.
 
-Figures name the run that gave them, and describe release 1.1 unless they
+Figures name the run that gave them, and describe release 1.2 unless they
 say otherwise. Its release run is ``make signoff`` on a clean clone of commit
-5a65dfb (partition sign-off run 6, top sign-off run 5, layouts hpm_port-Y and
-hpm_top-AK, records in ``runs/``). "Views run 5" is the build and read-back
-of the hand-off views of those layouts (``runs/views.rst``). Release 1.0's
-figures come from its release run on a clean clone of commit b763cb1
-(partition sign-off run 4, top sign-off run 3).
+3161d7a (partition sign-off run 7, top sign-off run 6, layouts hpm_port-AA and
+hpm_top-AM, records in ``runs/``). "Views run 6" is the build and read-back
+of the hand-off views of those layouts in the same clone (``runs/views.rst``).
+Release 1.1's figures, given in brackets, come from its release run on a
+clean clone of commit 5a65dfb (partition sign-off run 6, top sign-off run 5,
+views run 5).
 
 Outline and pins
 ----------------
@@ -45,8 +46,8 @@ The block has pins on three edges and none on the west edge. Chip wires
 route around it, because it obstructs every metal up to M9. Pins on the north
 and south edges are on M5, and pins on the east edge on M4 and M6. The table
 gives the x range of each host port's pins at the top, measured in the top's
-LEF of views run 5. Each port's pins sit straight out from the
-partition behind it.
+LEF of views run 5, whose floorplan scripts release 1.2 keeps. Each port's
+pins sit straight out from the partition behind it.
 
 .. list-table:: ``hpm_top`` pins by edge
    :header-rows: 1
@@ -114,12 +115,12 @@ Clocks and resets
 
 The insertion below is the clock arrival at the registers behind the pin,
 with the SDC's 5% derates, from the flat netlist of each level with its SPEF
-in sta, without the SDC's driving cell on the clock pin (views run 5). "Mean" is the mean over the registers of the arrival
+in sta, without the SDC's driving cell on the clock pin (views run 6). "Mean" is the mean over the registers of the arrival
 midway between early and late. At the top, the registers of both levels
 count, because the partitions hang on the top's tree through their clock
 pins.
 
-.. list-table:: ``core_clk`` insertion, views run 5
+.. list-table:: ``core_clk`` insertion, views run 6
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -128,40 +129,39 @@ pins.
      - TT
      - FF
    * - ``hpm_top``, latest register
-     - 537.4 ps
-     - 396.7 ps
-     - 322.9 ps
+     - 436.9 ps
+     - 338.5 ps
+     - 283.9 ps
    * - ``hpm_top``, mean
-     - 469.0 ps
-     - 353.1 ps
-     - 287.5 ps
+     - 383.2 ps
+     - 295.3 ps
+     - 246.0 ps
    * - ``hpm_port``, latest register
-     - 213.7 ps
-     - 159.4 ps
-     - 130.4 ps
+     - 212.3 ps
+     - 158.7 ps
+     - 128.8 ps
    * - ``hpm_port``, mean
-     - 178.7 ps
-     - 133.8 ps
-     - 108.8 ps
+     - 180.2 ps
+     - 133.6 ps
+     - 107.5 ps
 
 The specification's limits are 600 ps of insertion and 100 ps of skew across
-the hierarchy at SS. In the flat check of release 1.1 (``make flat-timing``
-in the release's ``make signoff``, on partition run Y and top run AK), which
+the hierarchy at SS. In the flat check of release 1.2 (``make flat-timing``
+in the release's ``make signoff``, on partition run AA and top run AM), which
 drives the clock pin through the SDC's driving cell, the latest clock pin
-arrives at 558.1, 410.2 and 334.8 ps at SS, TT and FF with the late derate,
+arrives at 449.0, 346.0 and 289.4 ps at SS, TT and FF with the late derate,
 and the spread of arrivals without derates, the figure held to 100 ps, is
-72.8, 46.9 and 41.3 ps. With both derates, the latest late against the
-earliest early arrival is 122.3 ps at SS. Release 1.0 read 464.4 ps and
-59.2 ps at SS. The top's tree of run AK reaches the partitions about 55 ps
-later than that of run AJ on the previous partition views, in a tree shape
-that the tree builder chose for itself (``runs/hpm_top-AK.rst``).
+66.1, 54.5 and 49.0 ps. With both derates, the latest late against the
+earliest early arrival is 105.6 ps at SS. Release 1.1 read 558.1 ps and
+72.8 ps at SS, on a top tree that the tree builder had shaped differently
+(``runs/hpm_top-AK.rst``).
 
 ``core_clk`` enters in the middle of the south edge because from there the
 farthest partition clock pin is about 490 um away. From the east edge it
 would be about 720 um away, which puts the insertion above the 600 ps limit.
 ``ring_clk`` has a small tree of its own in the east region and reaches its
-106 registers within 86.3, 65.4 and 53.8 ps at SS, TT and FF (mean 79.0,
-59.5 and 48.6 ps, views run 5).
+106 registers within 88.1, 66.8 and 55.3 ps at SS, TT and FF (mean 79.9,
+60.5 and 49.7 ps, views run 6).
 
 Port budgets
 ------------
@@ -249,10 +249,10 @@ through a sign-off helper that it sources. The hand-off SDC sources nothing.
 It names a register in ``-reference_pin`` on every port delay, the one whose
 arrival lies nearest the mean at SS, so that each delay counts from the clock
 at that register, and it is the register that sign-off picks when it reads
-the project SDC. In views run 5 (the layouts of release 1.1) that register
-is ``g_spine[6].u_down.out_data[80]$_DFF_P_`` for ``core_clk`` and
-``u_ring_ctrl.u_ring_side.ring_rsp_rdata[24]$_DFFE_PP_`` for ``ring_clk`` at
-the top, and ``u_upstream.fence_copy[18]$_DFF_P_`` in the
+the project SDC. In views run 6 (the layouts of release 1.2) that register
+is ``g_spine[2].u_up.out_data[22]$_DFF_P_`` for ``core_clk`` and
+``u_ring_ctrl.u_ring_side.u_idle_sync.sync_out$_DFF_P_`` for ``ring_clk`` at
+the top, and ``u_flr_engine.g_fence[3].group[22]$_SDFF_PP0_`` in the
 partition, the same in both modes. When the chip is timed with the Liberty models, the real
 paths take the place of the budgets. The budgets hold only while the chip's
 clock reaches the neighbours' registers at about the block's mean arrival
@@ -316,7 +316,7 @@ The lengths come from ``make sim-scan-port`` and ``make sim-scan-top``, which
 shift a pattern through every chain of the final netlists; in the release
 run (``make sim-checks`` in its ``make signoff``) every chain shifted its
 pattern through. Every flop is on a chain except the reset synchronizer flops
-at the top. The final netlists of views run 5 hold 10,419 scan flops in each
+at the top. The final netlists of views run 6 hold 10,446 scan flops in each
 partition and 9,290 at the top, with 16 synchronizer flops off the chains and
 no other plain flop.
 
@@ -361,26 +361,26 @@ more.
 
    * - Figure
      - Limit
-     - Release 1.1 (1.0)
+     - Release 1.2 (1.1)
      - Run
    * - Power of the block at TT
      -
-     - 366.4 mW (367.7): 362.3 mW in the eight partitions at 45.29 mW
-       each, 4.12 mW in the top's own cells
-     - top sign-off run 5 (3)
+     - 366.6 mW (366.4): 362.3 mW in the eight partitions at 45.28 mW
+       each, 4.32 mW in the top's own cells
+     - top sign-off run 6 (5)
    * - Current per bump, mean
      -
-     - 8.2 mA (0.523 A a rail)
+     - 8.2 mA (0.524 A a rail)
      - from the power above
    * - IR drop in a partition
      - 1.0%
-     - 0.57% (4.0 mV; 0.57%)
-     - partition sign-off run 6 (4)
+     - 0.58% (4.1 mV; 0.57%)
+     - partition sign-off run 7 (6)
    * - IR drop in the top grid
      - 2.0%
-     - 1.84% on ``VDD`` (12.9 mV), 1.76% on ``VSS`` (12.3 mV); 1.85% and
-       1.76%
-     - top sign-off run 5 (3)
+     - 1.84% on ``VDD`` (12.9 mV), 1.76% on ``VSS`` (12.3 mV); the same in
+       release 1.1
+     - top sign-off run 6 (5)
    * - IR drop in sum, bump to partition cell
      - 3.0%
      - 2.42% on ``VDD`` (2.42%)
@@ -469,11 +469,12 @@ runs 1 and 2). The hand-off SDC is written in sign-off's timer, so it names the
 same reference registers as sign-off's reading of the project SDC in both
 modes (``tools/README.rst``, "Hand-off views").
 
-Views run 5, on the layouts of release 1.1, built every view and passed
-every read-back check at both levels: each model within 3.1 ps of the flat
+Views run 6, on the layouts of release 1.2, built every view and passed
+every read-back check at both levels: each model within 2.3 ps of the flat
 netlist at every port and corner, and each hand-off SDC within 0.00 ps of the
-project SDC at every port in both modes (``runs/views.rst``). Views runs 4
-and 3 did the same on the earlier layouts U and AJ and on those of release 1.0.
+project SDC at every port in both modes (``runs/views.rst``). Views runs 5,
+4 and 3 did the same on the layouts of release 1.1, on the earlier layouts U
+and AJ and on those of release 1.0.
 
 The kit
 -------
@@ -502,9 +503,9 @@ What is not signed off
 ----------------------
 
 Both levels are signed off: ``make signoff`` on a clean clone of commit
-b763cb1 exited 0 with SIGNOFF PASS for the partition and for the top, and
-``signoff/pending`` lists nothing (``runs/hpm_port-signoff-4.rst``,
-``runs/hpm_top-signoff-3.rst``). What the sign-off does not cover, and chip
+3161d7a exited 0 with SIGNOFF PASS for the partition and for the top, and
+``signoff/pending`` lists nothing (``runs/hpm_port-signoff-7.rst``,
+``runs/hpm_top-signoff-6.rst``). What the sign-off does not cover, and chip
 integration has to take over:
 
 * The SRAM timing, which rests on the macros' typical-only views with a 10%
