@@ -18,47 +18,47 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-Release 1.1 (tag `v1.1`) is signed off. `make signoff` on a clean clone of
-commit `5a65dfb`, with `build/` empty, exited 0 on 21 December: SIGNOFF PASS
+Release 1.2 (tag `v1.2`) is signed off. `make signoff` on a clean clone of
+commit `3161d7a`, with `build/` empty, exited 0 on 22 December: SIGNOFF PASS
 at both levels with `--record`, every own check and flat timing passed, and
 `signoff run --release` then passed at both levels on the same clone
-(`runs/hpm_port-signoff-6.rst`, `runs/hpm_top-signoff-5.rst`). The release's
-layouts are runs hpm_port-Y and hpm_top-AK, byte-equal to the clone's. The
-tag's commit adds only records and documents to `5a65dfb`; the commits after it
-change no input of synthesis, layout or sign-off: they add a planted stop for
-the equivalence rule's time-out and the trace of the partition's static drop,
-and bring `doc/` to release 1.1's figures. Release 1.0 (tag
-`v1.0`, commit `b763cb1`) stays buildable. The figures below come from those
-two sign-off runs and the clone's `make flat-timing` unless a row names
-another run; `runs/signoff.csv` holds the recorded figures of release 1.1 and
-`runs/runs.rst` every layout run.
+(`runs/hpm_port-signoff-7.rst`, `runs/hpm_top-signoff-6.rst`). The release's
+layouts are runs hpm_port-AA and hpm_top-AM, byte-equal to the clone's, and
+`make views` on the same clone built every hand-off view and passed all 110
+read-back checks (views run 6 in `runs/views.rst`). The tag's commit adds only
+records and documents to `3161d7a`. Releases 1.1
+(tag `v1.1`, commit `6f882ae`) and 1.0 (tag `v1.0`, commit `b763cb1`) keep
+their tags and build from their own commits; they were not built again for
+release 1.2. The figures below come from those two sign-off runs and the
+clone's `make flat-timing` unless a row names another run; `runs/signoff.csv`
+holds the recorded figures of release 1.2 and `runs/runs.rst` every layout
+run.
 
-| Target | Specification | Release 1.1 (1.0) | Run |
+| Target | Specification | Release 1.2 (1.1) | Run |
 |---|---|---|---|
-| Setup at SS, both modes, 5% derates | 943 ps | partition +41.9 ps (+36.9), top +59.4 ps (+77.0), flat +41.5 ps (+41.6) | sign-off runs, `make flat-timing` |
-| Hold at FF with 8 ps uncertainty, both modes | met | partition +11.8 ps (+9.8), top +13.9 ps (+9.2), flat +10.6 ps (+9.2) | as above |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 558.1 ps at SS (464.4); skew 72.8, 46.9, 41.3 ps at SS, TT, FF (59.2, 39.5, 33.5) | `make flat-timing` |
+| Setup at SS, both modes, 5% derates | 943 ps | partition +32.9 ps (+41.9), top +91.7 ps (+59.4), flat +5.3 ps (+41.5) | sign-off runs, `make flat-timing` |
+| Hold at FF with 8 ps uncertainty, both modes | met | partition +11.9 ps (+11.8), top +11.7 ps (+13.9), flat +11.7 ps (+10.6) | as above |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 449.0 ps at SS (558.1); skew 66.1, 54.5, 49.0 ps at SS, TT, FF (72.8, 46.9, 41.3) | `make flat-timing` |
 | Lookup latency; throughput each side and direction | 10 cycles; 1000 headers per kcycle | 8 cycles; 1000 in every case | bench |
-| Partition size | about 24,000, ceiling 48,000 at synthesis | 33,274 at synthesis (34,214), 37,401 placed (41,306) | `runs/hpm_port-Y.rst` |
-| Top size | about 16,000, ceiling 32,000 on the synthesis cells as sign-off counts them | 18,323 at synthesis (18,323), 29,572 placed (32,685) | `runs/hpm_top-AK.rst` |
-| Whole design size | about 208,000 placed cells | 328,780 placed (363,133), 56 SRAMs | final DEFs, `doc/plan.rst` |
+| Partition size | about 24,000, ceiling 48,000 at synthesis | 33,181 at synthesis (33,274), 37,323 placed (37,401) | `runs/hpm_port-AA.rst` |
+| Top size | about 16,000, ceiling 32,000 on the synthesis cells as sign-off counts them | 18,323 at synthesis (18,323), 30,254 placed (29,572) | `runs/hpm_top-AM.rst` |
+| Whole design size | about 208,000 placed cells | 328,838 placed (328,780), 56 SRAMs | final DEFs, `doc/plan.rst` |
 | Outlines | partition 17,200 to 17,230 um2; top 266,950 um2 or less, channels 12 um or less | 156.384 x 110.16 um; 703.35 x 359.10 um, channels 11.856 to 11.904 um (unchanged) | goals check, `make check-layout` |
 | SLVT share; routing layers | 28% or less; M1-M6, M1-M7, power M8-M9 | 0%; as specified | `make check-layout` |
 | Slew at SS, both modes | 0.32 ns | met at both levels | electrical check |
-| Scan chains | 1,600 flops or fewer, one domain each | partition 8 x 1,302-1,303; top 7 x 1,313-1,314 and 98; every chain shifts | `make sim-checks` |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.57% (0.57%), top 1.84% on VDD, 1.76% on VSS (1.85%, 1.76%) | ir checks |
-| Power at TT | none given | partition 45.29 mW (45.40); top 366.4 mW (367.7), of which 362.3 mW are the eight partitions | power checks |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | partition 99.6% / 98.7%, 30 of 30, 18 of 20; top 99.7% / 99.0%, 27 of 30, 20 of 20 (as 1.0) | sign-off runs |
+| Scan chains | 1,600 flops or fewer, one domain each | partition 8 x 1,305-1,306; top 7 x 1,313-1,314 and 98; every chain shifts | `make sim-checks` |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.58% (0.57%), top 1.84% on VDD, 1.76% on VSS (as 1.1) | ir checks |
+| Power at TT | none given | partition 45.28 mW (45.29); top 366.6 mW (366.4), of which 362.3 mW are the eight partitions | power checks |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | partition 99.6% / 98.5%, 30 of 30, 18 of 20; top 99.7% / 98.8%, 28 of 30, 20 of 20 | sign-off runs |
 
 Open:
-- The partition's static drop reads 0.57% (layout Y) where layout U read
-  0.48%, at the same SRAM clock buffer on the same grid: the analysis meshed
-  U's rail more leniently (`runs/hpm_port-signoff-6.rst`, "Static drop
-  traced"). That rail end, 4.9 um from its via stack, is not yet fed closer.
-  The top's tree reaches the partitions about 55 ps
-  later than in run AJ, because the tree builder chose a different tree shape
-  on the new partition views, with no option that sets it; flat insertion is
-  558.1 ps against 600 (`runs/hpm_top-AK.rst`).
+- Flat setup at SS is +5.3 ps, on a path inside each partition from the
+  tracker's write record to its own-header register, where the partition's
+  own run reads +32.9 ps at its worst path; the difference between the two
+  timings of that path was not traced (`runs/hpm_top-signoff-6.rst`).
+- The partition's static drop reads 0.58% at an SRAM clock buffer whose rail
+  end, 4.9 um from its via stack, is not yet fed closer
+  (`runs/hpm_port-signoff-6.rst`, "Static drop traced").
 - The DRC deck runs on a sample of windows that sign-off draws, and the
   routing check holds clock nets to the LEF's spacing, not to their
   double-spacing rule.
@@ -70,7 +70,31 @@ Open:
 
 ## Releases
 
-**1.1** (tag `v1.1`) changes no RTL and no test. Synthesis of the partition
+**1.2** (tag `v1.2`) repairs three defects seen at the ports. A PF with its
+enable clear decodes none of its VFs' BARs and routing IDs; a timeout,
+discard or end of quarantine is posted only while its reason still holds,
+so a read accepted in the last cycle of an FLR's discard step no longer ends
+with TIMEOUT at once; and after a core reset the tracker counts no tick until
+firmware has written TICK and QUARANTINE, so a completion owed from before
+the reset is dropped instead of reaching a new read. The specification states
+each rule, and the bench has a case for each defect that fails on release
+1.1 (`runs/bench.rst`). The classifier's compare registers are packed
+vectors; the top's ECO stage repairs nets over the slew limit; the top's
+static crossing entry names the tied bits 158:128 of the host transmit buses
+alone. Records: `runs/hpm_port-AA.rst`, `runs/hpm_top-AM.rst`,
+`runs/hpm_port-signoff-7.rst`, `runs/hpm_top-signoff-6.rst`.
+
+| Figure | 1.1 | 1.2 | Run |
+|---|---|---|---|
+| Whole design, placed cells besides taps | 328,780 | 328,838 | AA, AM |
+| Partition, placed cells; synthesis cells | 37,401; 33,274 | 37,323; 33,181 | AA |
+| Top, placed cells | 29,572 | 30,254 | AM |
+| Power at TT, partition and top | 45.29, 366.4 mW | 45.28, 366.6 mW | sign-off runs |
+| Setup at SS: partition, top, flat | +41.9, +59.4, +41.5 ps | +32.9, +91.7, +5.3 ps | sign-off runs, flat timing |
+| Hold at FF: partition, top, flat | +11.8, +13.9, +10.6 ps | +11.9, +11.7, +11.7 ps | as above |
+| Flat insertion at SS | 558.1 ps | 449.0 ps | flat timing |
+
+**1.1** (tag `v1.1`, commit `6f882ae`) changes no RTL and no test. Synthesis of the partition
 takes the free register policy with every register kept by name and
 polarity; the scan chains are ordered by clock leaf once the tree stands and
 shift paths get their own hold repair; the partition's clock leaves are
