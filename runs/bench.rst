@@ -67,7 +67,7 @@ Results on the design before and after the repairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench of this round was built once against the RTL of f5419eb (a scratch copy of that commit with this
-branch's tb/, tests/cases/ and model/, ``make bench-build``) and run with ``Vhpm_tb +test=cases
+round's tb/, tests/cases/ and model/, ``make bench-build``) and run with ``Vhpm_tb +test=cases
 +period_ns=0.943 +errors_shown=100000``. The run ended BENCH FAIL with 884 errors. The first ones come at
 cycle 339, before any case, because the old tracker returns its tag credits 256 cycles after the release
 (``port 3: QM holds 1 tag credits while 48 entries are still in use``). Each case then failed on its own
