@@ -267,13 +267,14 @@ requires of them. In short:
 * The host controllers keep ``host{h}_tx_ready`` low only for a bounded time
   and keep their own queue per class ("Flow control", "Ordering").
 * The QM spends credits as stated, learns the tracker size from the tag
-  credits that it gets after a reset, accepts ``qm_out`` at full rate
-  whatever the state of ``qm_in``, and reserves room for every completion
-  that it asked for ("Flow control", "Tag tracker"). It takes the fall of
+  credits that it gets after a reset, holds ``qm_out_ready`` at 0 only for
+  a bounded time and never waits on ``qm_in`` to raise it, and reserves room
+  for every completion that it asked for ("Flow control", "Tag tracker"). It takes the fall of
   ``qm_in_ready`` as the end of every read that it has outstanding
   ("Resets").
 * Firmware aligns the VF BARs as stated ("Functions"), sets QUARANTINE x
-  TICK above the hosts' longest completion latency and writes both again
+  TICK above the hosts' longest completion latency, counted with the time
+  that a read can wait for ``host{h}_tx_ready``, and writes both again
   after every core reset, before which no tag credit comes back ("Tag
   tracker"), writes a
   table entry's low doubleword before its high one, changes a PF's decode

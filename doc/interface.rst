@@ -46,7 +46,8 @@ Ports
 
 Every data interface is valid/ready. A word moves on a rising edge of its
 clock at which both ``valid`` and ``ready`` are 1. A sender that raises
-``valid`` keeps it and the data unchanged until the word moves. Every output
+``valid`` keeps it and the data unchanged until the word moves, except the QM
+in a core reset ("Flow control"). Every output
 of the block comes straight from a register, and no path runs from an input
 to an output inside one cycle.
 
@@ -168,6 +169,10 @@ fields that the block reads or writes are:
      - reserved
      - 0 on ``qm_out``, ignored on ``qm_in``.
 
+On ``qm_out``, a sideband field that a word's description does not name is 0,
+and so is every field of the partition's own headers that their description
+does not name.
+
 .. list-table:: Kinds
    :header-rows: 1
 
@@ -277,7 +282,9 @@ A matched request then reads the function's D word (below). The QM receives
 the request as kind REQUEST with the function, the BAR number and this
 status, checked in this order: FENCED if the function is fenced, UNMATCHED if
 the D word is not valid, DISABLED for a memory request with memory enable
-clear, else OK. An unmatched request has status UNMATCHED and function 0. A
+clear, else OK. A request that matches no BAR or routing ID has status
+UNMATCHED and function 0. One whose D word is not valid keeps its function
+and BAR number. A
 request with a status other than OK keeps its header as received, and carries
 the discard flag if it has payload, so that the QM can answer it and drop its
 payload.
@@ -331,14 +338,16 @@ rejected without payload.
   DW3 replaced by the remap entry at ``(vector base + n) mod 512``, which the
   host controller sends as the write's one data doubleword.
 * COMPLETION. It leaves with DW1[31:16] (Completer ID) set to the routing ID
-  of the function's U word. The fence does not apply.
+  of the function's U word. It is never rejected, whatever its U word, and
+  the fence does not apply.
 * Reserved kinds are rejected with UNMATCHED.
 
 A rejected word returns to the QM as kind ERROR with the header as the QM sent
 it, its function and status, and ``final`` set for a memory read. A rejected
 request that carries payload also goes to the host, unchanged, with the
 discard flag set, so that the host controller drops the header and the
-payload that travels beside it.
+payload that travels beside it. A rejected MSIX word does not go to the host:
+its data doubleword is DW3, and no payload travels beside it.
 
 Tag tracker
 -----------
@@ -396,14 +405,19 @@ first ends it, and the others find the entry no longer busy. A late completion
 is then dropped. A completion that arrives after the quarantine has ended and
 the entry has been given to a new read is taken for the new read if its
 requester ID matches, so QUARANTINE x TICK must exceed the hosts' longest
-completion latency.
+completion latency. That latency counts the time that a read can wait for
+``host{h}_tx_ready``, since an FLR discard can end a read that still waits
+there. An entry's quarantine, and its tag credit, can begin and end before
+its TIMEOUT or FLR_DISCARD header has left on ``qm_out``, so the tag credit
+can reach the QM before the read's final header.
 
 Function-level reset
 --------------------
 
 Firmware starts a function-level reset (FLR) by a ring write of a function
 index to the FLR register. An index with ``n = 0`` resets PF ``pf`` with all
-its VFs, and clears that PF's VF Enable. The fences are set at the write and
+its VFs: it covers all 64 function indexes of the PF, whatever NumVFs holds,
+and clears that PF's VF Enable. The fences are set at the write and
 VF Enable clears one cycle later, so a host header of one of the PF's VFs
 that meets the write can leave with status FENCED as well as UNMATCHED. An index with ``n >= 1`` resets that
 VF alone. The engine then
@@ -420,8 +434,10 @@ host sent before the FLR write, and after the final header of each of their
 reads that the QM sent before the FLR write. Requests that the QM sends for a fenced function, before or after
 FLR_DONE, are rejected with FENCED. The fence stays set until firmware clears
 it through the FENCE_CLEAR register. Firmware rewrites the function's table
-entries before it clears the fence. A write to FLR while the engine is busy is
-refused with ``ring_rsp_error`` and has no effect. FENCE_CLEAR is never
+entries before it clears the fence. The engine is busy, and FLR reads 1, from
+the write until FLR_DONE enters the partition's own-header queue, which can
+be before FLR_DONE leaves on ``qm_out``. A write to FLR while the engine is
+busy is refused with ``ring_rsp_error`` and has no effect. FENCE_CLEAR is never
 refused and reads as 0. An FLR of a function without outstanding reads takes
 the same steps.
 
@@ -431,6 +447,10 @@ moved on ``ring_req`` is checked against the old fence, and one in between can
 meet either. A QM word is checked when it leaves the port's input FIFO, so one
 that moved on ``qm_in`` before the request can still meet the new fence if it
 waited there. The ordering of FLR_DONE stated above holds in every case.
+FLR_DONE is ordered only against the QM side: a device request of a covered
+function that passed the fence check before the FLR write can still wait for
+``host{h}_tx_ready`` when FLR_DONE is sent, and then leaves on
+``host{h}_tx`` after it.
 
 FENCE_CLEAR takes effect at once, also while an FLR of the same function is
 running. That FLR still ends with FLR_DONE, and its discard step ends every
@@ -474,12 +494,14 @@ the block takes them round robin, so a port's credit leaves within eight
 words. A ``qm_in`` word sent to a port for which the QM holds no FIFO credit
 breaks the rule, and what follows is not defined. A credit in a word that
 moves at edge t may be spent by a ``qm_in`` word that moves at edge t+2 or
-later. The QM must accept ``qm_out`` words at full rate whatever the state of
-``qm_in``, and must reserve room for every completion of the reads that it has
-issued.
+later. The QM may hold ``qm_out_ready`` at 0 only for a bounded time, never
+waits on ``qm_in`` to raise it, and must reserve room for every completion of
+the reads that it has issued.
 
 ``qm_in_ready`` is 1 except in a core reset. While it is 0 the QM sets its
-credit counts for the block to zero. After the reset the block returns 8
+credit counts for the block to zero, and it may withdraw ``qm_in_valid``. A
+word that it keeps offering moves when the reset ends and spends one of the
+FIFO credits returned after it. After the reset the block returns 8
 FIFO credits for each port, and one tag credit for each entry as it leaves its
 quarantine ("Tag tracker"). Except for an entry that a late last completion
 frees, that is only after firmware has written the port's TICK and
@@ -635,12 +657,14 @@ that PF is disabled (PF_CTRL bit 0 clear) or receives no host traffic.
    * - 5 FLR
      - 0x00
      - FLR
-     - write [7:0] function; read [0] busy
+     - write [7:0] function; read [0] busy, from the write until FLR_DONE
+       enters the own-header queue
      - 0
    * -
      - 0x04
      - FENCE_CLEAR
-     - write [7:0] function (n = 0 clears the PF and all its VFs)
+     - write [7:0] function (n = 0 clears all 64 function indexes of the
+       PF, whatever NumVFs holds)
      - \-
    * -
      - 0x40 + 4 x k
@@ -681,7 +705,7 @@ The SRAM tables keep their contents through a reset, and every function is
 unreachable after a reset until its PF is enabled again. Offsets that no row
 names, and units 7, answer with ``ring_rsp_error``.
 
-.. list-table:: Top registers (bit 23 set, bits 22:0 the offset)
+.. list-table:: Top registers (bit 23 set, bits 22:0 the offset, bits 1:0 are ignored)
    :header-rows: 1
 
    * - Offset

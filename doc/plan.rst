@@ -262,11 +262,14 @@ December.
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is a ``core_clk`` pipeline of 62 bits and a valid (address, data,
-write, response and error flags, and a 3-bit hop count). It leaves the
+The ring is a ``core_clk`` pipeline of 62 bits and a valid: address 23:0,
+data 55:24, write 56, response 57, error 58 and hop count 61:59. The
+controller sends each flit with hop 0, and each partition passes it on with
+the hop count raised by one. It leaves the
 controller to ``u_port3``, runs west through the south row to ``u_port0``, crosses the spine channel to
 ``u_port4``, runs east through the north row to ``u_port7`` and returns to the
-controller. Ring outputs are registered in each partition, so a hop is one
+controller. A partition takes its port number from the hop count h of the
+flits that reach it: 3 - h for h below 4, else h. Ring outputs are registered in each partition, so a hop is one
 register-to-register path and the longest hop is the crossing of the spine
 channel.
 
