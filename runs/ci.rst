@@ -355,6 +355,12 @@ the TICK and QUARANTINE writes after every core reset, ran ``.ci/run`` with HOME
 1,729 s (``ci 1729 s, exit 0``). The longest steps were the top's mutant check (1,725 s on two pinned cores)
 and the partition's bench, coverage and mutants (1,637 s); ``equiv-placed`` took 54 s.
 
+On a new machine of the same kind (22 December, with ``rumur`` installed from the distribution), a clean
+clone of commit f663112, which changes only documents after release 1.2, ran ``.ci/run`` with HOME empty on
+seven pinned cores (8 to 14) from 06:58, beside the release's ``make signoff`` on the other cores: every step
+passed in 1,899 s (``ci 1898 s, exit 0``). The longest steps were the top's mutant check (1,893 s) and the
+partition's bench, coverage and mutants (1,733 s); ``equiv-placed`` took 54 s.
+
 Not covered
 -----------
 
