@@ -18,23 +18,26 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-Release 1.2 (tag `v1.2`) is signed off. `make signoff` on a clean clone of
-commit `3161d7a`, with `build/` empty, exited 0 on 22 December: SIGNOFF PASS
+Release 1.3 (tag `v1.3`) is signed off. `make signoff` on a clean clone of
+commit `f663112`, with `build/` empty, exited 0 on 22 December: SIGNOFF PASS
 at both levels with `--record`, every own check and flat timing passed, and
 `signoff run --release` then passed at both levels on the same clone
-(`runs/hpm_port-signoff-7.rst`, `runs/hpm_top-signoff-6.rst`). The release's
-layouts are runs hpm_port-AA and hpm_top-AM, byte-equal to the clone's, and
-`make views` on the same clone built every hand-off view and passed all 110
-read-back checks (views run 6 in `runs/views.rst`). The tag's commit adds only
-records and documents to `3161d7a`. Releases 1.1
-(tag `v1.1`, commit `6f882ae`) and 1.0 (tag `v1.0`, commit `b763cb1`) keep
-their tags and build from their own commits; they were not built again for
-release 1.2. The figures below come from those two sign-off runs and the
-clone's `make flat-timing` unless a row names another run; `runs/signoff.csv`
-holds the recorded figures of release 1.2 and `runs/runs.rst` every layout
-run.
+(`runs/release-1.3.rst`). Release 1.3 changes only documents after release
+1.2: its layouts are runs hpm_port-AA and hpm_top-AM built again, byte-equal
+to a second build on the same machine, and every recorded figure equals
+release 1.2's, so the table below holds for both. The hand-off views are
+those of views run 6 (`runs/views.rst`), made from the same layouts; `make
+views` was not run again. The tag's commit adds only records and documents
+to `f663112`. Releases 1.2 (tag `v1.2`, commit `900634c`), 1.1 (tag `v1.1`,
+commit `6f882ae`) and 1.0 (tag `v1.0`, commit `b763cb1`) keep their tags;
+they were not built again for release 1.3. The figures below come from the
+sign-off runs of release 1.2 (`runs/hpm_port-signoff-7.rst`,
+`runs/hpm_top-signoff-6.rst`), equalled by those of release 1.3, and the
+clone's `make flat-timing` unless a row names another run;
+`runs/signoff.csv` holds the recorded figures and `runs/runs.rst` every
+layout run.
 
-| Target | Specification | Release 1.2 (1.1) | Run |
+| Target | Specification | Release 1.3 and 1.2 (1.1) | Run |
 |---|---|---|---|
 | Setup at SS, both modes, 5% derates | 943 ps | partition +32.9 ps (+41.9), top +91.7 ps (+59.4), flat +5.3 ps (+41.5) | sign-off runs, `make flat-timing` |
 | Hold at FF with 8 ps uncertainty, both modes | met | partition +11.9 ps (+11.8), top +11.7 ps (+13.9), flat +11.7 ps (+10.6) | as above |
@@ -55,7 +58,9 @@ Open:
 - Flat setup at SS is +5.3 ps, on a path inside each partition from the
   tracker's write record to its own-header register, where the partition's
   own run reads +32.9 ps at its worst path; the difference between the two
-  timings of that path was not traced (`runs/hpm_top-signoff-6.rst`).
+  timings of that path lies in four multi-input cells whose delays the
+  flat timer and sign-off's timer give differently; the cause is not shown
+  (`runs/release-1.3.rst`, "Flat setup path").
 - The partition's static drop reads 0.58% at an SRAM clock buffer whose rail
   end, 4.9 um from its via stack, is not yet fed closer
   (`runs/hpm_port-signoff-6.rst`, "Static drop traced").
@@ -70,7 +75,20 @@ Open:
 
 ## Releases
 
-**1.2** (tag `v1.2`) repairs three defects seen at the ports. A PF with its
+**1.3** (tag `v1.3`) changes no RTL, constraint, flow script, test or
+sign-off setting. The interface specification now states: the function and
+BAR of unmatched and D-invalid requests; that unnamed `qm_out` fields are 0;
+that completions are never rejected and a rejected MSIX word does not go to
+the host; that a PF FLR and FENCE_CLEAR cover all 64 indexes of the PF; when
+FLR reads busy; that FLR_DONE is not ordered against `host{h}_tx`; that a tag
+credit can precede the read's final header and that the hosts' completion
+latency counts the wait for `host{h}_tx_ready`; `qm_in` during a core reset;
+that `qm_out_ready` may be 0 for a bounded time; and that the top's offsets
+ignore bits 1:0. The plan gives the ring flit's fields and how a partition
+takes its port number from the hop count. Figures equal release 1.2's
+(`runs/release-1.3.rst`).
+
+**1.2** (tag `v1.2`, commit `900634c`) repairs three defects seen at the ports. A PF with its
 enable clear decodes none of its VFs' BARs and routing IDs; a timeout,
 discard or end of quarantine is posted only while its reason still holds,
 so a read accepted in the last cycle of an FLR's discard step no longer ends
