@@ -1,4 +1,4 @@
-// hpm_completion_return: the QM sends a third word to port 5 on two FIFO credits
+// hpm_completion_return: words that the QM sends without a FIFO credit, with or without a core reset
 module completion_return_harness (input logic clk);
   import assertion_harness_pkg::*;
   import hpm_pkg::*;
@@ -24,13 +24,46 @@ module completion_return_harness (input logic clk);
     .credit_returned_port(credit_returned_port)
   );
 
+  function automatic logic [WORD_W-1:0] word_for(int port);
+    logic [WORD_W-1:0] w = '0;
+    w[SB_KIND_LO +: 3] = KIND_REQUEST;
+    w[SB_PORT_LO +: 3] = 3'(port);
+    return w;
+  endfunction
+
   task automatic qm_word(int port);
     qm_in_valid = 1'b1;
-    qm_in_data = '0;
-    qm_in_data[SB_KIND_LO +: 3] = KIND_REQUEST;
-    qm_in_data[SB_PORT_LO +: 3] = 3'(port);
+    qm_in_data = word_for(port);
     @(negedge clk);
     qm_in_valid = 1'b0;
+  endtask
+
+  task automatic return_credits(int port, int count);
+    credit_returned = 1'b1;
+    credit_returned_port = 3'(port);
+    repeat (count) @(negedge clk);
+    credit_returned = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // A core reset of the given length in cycles of rst_n. qm_in_ready falls at
+  // the first edge. The QM raises a word for the port after that edge, in the
+  // first cycle with qm_in_ready at 0 when late is 0 (as a QM does that
+  // decided to send at that edge, on a credit that it held) or late cycles
+  // after it, and keeps it offered until it moves.
+  task automatic reset_with_word(int port, int cycles, int late);
+    rst_n = 1'b0;
+    @(negedge clk);
+    repeat (late) @(negedge clk);
+    qm_in_valid = 1'b1;
+    qm_in_data = word_for(port);
+    if (cycles > late + 1)
+      repeat (cycles - late - 1) @(negedge clk);
+    rst_n = 1'b1;
+    while (!qm_in_ready) @(negedge clk);
+    @(negedge clk);
+    qm_in_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   initial begin
@@ -40,11 +73,7 @@ module completion_return_harness (input logic clk);
       @(negedge clk);
 
       // two credits returned for port 5, then two words spend them
-      credit_returned = 1'b1;
-      credit_returned_port = 3'd5;
-      repeat (2) @(negedge clk);
-      credit_returned = 1'b0;
-      repeat (2) @(negedge clk);
+      return_credits(5, 2);
       qm_word(5);
       qm_word(5);
 
@@ -54,7 +83,35 @@ module completion_return_harness (input logic clk);
           qm_word(5);
           @(negedge clk);
         end
-        "legal": ;
+        "raised_in_reset": begin
+          return_credits(4, 1);
+          planted("word to port 4 raised in the second cycle of a core reset, after the QM's credits went to 0");
+          reset_with_word(4, 6, 1);
+        end
+        "kept_without_credit": begin
+          planted("word to port 1, which holds no FIFO credit, raised as qm_in_ready falls and kept through a core reset");
+          reset_with_word(1, 6, 0);
+        end
+        "kept_then_another": begin
+          return_credits(3, 1);
+          reset_with_word(3, 4, 0);
+          // the kept word spent one of these: the count is 0 again
+          return_credits(3, 1);
+          planted("word to port 3 after a kept word and a single credit returned after the reset");
+          qm_word(3);
+          @(negedge clk);
+        end
+        "legal": begin
+          // a word raised on a credit as qm_in_ready falls, kept through a short and a long reset
+          return_credits(2, 2);
+          reset_with_word(2, 1, 0);
+          return_credits(2, 9);
+          repeat (8) qm_word(2);
+          return_credits(6, 1);
+          reset_with_word(6, 20, 0);
+          return_credits(6, 2);
+          qm_word(6);
+        end
         default: unknown_case("completion_return");
       endcase
     end

@@ -55,5 +55,5 @@ while read -r file unit label path; do
   fi
 done <<< "$cases"
 
-echo "assertions-fail: $fired of $total assertions fired on their planted input"
+echo "assertions-fail: $fired of $total planted inputs stopped their run at the expected assertion"
 exit $status
