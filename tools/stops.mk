@@ -13,7 +13,8 @@ STOPS_GROUPS := kit netlist layout stage_rules floorplan reports model chains si
 
 # Group commands
 STOPS_kit = KIT=$(KIT) MAKE="$(MAKE)" bash tests/checks/kit_stops.sh $(STOPS_DIR)/kit
-STOPS_netlist = PORT_REMOVAL="python3 $(CURDIR)/tools/eqcheck/drop_ports.py" SYN_FROM=$(STOPS_FROM)/syn MAKE="$(MAKE)" bash tests/checks/netlist_stops.sh $(STOPS_DIR)/netlist
+STOPS_netlist = PORT_REMOVAL="python3 $(CURDIR)/tools/eqcheck/drop_ports.py" SYN_FROM=$(STOPS_FROM)/syn \
+  FINAL_PORT=$(STOPS_PORT)/final.v FINAL_TOP=$(STOPS_TOP)/final.v MAKE="$(MAKE)" bash tests/checks/netlist_stops.sh $(STOPS_DIR)/netlist
 STOPS_layout = ROUTER="$(PNR_TOOL) -threads $(STOPS_THREADS) -exit" KIT=$(LAYOUT_KIT) PORT_DIR=$(STOPS_PORT) \
   PORT_NETLIST=$(STOPS_FROM)/syn/hpm_port/hpm_port.v TOP_NETLIST=$(STOPS_FROM)/syn/hpm_top/hpm_top.v \
   PORT_VIEWS=$(STOPS_PORT)/routed BASE_HOOKS=$(LAYOUT_HOOKS) TOP_HOOKS=$(TOP_LAYOUT_HOOKS) PORT_CORE_SIZE="$(PORT_CORE_SIZE)" \

@@ -12,7 +12,7 @@ sram_libs = $(foreach name,fakeram7_128x64 fakeram_256x64 fakeram7_256x32,$(kit_
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 write_file_list = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json > $(2)
 
-.PHONY: kit kit-test synth synth-port synth-top equiv equiv-synth equiv-placed early early-port early-top ci FORCE
+.PHONY: kit kit-test synth synth-port synth-top equiv equiv-synth equiv-placed equiv-final equiv-final-port equiv-final-top early early-port early-top ci FORCE
 
 
 # Kit copy without the withdrawn SRAM
@@ -124,8 +124,31 @@ $(PORT_SYN)/eq_placed/pass: $(PLACED_PORT) $(PORT_SYN)/hpm_port.v tools/eqcheck/
 	python3 tools/eqcheck/drop_ports.py --top hpm_port --port scan_out $(PLACED_PORT) $(PORT_SYN)/eq_placed/in/net.v
 	$(call run_eqcheck,$(PORT_SYN)/eq_placed)
 
+# The final netlists, with scan flops, clock tree and hold buffers, against the RTL. The top's job
+# takes the partitions as boxes and compares them at their pins, and runs on two clocks.
+FINAL_PORT ?= $(BUILD)/hpm_port/final.v
+FINAL_TOP ?= $(BUILD)/hpm_top/final.v
+
+$(PORT_SYN)/eq_final/pass: $(FINAL_PORT) $(PORT_SYN)/hpm_port.v tools/eqcheck/hpm_port.final.yaml tools/eqcheck/drop_ports.py
+	$(call prepare_eqcheck,$(PORT_SYN)/eq_final,tools/eqcheck/hpm_port.final.yaml,--remove-port scan_out)
+	python3 tools/eqcheck/drop_ports.py --top hpm_port --port scan_out $(FINAL_PORT) $(PORT_SYN)/eq_final/in/net.v
+	$(call run_eqcheck,$(PORT_SYN)/eq_final)
+
+$(TOP_SYN)/eq_final/pass: $(FINAL_TOP) $(TOP_SYN)/hpm_top.v tools/eqcheck/hpm_top.final.yaml tools/eqcheck/drop_ports.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH_TOOL) ref --top hpm_top $(addprefix --lib ,$(cell_libs)) --blackbox hpm_port -f $(TOP_SYN)/files.f \
+	  --remove-port scan_out -o $(@D)/in/ref.v --findings $(@D)/findings.txt > $(@D)/ref.log 2>&1 || { tail -5 $(@D)/ref.log; exit 1; }
+	cp -r $(TOP_SYN)/stages $(@D)/in/stages
+	sed -e "s|@LIBS@|$(quoted_libs)|" tools/eqcheck/hpm_top.final.yaml > $(@D)/job.yaml
+	python3 tools/eqcheck/drop_ports.py --top hpm_top --port scan_out $(FINAL_TOP) $(@D)/in/net.v
+	$(call run_eqcheck,$(@D))
+
 equiv-synth: $(PORT_SYN)/eq_synth/pass
 equiv-placed: $(PORT_SYN)/eq_placed/pass
+equiv-final-port: $(PORT_SYN)/eq_final/pass
+equiv-final-top: $(TOP_SYN)/eq_final/pass
+equiv-final: equiv-final-port equiv-final-top
 equiv: equiv-synth
 
 
