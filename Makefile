@@ -28,7 +28,7 @@ include tools/tools.mk
 # fails if any step did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?= --record
-SIGNOFF_OWN_CHECKS := ir-top check-layout sim-checks checks-fail stops-fail
+SIGNOFF_OWN_CHECKS := ir-top check-layout sim-checks equiv-final checks-fail stops-fail
 
 .PHONY: signoff-port signoff-top signoff-top-built
 

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Planted netlists for the cell count and for the port removal of the placed equivalence job, and an
-# equivalence job that outlives its time-out
+# Planted netlists for the cell count, for the port removal of the placed equivalence job and for the
+# final netlists' equivalence jobs, and an equivalence job that outlives its time-out
 # Usage: netlist_stops.sh OUT   (PORT_REMOVAL is the command that takes ports off a netlist copy,
-# SYN_FROM the synthesis folder of a finished flow, MAKE the make program)
+# SYN_FROM the synthesis folder of a finished flow, FINAL_PORT and FINAL_TOP its final
+# netlists, MAKE the make program)
 set -u
 out=$(realpath -m "$1")
 here=$(cd "$(dirname "$0")" && pwd)
@@ -57,5 +58,21 @@ if [ -f "$syn_from/hpm_port/hpm_port.v" ]; then
 fi
 expect equiv_timeout "$out/equiv_timeout.log" "no verdict within 3 s" \
   "$make_program" --no-print-directory -C "$project" equiv-synth SYN="$out/syn" EQUIV_TIMEOUT=3
+
+# Equivalence of the final netlists: each level's job on a copy of its final netlist in which the first
+# AND2x2 became an OR2x2. The synthesis folders are copied as above.
+for level in hpm_port hpm_top; do
+  if [ $level = hpm_port ]; then final=${FINAL_PORT:?FINAL_PORT must name the final netlist of a finished partition}
+  else final=${FINAL_TOP:?FINAL_TOP must name the final netlist of a finished top}; fi
+  if [ -f "$syn_from/$level/$level.v" ] && [ -f "$final" ]; then
+    [ -d "$out/syn/$level" ] || cp -r "$syn_from/$level" "$out/syn/$level"
+    rm -rf "$out/syn/$level/eq_final"
+    sed '0,/^\( *\)AND2x2_ASAP7_75t_R /s//\1OR2x2_ASAP7_75t_R /' "$final" > "$out/${level}_final_or.v"
+  fi
+  variable=FINAL_${level#hpm_}
+  expect equiv_final_${level#hpm_}_fault "$out/equiv_final_${level#hpm_}_fault.log" "exit 1, not a pass" \
+    "$make_program" --no-print-directory -C "$project" equiv-final-${level#hpm_} SYN="$out/syn" \
+    "${variable^^}=$out/${level}_final_or.v"
+done
 
 finish "netlist stops"
