@@ -109,6 +109,20 @@ package hpm_bench_env_pkg;
     bit           collision_sent [PORTS];
     int           collision_base [PORTS];
 
+    // qm_in at the edge just passed, watched for kept_word_reset
+    bit           watch_on = 0;
+    word_t        watch_word;
+    logic         watch_ready = 1'b0;
+    logic         watch_ready_before = 1'b0;
+    int           watch_fall;
+    int           watch_first_low;
+    int           watch_ready_edge;
+    int           watch_moved;
+    int           watch_broken;
+    int           kept_lowest;
+    int           kept_highest;
+    int           kept_credits_edge;
+
     // rates
     bit measuring = 0;
     int measure_cycles = 0;
@@ -149,8 +163,15 @@ package hpm_bench_env_pkg;
       int edge_next = cycle + 1;
       bench_log::cycle = cycle;
 
+      if (watch_on)
+        watch_qm_in(cycle);
+      watch_ready_before = watch_ready;
+      watch_ready = qm_in_ready;
+
       if (core_blind) begin
         drive_core_idle();
+        if (qm.keep_in_reset)
+          qm_keep_step(edge_next);
         return;
       end
 
@@ -170,6 +191,11 @@ package hpm_bench_env_pkg;
           qm_in_valid = 1'b1;
           qm_in_data = rng.bits160();
           qm_out_ready = 1'b1;
+          // a kept word stays as it is
+          if (qm.keep_in_reset)
+            qm.offer(edge_next, 1'b0);
+          if (qm.in_valid)
+            qm_in_data = qm.in_data;
           return;
         end
         // outputs stay 0 up to the fifth edge after the release, while real words wait for ready
@@ -186,7 +212,9 @@ package hpm_bench_env_pkg;
           host_tx_ready[h] = 1'b1;
         end
         qm.offer(edge_next, 1'b0);
-        qm_in_valid = 1'b0;
+        qm_in_valid = qm.in_valid;
+        if (qm.in_valid)
+          qm_in_data = qm.in_data;
         qm_out_ready = 1'b1;
         return;
       end
@@ -263,6 +291,37 @@ package hpm_bench_env_pkg;
         measure_cycles++;
       if (edge_next % 8 == 0)
         sb.tick(edge_next);
+    endfunction
+
+    // A QM that keeps its word through a core reset learns of the reset from qm_in_ready alone. A
+    // word that moves after the pin fell cannot leave before the reset clears it, because no host
+    // or QM output moves in this phase. The scoreboard is therefore not told of it.
+    function void qm_keep_step(int edge_next);
+      qm.offer(edge_next, qm_in_ready === 1'b1);
+      qm_in_valid = qm.in_valid;
+      qm_in_data = qm.in_data;
+      if (qm_in_valid && qm_in_ready === 1'b1)
+        qm.in_moved(edge_next);
+    endfunction
+
+    // The watched word must stay on qm_in unchanged from its first edge with qm_in_ready at 0 and
+    // move at the first edge with qm_in_ready at 1
+    function void watch_qm_in(int now);
+      bit offered = qm_in_valid && qm_in_data == watch_word;
+      if (watch_fall < 0 && watch_ready === 1'b0 && watch_ready_before === 1'b1)
+        watch_fall = now - 1;
+      if (watch_moved >= 0 || watch_broken >= 0)
+        return;
+      if (watch_first_low >= 0 && watch_ready === 1'b1 && watch_ready_edge < 0)
+        watch_ready_edge = now;
+      if (offered && watch_ready === 1'b1) begin
+        watch_moved = now;
+      end else if (offered && watch_first_low < 0) begin
+        watch_first_low = now;
+      end else if (!offered && watch_first_low >= 0) begin
+        watch_broken = now;
+        bench_log::fail($sformatf("case kept_word_reset: the kept word was withdrawn or changed at edge %0d, before it moved", now));
+      end
     endfunction
 
     function void drive_core_idle();
@@ -397,7 +456,8 @@ package hpm_bench_env_pkg;
       qm_in_ready_due = 0;
       ring_ready_check = 32'h7FFF_FFFF;
       sb.core_reset_begin();
-      qm.restart();
+      if (!qm.keep_in_reset)
+        qm.restart();
       for (int h = 0; h < HOSTS; h++)
         hosts[h].reset();
       ring.core_reset();
@@ -2317,6 +2377,97 @@ package hpm_bench_env_pkg;
       ring_sync();
     endtask
 
+    // kept_word_reset.rst: the QM raises one word at the edge at which qm_in_ready falls and keeps
+    // it through the core reset, first a memory write in the shortest reset, then an MSIX word in a
+    // long one
+    localparam int KEPT_CREDIT_WINDOW = PORTS * FIFO_SLOTS + 1 + 40;
+
+    function void watch_start(word_t w);
+      watch_word = w;
+      watch_fall = -1;
+      watch_first_low = -1;
+      watch_ready_edge = -1;
+      watch_moved = -1;
+      watch_broken = -1;
+      watch_on = 1;
+      kept_lowest = FIFO_SLOTS;
+      kept_highest = -FIFO_SLOTS;
+      kept_credits_edge = -1;
+    endfunction
+
+    function void kept_counts(int port);
+      if (qm.fifo_credits[port] < kept_lowest)
+        kept_lowest = qm.fifo_credits[port];
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_credits[p] > kept_highest)
+          kept_highest = qm.fifo_credits[p];
+      if (kept_credits_edge < 0 && returned_after_reset() == PORTS * FIFO_SLOTS + 1)
+        kept_credits_edge = cycle;
+    endfunction
+
+    function int returned_after_reset();
+      int count = 0;
+      for (int p = 0; p < PORTS; p++)
+        count += qm.fifo_returned[p];
+      return count;
+    endfunction
+
+    task kept_word_trial(int port, word_t w, int cycles, string name);
+      upstream_t expected;
+      wait_credits();
+      wait_quiet(1000);
+      case_base = hosts[port].received;
+      watch_start(w);
+      qm.ready_fall_words.push_back(w);
+      case_edge[0] = cycle + 1;
+      core_reset(cycles);
+
+      // FIFO credits after the release
+      while (cycle < reset_release_edge + KEPT_CREDIT_WINDOW) begin
+        wait_core(1);
+        kept_counts(port);
+      end
+      bench_log::note($sformatf("case kept_word_reset: port %0d %s, core_rst_n fell after edge %0d and rose before edge %0d, qm_in_ready fell at edge %0d, the word was offered from edge %0d and moved at edge %0d",
+                                port, name, case_edge[0], reset_release_edge, watch_fall, watch_first_low, watch_moved));
+      bench_log::note($sformatf("case kept_word_reset: port %0d %s, every FIFO credit back by edge %0d, port %0d returned %0d, the QM's count for it went from %0d to %0d",
+                                port, name, kept_credits_edge, port, qm.fifo_returned[port], kept_lowest,
+                                qm.fifo_credits[port]));
+      if (watch_first_low < 0 || watch_first_low != watch_fall + 1)
+        bench_log::fail($sformatf("case kept_word_reset: port %0d %s not raised at the edge at which qm_in_ready fell", port, name));
+      if (watch_moved < 0 || watch_moved != watch_ready_edge)
+        bench_log::fail($sformatf("case kept_word_reset: port %0d %s moved at edge %0d, the first edge with qm_in_ready at 1 was %0d",
+                                  port, name, watch_moved, watch_ready_edge));
+      for (int p = 0; p < PORTS; p++)
+        if (qm.fifo_returned[p] != FIFO_SLOTS + int'(p == port) || qm.fifo_credits[p] != FIFO_SLOTS)
+          bench_log::fail($sformatf("case kept_word_reset: port %0d returned %0d FIFO credits in %0d cycles after the reset, and the QM holds %0d",
+                                    p, qm.fifo_returned[p], KEPT_CREDIT_WINDOW, qm.fifo_credits[p]));
+      if (kept_lowest != -1 || kept_highest > FIFO_SLOTS)
+        bench_log::fail($sformatf("case kept_word_reset: the QM's FIFO counts ran from %0d (port %0d) to %0d, expected -1 to %0d",
+                                  kept_lowest, port, kept_highest, FIFO_SLOTS));
+      watch_on = 0;
+
+      // tag credits, then the word on the host side
+      tracker_after_reset();
+      ring_sync();
+      wait_credits();
+      wait_quiet(1000);
+      expected = sb.cfg[port].qm_input(w, 0);
+      if (!expected.accepted || !expected.to_host)
+        bench_log::fail($sformatf("case kept_word_reset: port %0d %s predicted with status %0d, not as a word for host%0d_tx",
+                                  port, name, expected.status, port));
+      if (hosts[port].received != case_base + 1 || !quiet())
+        bench_log::fail($sformatf("case kept_word_reset: port %0d %s, %0d words on host%0d_tx after the reset, %0d still expected",
+                                  port, name, hosts[port].received - case_base, port, sb.pending_words()));
+    endtask
+
+    task case_kept_word_reset();
+      bench_log::note("case kept_word_reset");
+      qm.keep_in_reset = 1;
+      kept_word_trial(7, qm_memory(7, 'h00, 1, window_address('h00, 90), 2), 0, "memory write");
+      kept_word_trial(3, qm_msix(3, 'h00, 1), 20, "MSIX word");
+      qm.keep_in_reset = 0;
+    endtask
+
     task test_cases();
       configure_standard();
       standard_qm_functions();
@@ -2336,6 +2487,7 @@ package hpm_bench_env_pkg;
       case_disabled_pf_vfs();
       case_reset_table_write();
       case_ring_reset_response();
+      case_kept_word_reset();
       finish_checks();
       print_statistics();
     endtask

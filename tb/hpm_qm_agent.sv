@@ -55,12 +55,19 @@ package hpm_qm_agent_pkg;
     word_t       in_data = '0;
     int          sent;
 
+    // keeping the offered word through a core reset instead of withdrawing it
+    bit          keep_in_reset = 0;
+    word_t       ready_fall_words[$];
+    bit          kept = 0;
+    bit          ready_last = 0;
+
     function new(scoreboard board, bit [63:0] seed);
       sb = board;
       rng = new(seed ^ 64'h51F0_0000_0000_0000);
     endfunction
 
-    // Credits drop to zero while qm_in_ready is low
+    // Credits drop to zero while qm_in_ready is low. With keep_in_reset a word on qm_in stays, except
+    // a memory read, because no tag credit rule covers a read kept through the reset.
     function void restart();
       for (int p = 0; p < PORTS; p++) begin
         fifo_credits[p] = 0;
@@ -74,7 +81,8 @@ package hpm_qm_agent_pkg;
           tag_in_use[p][t] = 0;
       end
       arrivals.delete();
-      in_valid = 0;
+      kept = keep_in_reset && in_valid && !(kind_of(in_data) == KIND_REQUEST && is_memory_read(in_data));
+      in_valid = kept;
       directed.delete();
     endfunction
 
@@ -208,21 +216,41 @@ package hpm_qm_agent_pkg;
     function void collect(int now);
       for (int i = arrivals.size() - 1; i >= 0; i--)
         if (arrivals[i].usable_edge <= now) begin
-          if (arrivals[i].tag)
-            tag_credits[arrivals[i].port]++;
-          else
-            fifo_credits[arrivals[i].port]++;
+          int p = arrivals[i].port;
+          if (arrivals[i].tag) begin
+            tag_credits[p]++;
+          end else begin
+            fifo_credits[p]++;
+            if (fifo_credits[p] > FIFO_SLOTS)
+              bench_log::fail($sformatf("port %0d: the QM holds %0d FIFO credits, more than the FIFO has slots",
+                                        p, fifo_credits[p]));
+          end
           arrivals.delete(i);
         end
+    endfunction
+
+    // A registered sender decides at the edge at which qm_in_ready falls on what it saw before it,
+    // so it may raise a word there on a credit that it still held
+    function void raise_at_fall();
+      int p = port_of(ready_fall_words[0]);
+      if (fifo_credits[p] <= 0)
+        return;
+      in_data = ready_fall_words.pop_front();
+      in_valid = 1;
+      fifo_credits[p]--;
     endfunction
 
     // Word offered for the next edge
     function void offer(int now, bit ready);
       bit go;
       if (!ready) begin
+        if (keep_in_reset && ready_last && !in_valid && ready_fall_words.size() > 0)
+          raise_at_fall();
+        ready_last = 0;
         restart();
         return;
       end
+      ready_last = 1;
       collect(now);
       if (in_valid)
         return;
@@ -282,6 +310,10 @@ package hpm_qm_agent_pkg;
         read_in_edge[port_of(in_data)][in_data[47:40]] = now;
         final_edge[port_of(in_data)][in_data[47:40]] = -1;
       end
+      // a kept word spends one of the FIFO credits returned after the reset
+      if (kept)
+        fifo_credits[port_of(in_data)]--;
+      kept = 0;
       in_valid = 0;
       sent++;
     endfunction
