@@ -470,7 +470,10 @@ bench check of ``hpm_top`` on 20 December.
 
 Some cases are outside the models, and only the testbench sees them. The
 message model has no host requests and no cycle timing, and its QM tags
-carry no generation count. The pipeline model has one function, at most one
+carry no generation count. Its QM moves each word into the FIFO in the step
+that sends it, so a word that the QM keeps offering through a core reset is
+seen only by the completion return's credit assertion and the testbench
+(``tests/cases/kept_word_reset.rst``). The pipeline model has one function, at most one
 FLR and one host request in flight, and no read that the host never answers.
 The liveness property says that the quiet state can always be reached, not
 that it will be. That a timeout or FLR discard waiting for the R4 slot is

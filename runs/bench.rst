@@ -6,6 +6,62 @@ firmware on the register ring, and a scoreboard that predicts every output word 
 (model/hpm_ref_model.sv). It has twelve runs, which pass in Verilator (``make bench``) and in the simulator
 (``make bench-sim``). The sign-off command runs them at both levels for its bench, coverage and mutant checks.
 
+Round of 22 December, a qm_in word kept through a core reset
+------------------------------------------------------------
+
+The interface lets the QM keep a ``qm_in`` word offered through a core reset ("Flow control"), but the
+credit assertion of the completion return cleared its counts with the internal reset and failed such a word
+when it moved. Commit fa6793f mended the assertion, and the bench's QM can now keep a word. With the option
+on, the QM learns of a reset from ``qm_in_ready`` alone. At the edge at which ready falls it may raise a word
+on a credit that it held, which it then keeps offering unchanged, except a memory read, which it withdraws.
+The kept word's port counts -1 after the word moves, until the credits returned after the reset come in. A
+new check of the QM model, on in every run, fails any FIFO count above 8.
+
+The new case kept_word_reset ends the cases run (``tests/cases/kept_word_reset.rst``). It keeps a memory
+write of port 7 through the shortest core reset that the bench drives (``core_rst_n`` low 5 cycles) and an
+MSIX word of port 3 through one of 25 cycles. A monitor on the pins requires each word to be offered from
+the edge after ``qm_in_ready`` fell, unchanged, and to move at the first edge with ready at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ``qm_in_ready`` falls
+     - Offered with ready at 0
+     - Moves
+     - Credits back
+   * - Port 7, memory write, 5-cycle reset
+     - edge 44647, 3rd after the pin fell
+     - 7 edges
+     - edge 44655, 6th after the pin rose
+     - 9 for port 7 and 8 for every other port by edge 44722; the count for port 7 ran from -1 to 8
+   * - Port 3, MSIX word, 25-cycle reset
+     - edge 45306
+     - 27 edges
+     - edge 45334
+     - 9 for port 3 and 8 for every other port by edge 45401; the count for port 3 ran from -1 to 8
+
+On the RTL before the mend (a scratch copy of 771da02 with this round's tb/), the cases run stopped at the
+first trial in Verilator with ``Assertion failed in hpm_tb.dut.u_completion_return.g_check[7].qm_keeps_fifo_credits``
+at edge 44655, after every earlier case had passed. In the simulator the same run printed that failure and
+one for ``g_check[3]`` in the second trial, and still ended with BENCH PASS (see the weaknesses below).
+
+On the mended RTL ``make bench`` passed all twelve runs in Verilator (cases 6.9 s) and ``make bench-sim`` all
+twelve in the simulator (cases 3.4 s), with BENCH_THREADS=4 in a build folder of their own. Every run other
+than cases gave a log byte-equal to the one of the bench before this round, in both simulators. The cases run
+now simulates 45 us against 43 us and checks two more words and four more ring accesses. The sign-off
+command's bench check of ``hpm_top`` on commit 22ecb5c passed its twelve runs in 16.0 s of simulation, and
+its coverage check read 99.67% of lines and 98.85% of branches.
+
+Six bad versions of the new bench code, each run once in both simulators (not committed), failed each new
+check at least once: the kept word not counted as -1, the kept word a read, random data during the reset,
+the word raised one edge late, the word withdrawn as ready rose, and the word predicted as rejected.
+
+In the sign-off of release 1.4 (``make signoff`` on a clean clone of 22ecb5c, ``runs/release-1.4.rst``) the
+mutant checks gave the figures of release 1.3: partition 30 of 30 and 18 of 20 (survivors 98 and 100, control),
+top 28 of 30 and 20 of 20 (survivors 3 and 16). Coverage read 99.6% of lines and 98.5% of branches in the
+partition and 99.7% and 98.8% in the top.
+
 Round of 22 December, after the repairs of 9e85187
 --------------------------------------------------
 
@@ -660,3 +716,16 @@ Weaknesses seen on the way
   cycles. After the other short core resets of the runs the first access waits behind the interrupted one or
   comes a few hundred cycles later.
 * The upper end of the timeout window is not checked in the random runs, where the scoreboard still allows 2000 cycles (``TIMEOUT_LATE``).
+* ``make bench-sim`` passes a run whose last line is BENCH PASS, and the simulator's run goes on after a failed
+  RTL assertion, so an assertion that fails there is only printed. The RTL before the credit check's mend
+  failed ``qm_keeps_fifo_credits`` twice in the simulator's cases run, which still passed. ``make bench`` and
+  the sign-off command run Verilator, which stops at the first failed assertion.
+* kept_word_reset runs one seed, two trials (ports 7 and 3, a memory write and an MSIX word, no kept
+  completion), with the pin falling a quarter period after an edge and no other traffic. The bench's
+  ``core_reset`` cannot drive a pin pulse shorter than 5 cycles, so a pulse under one cycle, which the
+  specification also allows, is reached only by the assertion harness, whose internal reset of one cycle is
+  shorter than any that the synchronizer gives. A word that the QM sends between the pin's fall and the fall of
+  ``qm_in_ready`` never moved in the case, and the bench's claim that the reset clears such a word rests on
+  reasoning. A kept memory read is not tested, since the specification gives its tag credit no rule.
+* The credit assertion follows the kept word's port, not its data, so a QM that swaps the word for another
+  word of the same port during the reset passes it. In kept_word_reset the bench's monitor catches that.

@@ -361,13 +361,20 @@ seven pinned cores (8 to 14) from 06:58, beside the release's ``make signoff`` o
 passed in 1,899 s (``ci 1898 s, exit 0``). The longest steps were the top's mutant check (1,893 s) and the
 partition's bench, coverage and mutants (1,733 s); ``equiv-placed`` took 54 s.
 
+On another new machine of the same kind (22 December, ``rumur`` installed from the distribution), a clean
+clone of commit 22ecb5c, with the mended credit assertion of the completion return and the bench's
+kept_word_reset case, ran ``.ci/run`` with HOME empty on seven pinned cores (8 to 14) from 16:53, beside the
+release's ``make signoff`` on the other cores: every step passed in 1,119 s (``ci 1119 s, exit 0``),
+``assertions-fail`` in 51 s. The longest steps were the top's mutant check (1,114 s on four pinned cores)
+and the partition's bench, coverage and mutants (928 s); ``equiv-placed`` took 56 s.
+
 Not covered
 -----------
 
 CI runs coverage and mutants beside the bench checks (commit f1249a5). CI does not run the clock-tree,
 routing and final stages of either level, the whole sign-off runs or flat timing, which ``make signoff``
 runs. CI does
-not run the top's placement, ``make check-floorplan-top``, the equivalence of the synthesized netlist, the
-protocol models or ``make bench``. CI passes while the bench fails, as long as ``signoff/pending`` lists the
+not run the top's placement, ``make check-floorplan-top``, the equivalence of the synthesized netlist or of
+the final netlists, the protocol models or ``make bench``. CI passes while the bench fails, as long as ``signoff/pending`` lists the
 bench rows. The bench file lists in ``designs/*.json`` are copied by hand from ``BENCH_TB`` in
 ``tools/sim.mk``, which is how the third run came to lack a file.
