@@ -18,26 +18,30 @@ the spine stages and the register-ring controller.
 
 ## Status
 
-Release 1.3 (tag `v1.3`) is signed off. `make signoff` on a clean clone of
-commit `f663112`, with `build/` empty, exited 0 on 22 December: SIGNOFF PASS
+Release 1.4 (tag `v1.4`) is signed off. `make signoff` on a clean clone of
+commit `22ecb5c`, with `build/` empty, exited 0 on 22 December: SIGNOFF PASS
 at both levels with `--record`, every own check and flat timing passed, and
 `signoff run --release` then passed at both levels on the same clone
-(`runs/release-1.3.rst`). Release 1.3 changes only documents after release
-1.2: its layouts are runs hpm_port-AA and hpm_top-AM built again, byte-equal
-to a second build on the same machine, and every recorded figure equals
-release 1.2's, so the table below holds for both. The hand-off views are
-those of views run 6 (`runs/views.rst`), made from the same layouts; `make
-views` was not run again. The tag's commit adds only records and documents
-to `f663112`. Releases 1.2 (tag `v1.2`, commit `900634c`), 1.1 (tag `v1.1`,
-commit `6f882ae`) and 1.0 (tag `v1.0`, commit `b763cb1`) keep their tags;
-they were not built again for release 1.3. The figures below come from the
-sign-off runs of release 1.2 (`runs/hpm_port-signoff-7.rst`,
-`runs/hpm_top-signoff-6.rst`), equalled by those of release 1.3, and the
-clone's `make flat-timing` unless a row names another run;
-`runs/signoff.csv` holds the recorded figures and `runs/runs.rst` every
-layout run.
+(`runs/release-1.4.rst`). Release 1.4 mends the QM credit assertion of the
+completion return, whose registers feed only the check. Synthesis of the
+mended RTL gives netlists byte-equal to release 1.3's at both levels, and the
+equivalence check proves the mended RTL equal to the final netlists of both
+levels, which `make signoff` now runs among its own checks. Its layouts are
+runs hpm_port-AA and hpm_top-AM built again, byte-equal to those of releases
+1.2 and 1.3, and every recorded figure equals theirs, so the table below holds
+for all three. The hand-off views are those of views run 6
+(`runs/views.rst`), made from the same layouts; `make views` was not run
+again. The tag's commit adds only records and documents to `22ecb5c`.
+Releases 1.3 (tag `v1.3`, commit `771da02`), 1.2 (tag `v1.2`, commit
+`900634c`), 1.1 (tag `v1.1`, commit `6f882ae`) and 1.0 (tag `v1.0`, commit
+`b763cb1`) keep their tags; they were not built again for release 1.4. The
+figures below come from the sign-off runs of release 1.2
+(`runs/hpm_port-signoff-7.rst`, `runs/hpm_top-signoff-6.rst`), equalled by
+those of releases 1.3 and 1.4, and the clone's `make flat-timing` unless a row
+names another run; `runs/signoff.csv` holds the recorded figures and
+`runs/runs.rst` every layout run.
 
-| Target | Specification | Release 1.3 and 1.2 (1.1) | Run |
+| Target | Specification | Releases 1.2 to 1.4 (1.1) | Run |
 |---|---|---|---|
 | Setup at SS, both modes, 5% derates | 943 ps | partition +32.9 ps (+41.9), top +91.7 ps (+59.4), flat +5.3 ps (+41.5) | sign-off runs, `make flat-timing` |
 | Hold at FF with 8 ps uncertainty, both modes | met | partition +11.9 ps (+11.8), top +11.7 ps (+13.9), flat +11.7 ps (+10.6) | as above |
@@ -69,13 +73,28 @@ Open:
   double-spacing rule.
 - The whole design is 58% above the requirements' 208,000 placed cells, which
   the structure's registers cannot meet (`doc/plan.rst`, "Planned size").
+- `make bench-sim` passes a run in which an RTL assertion failed, because
+  the simulator goes on after the failure and the rule reads the run's last
+  line; `make bench` and the sign-off command run Verilator, which stops
+  (`runs/bench.rst`, weaknesses).
+- The bench keeps a `qm_in` word through a core reset only in two directed
+  trials, never a memory read and never with a pin pulse under 5 cycles.
 - Bench survivors and weaknesses are in `runs/bench.rst`.
 - The SRAM views are typical-only, so SRAM timing and power are estimates
   (derated 10%), and the SRAM layout is not in the kit.
 
 ## Releases
 
-**1.3** (tag `v1.3`) changes no RTL, constraint, flow script, test or
+**1.4** (tag `v1.4`) mends the QM credit assertion of the completion
+return, which failed a `qm_in` word that the QM raised on a credit as
+`qm_in_ready` fell and kept offering through a core reset, as the interface
+allows ("Flow control"). The bench's QM can now keep such a word, and the
+cases run ends with kept_word_reset, which stopped on the old assertion; the
+assertion harness has three more planted inputs. `make equiv-final` proves
+the final netlists of both levels equal to the RTL, and `make signoff` runs
+it. No netlist, layout or recorded figure changed (`runs/release-1.4.rst`).
+
+**1.3** (tag `v1.3`, commit `771da02`) changes no RTL, constraint, flow script, test or
 sign-off setting. The interface specification now states: the function and
 BAR of unmatched and D-invalid requests; that unnamed `qm_out` fields are 0;
 that completions are never rejected and a rejected MSIX word does not go to
@@ -157,8 +176,9 @@ which first checks that every program it calls is installed, then builds both
 levels from a clean checkout to GDS, runs `signoff run` whole with `--record`
 on each level and the project's own checks beside and after them (the grid
 estimate, the routed layout checks, the scan shift and four-state runs on the
-final netlists, the planted-fault twins and stops, and flat timing at every
-corner in both modes). `make views` builds the hand-off views (GDS, LEF,
+final netlists, the equivalence of both final netlists with the RTL, the
+planted-fault twins and stops, and flat timing at every corner in both
+modes). `make views` builds the hand-off views (GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF, SDC per mode) and reads each back.
 `tools/README.rst` lists every target, the tools that run each step and their
 versions.
